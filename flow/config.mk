@@ -1,0 +1,97 @@
+# ==============================================================================
+# config.mk : ORFS settings for the caf block
+# ==============================================================================
+
+CAF_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+
+export DESIGN_NAME     = caf
+export DESIGN_NICKNAME = caf
+export PLATFORM        = ihp-sg13g2
+
+export CAF_FLOW        = $(CAF_ROOT)/flow
+export CAF_CONSTRAINTS = $(CAF_ROOT)/constraints
+export CAF_RTL        ?= $(CAF_ROOT)/rtl
+
+SRAM = RM_IHPSG13_1P_256x64_c2_bm_bist
+
+# ------------------------------------------------------------------------------
+# Synthesis
+# ------------------------------------------------------------------------------
+
+export VERILOG_FILES      = $(sort $(wildcard $(CAF_RTL)/*.sv))
+export SDC_FILE           = $(CAF_CONSTRAINTS)/caf_flow.sdc
+export SYNTH_HDL_FRONTEND = slang
+
+# Units keep their own modules, so that floorplan hooks and checks find their
+# cells by instance path.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 7500
+export REMOVE_ABC_BUFFERS     = 1
+
+# ------------------------------------------------------------------------------
+# Libraries and corners
+# ------------------------------------------------------------------------------
+
+export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/$(SRAM).lef
+export ADDITIONAL_GDS      = $(PLATFORM_DIR)/gds/$(SRAM).gds
+export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+
+# ------------------------------------------------------------------------------
+# Floorplan
+# ------------------------------------------------------------------------------
+
+# Die and core are computed from the synthesized netlist in the PRE hook.
+export CAF_UTILIZATION = 0.53
+export CAF_ASPECT      = 1.6
+export CAF_RING_MARGIN = 17.5
+
+export PRE_FLOORPLAN_TCL  = $(CAF_FLOW)/floorplan_size.tcl
+export MAKE_TRACKS        = $(CAF_FLOW)/make_tracks.tcl
+export FASTROUTE_TCL      = $(CAF_FLOW)/fastroute.tcl
+export POST_FLOORPLAN_TCL = $(CAF_FLOW)/macros.tcl
+export IO_CONSTRAINTS     = $(CAF_FLOW)/pins.tcl
+export CAF_PIN_ORDER      = $(CAF_FLOW)/caf.pins
+export TAPCELL_TCL        = $(CAF_FLOW)/tapcell.tcl
+export POST_TAPCELL_TCL   = $(CAF_FLOW)/regions.tcl
+export PDN_TCL            = $(CAF_FLOW)/pdn.tcl
+export POST_PDN_TCL       = $(CAF_FLOW)/check_grid.tcl
+
+# Keep-outs and regions, in um and as fractions
+export CAF_MACRO_HALO     = 4.0
+export CAF_PIN_CHANNEL    = 30.0
+export CAF_WINDOW_DENSITY = 0.70
+export CAF_WINDOW_GAP     = 150.0
+export CAF_REGION_DENSITY = 0.55
+export CAF_REGION_TYPE    = INCLUSIVE
+
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# ------------------------------------------------------------------------------
+# Placement
+# ------------------------------------------------------------------------------
+
+export PLACE_DENSITY        = 0.62
+export GPL_TIMING_DRIVEN    = 1
+export GPL_ROUTABILITY_DRIVEN = 1
+export POST_GLOBAL_PLACE_TCL  = $(CAF_FLOW)/check_setup.tcl
+export POST_DETAIL_PLACE_TCL  = $(CAF_FLOW)/check_placement.tcl
+
+# ------------------------------------------------------------------------------
+# Clock tree and routing
+# ------------------------------------------------------------------------------
+
+export CTS_CLUSTER_SIZE = 8
+export CTS_BUF_DISTANCE = 100
+export HOLD_SLACK_MARGIN = 0.03
+export PRE_GLOBAL_ROUTE_TCL = $(CAF_FLOW)/global_route.tcl

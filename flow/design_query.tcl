@@ -1,0 +1,119 @@
+# ==============================================================================
+# design_query.tcl : unit instances, macros and floorplan anchors
+# ==============================================================================
+
+# Instance paths of the modules whose name matches a pattern, from the
+# synthesized netlist. Slang names each elaborated module MODULE$PATH, so the
+# pattern is matched against the part before the dollar sign.
+proc caf_module_paths {pattern} {
+    if {![info exists ::caf_hierarchy]} {
+        set netlist $::env(RESULTS_DIR)/1_2_yosys.v
+        set file [open $netlist]
+        set text [read $file]
+        close $file
+
+        set modules {}
+        foreach {match name} [regexp -all -inline -line {^module\s+\\?(\S+)\s*\(} $text] {
+            dict set modules $name {}
+        }
+        set current ""
+        foreach line [split $text "\n"] {
+            if {[regexp {^module\s+\\?(\S+)\s*\(} $line -> name]} {
+                set current $name
+            } elseif {[regexp {^\s+\\?(\S+)\s+\\?(\S+)\s*\($} $line -> type instance]} {
+                if {[dict exists $modules $type]} {
+                    dict lappend modules $current [list $type $instance]
+                }
+            }
+        }
+
+        set ::caf_hierarchy {}
+        set pending [list [list $::env(DESIGN_NAME) ""]]
+        while {[llength $pending]} {
+            set pending [lassign $pending entry]
+            lassign $entry type path
+            lappend ::caf_hierarchy [list [lindex [split $type {$}] 0] $path]
+            foreach child [dict get $modules $type] {
+                lassign $child child_type child_name
+                set child_path [expr {$path eq "" ? $child_name : "$path/$child_name"}]
+                lappend pending [list $child_type $child_path]
+            }
+        }
+    }
+
+    set paths {}
+    foreach entry $::caf_hierarchy {
+        lassign $entry module path
+        if {$path ne "" && [string match $pattern $module]} {
+            lappend paths $path
+        }
+    }
+    return [lsort $paths]
+}
+
+# Leaf instances under one of the given paths, deepest path first, so that a
+# unit nested in another is not counted twice.
+proc caf_instances_under {paths {exclude {}}} {
+    set block [ord::get_db_block]
+    set found {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set inside 0
+        foreach path $paths {
+            if {[string first "$path/" $name] == 0} {
+                set inside 1
+                break
+            }
+        }
+        if {!$inside} continue
+        foreach path $exclude {
+            if {[string first "$path/" $name] == 0} {
+                set inside 0
+                break
+            }
+        }
+        if {$inside} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# The SRAM macro inside a caf_sram_256x64 wrapper
+proc caf_macro {wrapper} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] eq "BLOCK" && [string first "$wrapper/" [$inst getName]] == 0} {
+            return $inst
+        }
+    }
+    error "no macro inside $wrapper"
+}
+
+proc caf_um {dbu} {
+    return [expr {double($dbu) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+proc caf_dbu {um} {
+    return [expr {round($um * [[ord::get_db_block] getDbUnitsPerMicron])}]
+}
+
+# Core box in microns
+proc caf_core {} {
+    set core [[ord::get_db_block] getCoreArea]
+    return [list [caf_um [$core xMin]] [caf_um [$core yMin]] [caf_um [$core xMax]] [caf_um [$core yMax]]]
+}
+
+# Bounding box of an instance in microns
+proc caf_box {inst} {
+    set box [$inst getBBox]
+    return [list [caf_um [$box xMin]] [caf_um [$box yMin]] [caf_um [$box xMax]] [caf_um [$box yMax]]]
+}
+
+proc caf_area {insts} {
+    set area 0.0
+    foreach inst $insts {
+        set master [$inst getMaster]
+        set area [expr {$area + [caf_um [$master getWidth]] * [caf_um [$master getHeight]]}]
+    }
+    return $area
+}

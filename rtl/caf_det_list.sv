@@ -1,0 +1,122 @@
+// ============================================================================
+// caf_det_list.sv : detection queue in the list SRAM and east stream
+// ============================================================================
+
+module caf_det_list (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  // Records from the CFAR
+  input  logic        rec_valid,
+  input  logic [63:0] rec_data,
+
+  // East stream
+  output logic        det_valid,
+  output logic [63:0] det_data,
+  input  logic        det_ready,
+
+  // List SRAM
+  output logic        list_cs,
+  output logic        list_we,
+  output logic [7:0]  list_addr,
+  output logic [63:0] list_wdata,
+  input  logic [63:0] list_rdata,
+
+  // Status
+  output logic [8:0]  list_count,
+  output logic        evt_list_drop
+);
+
+  logic [8:0] write_ptr;
+  logic [8:0] read_ptr;
+  logic       full;
+  logic       write;
+  logic       stored;
+  logic       room;
+  logic       read;
+  logic       read1_valid;
+  logic       read2_valid;
+  logic       accept;
+
+  // --------------------------------------------------------------------------
+  // SRAM port
+  // --------------------------------------------------------------------------
+
+  // A record takes the port, and the prefetch reads in the free cycles. The
+  // queue counts every record from its write to its acceptance east, so a
+  // record arriving in the cycle where the 256th one leaves is still dropped.
+  assign full   = list_count[8];
+  assign write  = rec_valid & ~full;
+  assign stored = write_ptr != read_ptr;
+  assign read   = ~write & stored & room;
+
+  assign list_cs    = write | read;
+  assign list_we    = write;
+  assign list_addr  = write ? write_ptr[7:0] : read_ptr[7:0];
+  assign list_wdata = rec_data;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      write_ptr <= '0;
+      read_ptr  <= '0;
+    end else begin
+      if (write) begin
+        write_ptr <= write_ptr + 9'd1;
+      end
+      if (read) begin
+        read_ptr <= read_ptr + 9'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // Count and drops
+  // --------------------------------------------------------------------------
+
+  assign accept = det_valid & det_ready;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      list_count    <= '0;
+      evt_list_drop <= 1'b0;
+    end else begin
+      evt_list_drop <= rec_valid & full;
+      if (write && !accept) begin
+        list_count <= list_count + 9'd1;
+      end else if (accept && !write) begin
+        list_count <= list_count - 9'd1;
+      end
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // East stream
+  // --------------------------------------------------------------------------
+
+  // Read data is valid two cycles after the read
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      read1_valid <= 1'b0;
+      read2_valid <= 1'b0;
+    end else begin
+      read1_valid <= read;
+      read2_valid <= read1_valid;
+    end
+  end
+
+  caf_stream_buffer #(
+    .WIDTH (64),
+    .DEPTH (3)
+  ) u_stream (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .issue     (read),
+    .room      (room),
+    .push      (read2_valid),
+    .push_data (list_rdata),
+    .out_valid (det_valid),
+    .out_data  (det_data),
+    .out_ready (det_ready)
+  );
+
+endmodule

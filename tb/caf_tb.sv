@@ -1,0 +1,1848 @@
+// ============================================================================
+// caf_tb.sv : Runoff-CAF top-level self-checking testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module caf_tb;
+
+  import caf_tb_pkg::*;
+
+  localparam int  SAMPLE_MAX  = 16384;
+  localparam int  CHN_MAX     = 4096;
+  localparam int  REC_MAX     = 16384;
+  localparam int  INDEX_MAX   = 64;
+  localparam int  RPL_MAX     = 16384;
+  localparam int  BEATS       = 384;
+  localparam int  LIST_DEPTH  = 256;
+  localparam int  LANES       = 4;
+  localparam int  REFILL      = 8;
+  localparam int  DWELL_LIMIT = 40000;
+  localparam real RING_PERIOD = 40.0;
+  localparam real RESET_NS    = 8 * RING_PERIOD;
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  string  test_name;
+  string  cases_dir;
+  int     seed;
+  real    clk_period = 7.5;
+  real    ring_offset;
+  real    watchdog_ns = 3.0e6;
+
+  logic   clk = 1'b0;
+  logic   ring_clk = 1'b0;
+  longint cycle = 0;
+
+  initial begin : core_clock
+    real period;
+    if ($value$plusargs("period_ns=%f", period))
+      clk_period = period;
+    forever begin
+      #(clk_period / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // Ring clock phase against clk follows the seed
+  initial begin : ring_clock
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    ring_offset = real'((seed * 7919 + 1237) % 4000) / 100.0;
+    #(ring_offset);
+    forever begin
+      #(RING_PERIOD / 2.0);
+      ring_clk = ~ring_clk;
+    end
+  end
+
+  always @(posedge clk)
+    cycle <= cycle + 1;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic        rst_n = 1'b0;
+  logic        ring_rst_n = 1'b0;
+  logic        scan_en = 1'b0;
+  logic        test_mode = 1'b0;
+  logic [7:0]  scan_in = 8'h00;
+  wire  [7:0]  scan_out;
+
+  logic [9:0]  smp_a_i = '0;
+  logic [9:0]  smp_a_q = '0;
+  logic        smp_a_valid = 1'b0;
+  logic [9:0]  smp_b_i = '0;
+  logic [9:0]  smp_b_q = '0;
+  logic        smp_b_valid = 1'b0;
+  logic        smp_sync = 1'b0;
+
+  wire         chn_a_valid;
+  wire  [2:0]  chn_a_index;
+  wire  [11:0] chn_a_i;
+  wire  [11:0] chn_a_q;
+  wire         chn_b_valid;
+  wire  [2:0]  chn_b_index;
+  wire  [11:0] chn_b_i;
+  wire  [11:0] chn_b_q;
+
+  wire         det_valid;
+  wire  [63:0] det_data;
+  logic        det_ready = 1'b0;
+  wire         rpl_valid;
+  wire         rpl_last;
+  wire         rpl_path;
+  wire  [47:0] rpl_data;
+  logic        rpl_ready = 1'b0;
+
+  logic        ring_in_frame = 1'b0;
+  logic [7:0]  ring_in_data = 8'h00;
+  wire         ring_out_frame;
+  wire  [7:0]  ring_out_data;
+
+  caf dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out),
+    .smp_a_i        (smp_a_i),
+    .smp_a_q        (smp_a_q),
+    .smp_a_valid    (smp_a_valid),
+    .smp_b_i        (smp_b_i),
+    .smp_b_q        (smp_b_q),
+    .smp_b_valid    (smp_b_valid),
+    .smp_sync       (smp_sync),
+    .chn_a_valid    (chn_a_valid),
+    .chn_a_index    (chn_a_index),
+    .chn_a_i        (chn_a_i),
+    .chn_a_q        (chn_a_q),
+    .chn_b_valid    (chn_b_valid),
+    .chn_b_index    (chn_b_index),
+    .chn_b_i        (chn_b_i),
+    .chn_b_q        (chn_b_q),
+    .det_valid      (det_valid),
+    .det_data       (det_data),
+    .det_ready      (det_ready),
+    .rpl_valid      (rpl_valid),
+    .rpl_last       (rpl_last),
+    .rpl_path       (rpl_path),
+    .rpl_data       (rpl_data),
+    .rpl_ready      (rpl_ready),
+    .ring_clk       (ring_clk),
+    .ring_rst_n     (ring_rst_n),
+    .ring_in_frame  (ring_in_frame),
+    .ring_in_data   (ring_in_data),
+    .ring_out_frame (ring_out_frame),
+    .ring_out_data  (ring_out_data)
+  );
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  int    errors = 0;
+  int    group_errors = 0;
+  string group_name = "";
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= 40)
+      $display("MISMATCH %0.1f ns: %s", $realtime, message);
+  endfunction
+
+  function automatic void expect_equal(string what, longint got, longint want);
+    if (got != want)
+      fail($sformatf("%s: expected 0x%0h, got 0x%0h", what, want, got));
+  endfunction
+
+  task automatic group_open(string name);
+    group_name = name;
+    group_errors = errors;
+  endtask
+
+  task automatic group_close(string detail);
+    if (errors == group_errors)
+      $display("CHECK %-30s ok    %s", group_name, detail);
+    else
+      $display("CHECK %-30s FAIL  %0d mismatches  %s", group_name, errors - group_errors, detail);
+  endtask
+
+  task automatic finish_run();
+    chn_report();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL: %0d mismatches in run %s", errors, test_name);
+      $error("run %s failed", test_name);
+    end
+    $finish;
+  endtask
+
+  // Watchdog
+  initial begin : watchdog
+    forever begin
+      #1000.0;
+      if ($realtime > watchdog_ns) begin
+        fail($sformatf("watchdog: run %s still going at %0.0f ns", test_name, $realtime));
+        $display("BENCH FAIL: watchdog");
+        $error("watchdog expired");
+        $finish;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Case vectors
+  // ==========================================================================
+
+  logic [63:0]  smp_mem [SAMPLE_MAX];
+  logic [255:0] chn_mem [CHN_MAX];
+  logic [71:0]  rec_mem [REC_MAX];
+  logic [71:0]  idx_mem [INDEX_MAX];
+  logic [63:0]  rpl_mem [RPL_MAX];
+  int           smp_count;
+  int           chn_count;
+  int           rec_count;
+  int           cand_count;
+  int           rpl_count;
+  bit           have_chn;
+  bit           have_rpl;
+
+  string        case_name = "";
+  int           case_delay;
+  int           case_scale;
+  bit           case_replay;
+  int           case_rpl_channel;
+  int           case_rpl_lag;
+  int           case_coefs [32];
+
+  function automatic bit file_exists(string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      return 1'b0;
+    $fclose(fd);
+    return 1'b1;
+  endfunction
+
+  // Case table of the vector generator
+  task automatic case_settings(string name);
+    case_delay = 32;
+    case_scale = 26;
+    case_replay = 1'b0;
+    case_rpl_channel = 0;
+    case_rpl_lag = 0;
+    case_coefs = DEFAULT_COEFS;
+    case (name)
+      "chan_coef":      case_coefs = SKEWED_COEFS;
+      "dwell32":        begin case_replay = 1'b1; case_rpl_channel = 3; case_rpl_lag = 5; end
+      "dwell_workload": case_delay = 640;
+      "delays_d0":      begin case_delay = 0; case_replay = 1'b1; case_rpl_channel = 7; case_rpl_lag = -32; end
+      "delays_d31":     begin case_delay = 31; case_replay = 1'b1; case_rpl_channel = 0; case_rpl_lag = 31; end
+      "delays_d641":    case_delay = 641;
+      "scale0":         case_scale = 0;
+      "sat": begin
+        foreach (case_coefs[j])
+          case_coefs[j] = BOXCAR_COEF;
+        case_scale = 20;
+        case_replay = 1'b1;
+        case_rpl_channel = 0;
+        case_rpl_lag = 7;
+      end
+      default: ;
+    endcase
+  endtask
+
+  task automatic load_case(string name);
+    string dir;
+    dir = {cases_dir, "/", name, "/"};
+    case_name = name;
+    case_settings(name);
+
+    foreach (smp_mem[i])
+      smp_mem[i] = '1;
+    foreach (chn_mem[i])
+      chn_mem[i] = '1;
+    foreach (rec_mem[i])
+      rec_mem[i] = '1;
+    foreach (idx_mem[i])
+      idx_mem[i] = '1;
+    foreach (rpl_mem[i])
+      rpl_mem[i] = '1;
+
+    if (!file_exists({dir, "samples.hex"})) begin
+      fail($sformatf("case %s: %ssamples.hex missing", name, dir));
+      finish_run();
+    end
+    $readmemh({dir, "samples.hex"}, smp_mem);
+    have_chn = file_exists({dir, "chn.hex"});
+    if (have_chn)
+      $readmemh({dir, "chn.hex"}, chn_mem);
+    if (file_exists({dir, "rec_index.hex"})) begin
+      $readmemh({dir, "rec_index.hex"}, idx_mem);
+      $readmemh({dir, "rec.hex"}, rec_mem);
+    end
+    have_rpl = file_exists({dir, "rpl.hex"});
+    if (have_rpl)
+      $readmemh({dir, "rpl.hex"}, rpl_mem);
+
+    smp_count = 0;
+    while (smp_count < SAMPLE_MAX && smp_mem[smp_count][63:40] == 0)
+      smp_count++;
+    chn_count = 0;
+    while (chn_count < CHN_MAX && chn_mem[chn_count][255:192] == 0)
+      chn_count++;
+    rec_count = 0;
+    while (rec_count < REC_MAX && rec_mem[rec_count][71:64] == 0)
+      rec_count++;
+    cand_count = 0;
+    while (cand_count < INDEX_MAX && idx_mem[cand_count][71:64] == 0)
+      cand_count++;
+    rpl_count = 0;
+    while (rpl_count < RPL_MAX && rpl_mem[rpl_count][63:50] == 0)
+      rpl_count++;
+    if (case_replay && !have_rpl)
+      fail($sformatf("case %s: rpl.hex missing", name));
+    $display("CASE  %s: %0d samples, %0d chn lines, %0d candidates, %0d records, %0d replay beats",
+             name, smp_count, chn_count, cand_count, rec_count, rpl_count);
+  endtask
+
+  // ==========================================================================
+  // Register ring
+  // ==========================================================================
+
+  typedef logic [7:0] byte_queue_t [$];
+
+  typedef struct {
+    bit         answered;
+    logic [7:0] status;
+    logic [15:0] rdata;
+  } reply_t;
+
+  bit     byte4_flag = 1'b0;
+  longint byte4_cycle = 0;
+  bit     ring_busy = 1'b0;
+
+  // Core edge count at the ring edge that samples byte 4 of a marked frame
+  always @(posedge ring_clk)
+    if (byte4_flag) begin
+      byte4_cycle = cycle;
+      byte4_flag = 1'b0;
+    end
+
+  always @(negedge ring_clk)
+    if (!ring_rst_n && ring_out_frame !== 1'b0)
+      fail("ring_out_frame high during ring reset");
+
+  task automatic ring_frame(input byte_queue_t tx, output byte_queue_t rx, input bit mark);
+    rx = {};
+    ring_busy = 1'b1;
+    for (int i = 0; i < tx.size() + 6; i++) begin
+      @(negedge ring_clk);
+      if (ring_out_frame === 1'b1)
+        rx.push_back(ring_out_data);
+      if (i < tx.size()) begin
+        ring_in_frame = 1'b1;
+        ring_in_data = tx[i];
+        if (mark && i == 4)
+          byte4_flag = 1'b1;
+      end else begin
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'($urandom);
+      end
+    end
+    ring_busy = 1'b0;
+  endtask
+
+  // One frame; strict accesses must be answered with done alone
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] wdata,
+                             input logic [7:0] hop, input bit mark, input bit strict,
+                             output reply_t reply);
+    byte_queue_t tx;
+    byte_queue_t rx;
+    int length;
+    logic [7:0] want;
+
+    length = 12 + ((($urandom % 4) == 0) ? int'($urandom % 4) : 0);
+    for (int i = 0; i < length; i++)
+      tx.push_back(8'($urandom));
+    tx[0] = hop;
+    tx[1] = {7'b0, write};
+    tx[2] = address;
+    tx[3] = wdata[15:8];
+    tx[4] = wdata[7:0];
+    ring_frame(tx, rx, mark);
+
+    reply.answered = (rx.size() == length);
+    reply.status = 8'h00;
+    reply.rdata = 16'h0000;
+    if (!reply.answered) begin
+      if (strict)
+        fail($sformatf("ring frame to 0x%02h: %0d bytes out for %0d in", address, rx.size(), length));
+      return;
+    end
+
+    for (int i = 0; i < length; i++) begin
+      if (i == 0)
+        want = (hop == 8'h00) ? 8'hFF : hop - 8'h01;
+      else if (hop == 8'h00 && i == 11)
+        want = {4'h0, rx[11][3:0]};
+      else if (hop == 8'h00 && !write && (i == 8 || i == 9))
+        want = rx[i];
+      else
+        want = tx[i];
+      if (rx[i] != want)
+        fail($sformatf("ring frame to 0x%02h hop %0d: byte %0d out 0x%02h, expected 0x%02h",
+                       address, hop, i, rx[i], want));
+    end
+    if (hop == 8'h00) begin
+      reply.status = rx[11];
+      reply.rdata = {rx[8], rx[9]};
+    end
+    if (strict && hop == 8'h00 && reply.status != RS_DONE)
+      fail($sformatf("%s 0x%02h: status 0x%02h, expected done", write ? "write" : "read", address, reply.status));
+  endtask
+
+  task automatic reg_write(input logic [7:0] address, input logic [15:0] data);
+    reply_t reply;
+    ring_access(1'b1, address, data, 8'h00, 1'b0, 1'b1, reply);
+  endtask
+
+  task automatic reg_write_marked(input logic [7:0] address, input logic [15:0] data, output longint start);
+    reply_t reply;
+    ring_access(1'b1, address, data, 8'h00, 1'b1, 1'b1, reply);
+    start = byte4_cycle + 1;
+  endtask
+
+  task automatic reg_read(input logic [7:0] address, output logic [15:0] data);
+    reply_t reply;
+    ring_access(1'b0, address, 16'h0000, 8'h00, 1'b0, 1'b1, reply);
+    data = reply.rdata;
+  endtask
+
+  task automatic reg_expect(input logic [7:0] address, input logic [15:0] want, input string name);
+    logic [15:0] got;
+    reg_read(address, got);
+    if (got != want)
+      fail($sformatf("register %s (0x%02h): expected 0x%04h, got 0x%04h", name, address, want, got));
+  endtask
+
+  task automatic status_expect(input logic [15:0] want, input logic [15:0] mask, input string when);
+    logic [15:0] got;
+    reg_read(REG_STATUS, got);
+    if ((got & mask) != (want & mask))
+      fail($sformatf("STATUS %s: expected 0x%04h under mask 0x%04h, got 0x%04h", when, want, mask, got));
+  endtask
+
+  task automatic status_clear();
+    reg_write(REG_STATUS, STICKY_MASK);
+  endtask
+
+  task automatic write_replay(input int channel, input int lag);
+    logic [5:0] lag_bits;
+    lag_bits = 6'(lag);
+    reg_write(REG_REPLAY, {2'b00, lag_bits, 5'b00000, 3'(channel)});
+  endtask
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // kind 0 core, 1 ring, 2 both
+  function automatic string reset_name(int kind);
+    case (kind)
+      0: return "rst_n";
+      1: return "ring_rst_n";
+      default: return "both resets";
+    endcase
+  endfunction
+
+  task automatic pulse_reset(input int kind, input real length);
+    if (kind != 1)
+      rst_n = 1'b0;
+    if (kind != 0)
+      ring_rst_n = 1'b0;
+    #(length);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+  endtask
+
+  // The two-stage synchronizer releases the logic at the second ring edge
+  // after the pin, so the first usable ring cycle starts there.
+  task automatic wait_after_reset();
+    @(posedge ring_clk);
+    @(posedge ring_clk);
+  endtask
+
+  always @(negedge ring_rst_n) begin
+    #1.0;
+    if (!ring_rst_n && ring_out_frame !== 1'b0)
+      fail("ring_out_frame not low right after ring_rst_n asserted");
+  end
+
+  // ==========================================================================
+  // Sample driver and ingress reference
+  // ==========================================================================
+
+  typedef struct {
+    logic [191:0] channels;
+    longint       last_edge;
+    int           number;
+    int           vec_line;
+  } frame_t;
+
+  bit          drv_on = 1'b0;
+  bit          drv_noise = 1'b0;
+  bit          drv_b_late = 1'b0;
+  int          drv_gap_pct = 0;
+  int          drv_next [2];
+  int          drv_req = 0;
+  bit          drv_overrun_req [2];
+  longint      sync_edge = -10;
+  int          sync_kind = 0;
+  longint      miss_until = -10;
+
+  bit          path_synced [2];
+  bit          sync_pend [2];
+  int          frame_pos [2];
+  int          frame_count [2];
+  int          a_count = 0;
+  bit          stream_vector [2];
+  bit          stream_clean [2];
+  logic [19:0] hist [2][32];
+  int          hist_len [2];
+  longint      last_accept_edge [2];
+  int          ref_coefs [32];
+  bit          coef_match = 1'b1;
+  int          miss_seen = 0;
+  int          overrun_sent = 0;
+  frame_t      frames_a [$];
+  frame_t      frames_b [$];
+
+  function automatic void ingress_reset();
+    for (int p = 0; p < 2; p++) begin
+      path_synced[p] = 1'b0;
+      sync_pend[p] = 1'b0;
+      frame_pos[p] = 0;
+      frame_count[p] = 0;
+      hist_len[p] = 0;
+      last_accept_edge[p] = -10;
+      stream_vector[p] = 1'b0;
+      drv_overrun_req[p] = 1'b0;
+      for (int j = 0; j < 32; j++)
+        hist[p][j] = '0;
+    end
+    a_count = 0;
+    ref_coefs = DEFAULT_COEFS;
+    coef_match = (case_coefs == DEFAULT_COEFS);
+    frames_a.delete();
+    frames_b.delete();
+  endfunction
+
+  function automatic void accept_sample(int p, logic [19:0] value, longint edge_number);
+    frame_t frame;
+    if (sync_pend[p] && edge_number <= sync_edge + 1) begin
+      sync_pend[p] = 1'b0;
+      path_synced[p] = 1'b1;
+      frame_pos[p] = 0;
+      frame_count[p] = 0;
+      stream_vector[p] = (sync_kind == 1);
+      stream_clean[p] = (hist_len[p] == 0);
+      if (p == 0)
+        a_count = 0;
+    end
+    if (!path_synced[p])
+      return;
+
+    last_accept_edge[p] = edge_number;
+    for (int j = 31; j > 0; j--)
+      hist[p][j] = hist[p][j - 1];
+    hist[p][0] = value;
+    hist_len[p]++;
+    if (p == 0)
+      a_count++;
+    frame_pos[p]++;
+
+    if (frame_pos[p] == 8) begin
+      frame.channels = channelize(hist[p], ref_coefs);
+      frame.last_edge = edge_number;
+      frame.number = frame_count[p];
+      frame.vec_line = -1;
+      if (have_chn && coef_match && stream_vector[p] && (stream_clean[p] || frame_count[p] >= 3)
+          && 2 * frame_count[p] + p < chn_count)
+        frame.vec_line = 2 * frame_count[p] + p;
+      if (p == 0)
+        frames_a.push_back(frame);
+      else
+        frames_b.push_back(frame);
+      frame_count[p]++;
+      frame_pos[p] = 0;
+    end
+  endfunction
+
+  // Inputs change at the falling edge and are sampled at the next rising
+  // edge, whose number is cycle + 1.
+  always @(negedge clk) begin : sample_driver
+    longint      edge_number;
+    bit          a_slot;
+    bit          b_slot;
+    bit          sync;
+    bit          in_window;
+    bit          va;
+    bit          vb;
+    bit          ga;
+    bit          gb;
+    logic [19:0] da;
+    logic [19:0] db;
+
+    edge_number = cycle + 1;
+    if (!rst_n)
+      ingress_reset();
+
+    for (int p = 0; p < 2; p++)
+      if (sync_pend[p] && edge_number > sync_edge + 1) begin
+        sync_pend[p] = 1'b0;
+        path_synced[p] = 1'b0;
+        miss_seen++;
+      end
+
+    a_slot = (edge_number % 2) == 0;
+    b_slot = ((edge_number + longint'(drv_b_late)) % 2) == 0;
+    sync = 1'b0;
+    if ((drv_on || drv_noise) && drv_req != 0 && a_slot) begin
+      sync = 1'b1;
+      sync_edge = edge_number;
+      sync_kind = drv_req;
+      drv_req = 0;
+      sync_pend[0] = 1'b1;
+      sync_pend[1] = 1'b1;
+      if (sync_kind == 1) begin
+        drv_next[0] = 0;
+        drv_next[1] = 0;
+        drv_on = 1'b1;
+        drv_noise = 1'b0;
+      end
+      miss_until = (sync_kind == 3) ? edge_number + 1 : -10;
+    end
+    in_window = edge_number <= sync_edge + 1;
+
+    va = a_slot && ((drv_on && drv_next[0] < smp_count) || drv_noise);
+    vb = b_slot && ((drv_on && drv_next[1] < smp_count) || drv_noise) && edge_number > miss_until;
+    if (drv_gap_pct > 0 && !in_window) begin
+      if (($urandom % 100) < drv_gap_pct)
+        va = 1'b0;
+      if (($urandom % 100) < drv_gap_pct)
+        vb = 1'b0;
+    end
+    da = (drv_on && drv_next[0] < smp_count) ? smp_mem[drv_next[0]][39:20] : 20'($urandom);
+    db = (drv_on && drv_next[1] < smp_count) ? smp_mem[drv_next[1]][19:0] : 20'($urandom);
+
+    // An extra valid right after an accepted one must be dropped
+    ga = !va && drv_overrun_req[0] && path_synced[0] && last_accept_edge[0] == edge_number - 1;
+    gb = !vb && drv_overrun_req[1] && path_synced[1] && last_accept_edge[1] == edge_number - 1;
+
+    smp_sync = sync;
+    smp_a_valid = va || ga;
+    smp_b_valid = vb || gb;
+    {smp_a_i, smp_a_q} = va ? da : 20'($urandom);
+    {smp_b_i, smp_b_q} = vb ? db : 20'($urandom);
+
+    if (va) begin
+      if (drv_on)
+        drv_next[0]++;
+      accept_sample(0, da, edge_number);
+    end
+    if (vb) begin
+      if (drv_on)
+        drv_next[1]++;
+      accept_sample(1, db, edge_number);
+    end
+    if (ga) begin
+      drv_overrun_req[0] = 1'b0;
+      overrun_sent++;
+    end
+    if (gb) begin
+      drv_overrun_req[1] = 1'b0;
+      overrun_sent++;
+    end
+  end
+
+  function automatic bit stream_done();
+    return drv_next[0] >= smp_count && drv_next[1] >= smp_count;
+  endfunction
+
+  // kind 1 restarts the case file with the sync, 2 syncs in place,
+  // 3 syncs in place with no B valid in the two sync cycles
+  task automatic stream_sync(input int kind);
+    drv_req = kind;
+    while (drv_req != 0)
+      @(negedge clk);
+    repeat (2)
+      @(negedge clk);
+  endtask
+
+  task automatic stream_start(input bit b_late, input int gap_pct);
+    drv_b_late = b_late;
+    drv_gap_pct = gap_pct;
+    drv_noise = 1'b1;
+    repeat (4)
+      @(negedge clk);
+    stream_sync(1);
+  endtask
+
+  task automatic wait_a_frames(input int count);
+    while (!(path_synced[0] && frame_count[0] >= count))
+      @(negedge clk);
+  endtask
+
+  task automatic wait_stream_end();
+    while (!stream_done())
+      @(negedge clk);
+    repeat (80)
+      @(negedge clk);
+  endtask
+
+  // ==========================================================================
+  // Channelized stream monitor
+  // ==========================================================================
+
+  int     chn_next [2];
+  longint chn_last [2];
+  frame_t chn_cur [2];
+  int     chn_frames [2];
+  int     chn_vec_frames [2];
+  int     chn_sat = 0;
+  int     latency = -1;
+  int     ref_vs_vec = 0;
+
+  function automatic int frames_size(int p);
+    return (p == 0) ? frames_a.size() : frames_b.size();
+  endfunction
+
+  function automatic frame_t frames_front(int p);
+    return (p == 0) ? frames_a[0] : frames_b[0];
+  endfunction
+
+  function automatic frame_t frames_pop(int p);
+    return (p == 0) ? frames_a.pop_front() : frames_b.pop_front();
+  endfunction
+
+  function automatic void chn_check(int p, logic valid, logic [2:0] index, logic [11:0] vi, logic [11:0] vq);
+    string       path;
+    frame_t      frame;
+    int          channel;
+    int          lat;
+    logic [23:0] got;
+    logic [23:0] want;
+    logic [23:0] vec;
+
+    path = (p == 0) ? "A" : "B";
+    if (!valid) begin
+      if (chn_next[p] != 0 && cycle >= chn_last[p] + 2) begin
+        fail($sformatf("chn %s frame %0d: channel %0d missing", path, chn_cur[p].number, chn_next[p]));
+        chn_next[p] = 0;
+      end
+      if (chn_next[p] == 0 && frames_size(p) > 0) begin
+        frame = frames_front(p);
+        if (cycle > frame.last_edge + ((latency >= 0) ? latency : 42) - 14) begin
+          fail($sformatf("chn %s frame %0d: not seen by edge %0d (last sample at edge %0d)",
+                         path, frame.number, cycle, frame.last_edge));
+          frame = frames_pop(p);
+        end
+      end
+      return;
+    end
+
+    if (chn_next[p] == 0) begin
+      if (frames_size(p) == 0) begin
+        fail($sformatf("chn_%s_valid at edge %0d with no frame due", (p == 0) ? "a" : "b", cycle));
+        return;
+      end
+      chn_cur[p] = frames_pop(p);
+    end else if (cycle != chn_last[p] + 2) begin
+      fail($sformatf("chn %s frame %0d channel %0d: %0d cycles after the previous channel",
+                     path, chn_cur[p].number, chn_next[p], cycle - chn_last[p]));
+    end
+
+    channel = chn_next[p];
+    if (index != 3'(channel))
+      fail($sformatf("chn %s frame %0d: index %0d, expected %0d", path, chn_cur[p].number, index, channel));
+
+    lat = int'(cycle - chn_cur[p].last_edge) + 2 * (7 - channel);
+    if (latency < 0) begin
+      latency = lat;
+      if (lat > 42)
+        fail($sformatf("channelizer latency L = %0d, above 42", lat));
+    end else if (lat != latency) begin
+      fail($sformatf("chn %s frame %0d channel %0d: latency %0d, expected %0d",
+                     path, chn_cur[p].number, channel, lat, latency));
+    end
+
+    got = {vi, vq};
+    want = chn_cur[p].channels[24 * channel +: 24];
+    if (got != want)
+      fail($sformatf("chn %s frame %0d channel %0d: expected I %0d Q %0d, got I %0d Q %0d",
+                     path, chn_cur[p].number, channel, $signed(want[23:12]), $signed(want[11:0]),
+                     $signed(vi), $signed(vq)));
+    if (chn_cur[p].vec_line >= 0) begin
+      vec = chn_mem[chn_cur[p].vec_line][24 * channel +: 24];
+      if (got != vec)
+        fail($sformatf("chn %s frame %0d channel %0d: chn.hex line %0d has I %0d Q %0d, got I %0d Q %0d",
+                       path, chn_cur[p].number, channel, chn_cur[p].vec_line, $signed(vec[23:12]),
+                       $signed(vec[11:0]), $signed(vi), $signed(vq)));
+      if (want != vec)
+        ref_vs_vec++;
+      if (want != vec && ref_vs_vec <= 3)
+        fail($sformatf("bench reference differs from chn.hex line %0d channel %0d", chn_cur[p].vec_line, channel));
+    end
+    if (vi == 12'h7FF || vi == 12'h800 || vq == 12'h7FF || vq == 12'h800)
+      chn_sat++;
+
+    chn_last[p] = cycle;
+    if (channel == 7) begin
+      chn_next[p] = 0;
+      chn_frames[p]++;
+      if (chn_cur[p].vec_line >= 0)
+        chn_vec_frames[p]++;
+    end else begin
+      chn_next[p] = channel + 1;
+    end
+  endfunction
+
+  always @(negedge clk) begin : chn_monitor
+    if (!rst_n) begin
+      if (chn_a_valid || chn_b_valid)
+        fail("chn valid while rst_n is low");
+      frames_a.delete();
+      frames_b.delete();
+      chn_next[0] = 0;
+      chn_next[1] = 0;
+    end else begin
+      chn_check(0, chn_a_valid, chn_a_index, chn_a_i, chn_a_q);
+      chn_check(1, chn_b_valid, chn_b_index, chn_b_i, chn_b_q);
+    end
+  end
+
+  task automatic chn_drain();
+    repeat (60)
+      @(negedge clk);
+    if (frames_a.size() != 0 || frames_b.size() != 0 || chn_next[0] != 0 || chn_next[1] != 0)
+      fail($sformatf("chn stream: %0d A and %0d B frames still due", frames_a.size(), frames_b.size()));
+  endtask
+
+  function automatic void chn_report();
+    if (chn_frames[0] + chn_frames[1] > 0)
+      $display("CHECK %-30s %s  A %0d frames (%0d against chn.hex), B %0d (%0d), L = %0d",
+               "chn stream", (errors == 0) ? "ok  " : "seen", chn_frames[0], chn_vec_frames[0],
+               chn_frames[1], chn_vec_frames[1], latency);
+  endfunction
+
+  // ==========================================================================
+  // East stream monitors
+  // ==========================================================================
+
+  // ready modes: 0 low, 1 high, 2 random
+  int          det_mode = 1;
+  logic [63:0] det_q [$];
+  longint      det_edge_q [$];
+  bit          det_prev_valid = 1'b0;
+  bit          det_prev_taken = 1'b0;
+  logic [63:0] det_prev_data;
+
+  int          rpl_mode = 1;
+  int          rpl_hold = -1;
+  logic [49:0] rpl_q [$];
+  bit          rpl_prev_valid = 1'b0;
+  bit          rpl_prev_taken = 1'b0;
+  logic [49:0] rpl_prev_beat;
+
+  function automatic bit ready_draw(int mode);
+    case (mode)
+      0: return 1'b0;
+      1: return 1'b1;
+      default: return ($urandom % 3) != 0;
+    endcase
+  endfunction
+
+  always @(negedge clk) begin : det_monitor
+    bit ready;
+    ready = ready_draw(det_mode);
+    det_ready = ready;
+    if (!rst_n) begin
+      if (det_valid)
+        fail("det_valid while rst_n is low");
+      det_prev_valid = 1'b0;
+    end else begin
+      if (det_prev_valid && !det_prev_taken) begin
+        if (!det_valid)
+          fail("det_valid fell before the record was accepted");
+        else if (det_data != det_prev_data)
+          fail("det_data changed while stalled");
+      end
+      if (det_valid && ready) begin
+        det_q.push_back(det_data);
+        det_edge_q.push_back(cycle + 1);
+      end
+      det_prev_valid = det_valid;
+      det_prev_taken = ready;
+      det_prev_data = det_data;
+    end
+  end
+
+  always @(negedge clk) begin : rpl_monitor
+    bit          ready;
+    logic [49:0] beat;
+    ready = ready_draw(rpl_mode);
+    if (rpl_hold >= 0 && rpl_q.size() >= rpl_hold)
+      ready = 1'b0;
+    rpl_ready = ready;
+    beat = {rpl_last, rpl_path, rpl_data};
+    if (!rst_n) begin
+      if (rpl_valid)
+        fail("rpl_valid while rst_n is low");
+      rpl_prev_valid = 1'b0;
+    end else begin
+      if (rpl_prev_valid && !rpl_prev_taken) begin
+        if (!rpl_valid)
+          fail("rpl_valid fell before the beat was accepted");
+        else if (beat != rpl_prev_beat)
+          fail("rpl beat changed while stalled");
+      end
+      if (rpl_valid && ready)
+        rpl_q.push_back(beat);
+      rpl_prev_valid = rpl_valid;
+      rpl_prev_taken = ready;
+      rpl_prev_beat = beat;
+    end
+  end
+
+  // ==========================================================================
+  // Dwell and replay
+  // ==========================================================================
+
+  int base_low;
+  int base_high;
+
+  function automatic int start_frame(int base, int delay);
+    return (delay >= 32) ? base : base + 32 - delay;
+  endfunction
+
+  function automatic int find_candidate(longint frame);
+    for (int c = 0; c < cand_count; c++)
+      if (longint'(idx_mem[c][63:32]) == frame)
+        return c;
+    return -1;
+  endfunction
+
+  function automatic int target_base();
+    int low;
+    int high;
+    int offset;
+    low = 1 << 30;
+    high = -1;
+    offset = (case_delay >= 32) ? 0 : 32 - case_delay;
+    for (int c = 0; c < cand_count; c++) begin
+      if (int'(idx_mem[c][63:32]) - offset < low)
+        low = int'(idx_mem[c][63:32]) - offset;
+      if (int'(idx_mem[c][63:32]) - offset > high)
+        high = int'(idx_mem[c][63:32]) - offset;
+    end
+    base_low = low;
+    base_high = high;
+    return (low + high) / 2;
+  endfunction
+
+  // Formula of the dwell time, in cycles
+  function automatic int dwell_formula(int delay);
+    int d;
+    d = (delay > 32) ? delay : 32;
+    return 16 * (d + 223) + 8 * ((64 + LANES - 1) / LANES) * (192 + REFILL) + 100;
+  endfunction
+
+  task automatic configure_case();
+    reg_write(REG_DELAY, 16'(case_delay));
+    reg_write(REG_SCALE, 16'(case_scale));
+    if (case_replay)
+      write_replay(case_rpl_channel, case_rpl_lag);
+    if (case_coefs != DEFAULT_COEFS) begin
+      for (int j = 0; j < 32; j++)
+        reg_write(REG_COEF + 8'(j), 16'(case_coefs[j]));
+      ref_coefs = case_coefs;
+    end
+    coef_match = 1'b1;
+  endtask
+
+  // Issue the dwell so that its base lands near the middle of the window
+  task automatic dwell_command(output longint start);
+    int base;
+    base = target_base();
+    wait_a_frames(base - 1);
+    det_q.delete();
+    det_edge_q.delete();
+    reg_write_marked(REG_CONTROL, 16'h0001, start);
+  endtask
+
+  task automatic status_wait(input int bit_index, input bit value, input int timeout, input string what);
+    logic [15:0] status;
+    longint      t0;
+    t0 = cycle;
+    forever begin
+      reg_read(REG_STATUS, status);
+      if (status[bit_index] == value)
+        return;
+      if (cycle - t0 > timeout) begin
+        fail($sformatf("STATUS bit %0d not %0d after %0d cycles (%s)", bit_index, value, timeout, what));
+        return;
+      end
+      repeat (200)
+        @(negedge clk);
+    end
+  endtask
+
+  task automatic dwell_wait();
+    status_wait(ST_DWELL_BUSY, 1'b0, 60000, "dwell end");
+  endtask
+
+  // Records of the last dwell against its candidate; returns the candidate
+  task automatic dwell_check(input string label, input int delivered, output int cand,
+                             output longint last_edge);
+    logic [15:0] lo;
+    logic [15:0] hi;
+    logic [15:0] cycles_reg;
+    longint      stamp;
+    int          first;
+    int          count;
+    int          want;
+    longint      t0;
+
+    reg_read(REG_TIME_LO, lo);
+    reg_read(REG_TIME_HI, hi);
+    reg_read(REG_DWELL_CYCLES, cycles_reg);
+    stamp = {hi, lo};
+    cand = -1;
+    last_edge = 0;
+    if (stamp % 8 != 0)
+      fail($sformatf("%s: timestamp %0d not a multiple of 8", label, stamp));
+    cand = find_candidate(stamp / 8);
+    if (cand < 0) begin
+      fail($sformatf("%s: start frame %0d (TIME %0d) outside the candidate window", label, stamp / 8, stamp));
+      return;
+    end
+    first = int'(idx_mem[cand][31:16]);
+    count = int'(idx_mem[cand][15:0]);
+    want = (delivered >= 0 && delivered < count) ? delivered : count;
+
+    t0 = cycle;
+    while (det_q.size() < want && cycle - t0 < 8 * want + 4000)
+      @(negedge clk);
+    repeat (200)
+      @(negedge clk);
+    if (det_q.size() != want)
+      fail($sformatf("%s: %0d records at det port, expected %0d", label, det_q.size(), want));
+    for (int i = 0; i < want && i < det_q.size(); i++)
+      if (det_q[i] != rec_mem[first + i][63:0])
+        fail($sformatf("%s record %0d: expected %016h, got %016h", label, i, rec_mem[first + i][63:0], det_q[i]));
+    if (want > 0 && det_q.size() >= want)
+      last_edge = det_edge_q[want - 1];
+    det_q.delete();
+    det_edge_q.delete();
+    $display("DWELL %s: D %0d scale %0d, start frame %0d, %0d records, DWELL_CYCLES %0d",
+             label, case_delay, case_scale, stamp / 8, count, cycles_reg);
+  endtask
+
+  task automatic replay_check(input string label, input int cand);
+    longint t0;
+    int     first;
+    int     sat8;
+    t0 = cycle;
+    while (rpl_q.size() < BEATS && cycle - t0 < 20 * BEATS + 4000)
+      @(negedge clk);
+    repeat (100)
+      @(negedge clk);
+    if (rpl_q.size() != BEATS)
+      fail($sformatf("%s: %0d replay beats, expected %0d", label, rpl_q.size(), BEATS));
+    first = cand * BEATS;
+    sat8 = 0;
+    for (int i = 0; i < BEATS && i < rpl_q.size(); i++) begin
+      if (rpl_q[i] != rpl_mem[first + i][49:0])
+        fail($sformatf("%s beat %0d: expected last %0d path %0d data %012h, got last %0d path %0d data %012h",
+                       label, i, rpl_mem[first + i][49], rpl_mem[first + i][48], rpl_mem[first + i][47:0],
+                       rpl_q[i][49], rpl_q[i][48], rpl_q[i][47:0]));
+      for (int k = 0; k < 6; k++)
+        if (rpl_q[i][8 * k +: 8] == 8'h7F || rpl_q[i][8 * k +: 8] == 8'h80)
+          sat8++;
+    end
+    rpl_q.delete();
+    $display("REPLAY %s: channel %0d lag %0d, %0d beats, %0d bytes at 8-bit limits",
+             label, case_rpl_channel, case_rpl_lag, BEATS, sat8);
+  endtask
+
+  // ==========================================================================
+  // Run steps
+  // ==========================================================================
+
+  task automatic power_on_reset();
+    rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    ring_rst_n = 1'b1;
+    wait_after_reset();
+  endtask
+
+  task automatic start_run(input string name);
+    if (name != "")
+      load_case(name);
+    else
+      case_settings("");
+    ingress_reset();
+    power_on_reset();
+  endtask
+
+  task automatic check_defaults(input string when);
+    reg_expect(REG_ID, ID_VALUE, {"ID ", when});
+    reg_expect(REG_CONTROL, 16'h0000, {"CONTROL ", when});
+    reg_expect(REG_STATUS, 16'h0000, {"STATUS ", when});
+    reg_expect(REG_DELAY, 16'd32, {"DELAY ", when});
+    reg_expect(REG_SCALE, 16'd26, {"SCALE ", when});
+    reg_expect(REG_REPLAY, 16'h0000, {"REPLAY ", when});
+    reg_expect(REG_LIST_COUNT, 16'h0000, {"LIST_COUNT ", when});
+    reg_expect(REG_LIST_DROPS, 16'h0000, {"LIST_DROPS ", when});
+    reg_expect(REG_SAMPLE_HI, 16'h0000, {"SAMPLE_HI ", when});
+    reg_expect(REG_SAMPLE_LO, 16'h0000, {"SAMPLE_LO ", when});
+    reg_expect(REG_TIME_LO, 16'h0000, {"TIME_LO ", when});
+    reg_expect(REG_TIME_HI, 16'h0000, {"TIME_HI ", when});
+    reg_expect(REG_DWELL_CYCLES, 16'h0000, {"DWELL_CYCLES ", when});
+    for (int j = 0; j < 32; j++)
+      reg_expect(REG_COEF + 8'(j), 16'(DEFAULT_COEFS[j]), $sformatf("COEF%0d %s", j, when));
+  endtask
+
+  task automatic run_dwell_case(input string label, input bit with_replay, output int cand);
+    longint start;
+    longint last_edge;
+    dwell_command(start);
+    dwell_wait();
+    dwell_check(label, -1, cand, last_edge);
+    if (with_replay && case_replay && cand >= 0) begin
+      reg_write(REG_CONTROL, 16'h0002);
+      replay_check(label, cand);
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // ---- chan: channelizer, default taps, valids in phase ----
+  task automatic run_chan();
+    logic [15:0] value;
+    reply_t      reply;
+    watchdog_ns = 200.0e3;
+    start_run("chan");
+
+    group_open("register reset values");
+    check_defaults("after reset");
+    for (int address = 8'h0D; address < 8'h10; address++)
+      reg_expect(8'(address), 16'h0000, "unused");
+    reg_expect(8'h30, 16'h0000, "unused 0x30");
+    reg_expect(8'hFF, 16'h0000, "unused 0xFF");
+    group_close("");
+
+    group_open("register access rules");
+    reg_write(REG_DELAY, 16'hFFFF);
+    reg_expect(REG_DELAY, 16'h0FFF, "DELAY width");
+    reg_write(REG_SCALE, 16'hFFFF);
+    reg_expect(REG_SCALE, 16'h00FF, "SCALE width");
+    reg_write(REG_REPLAY, 16'hFFFF);
+    reg_expect(REG_REPLAY, 16'h3F07, "REPLAY width");
+    reg_write(REG_COEF + 8'd31, 16'h8001);
+    reg_expect(REG_COEF + 8'd31, 16'h8001, "COEF31");
+    reg_write(REG_ID, 16'h1234);
+    reg_write(REG_LIST_COUNT, 16'h00AA);
+    reg_write(REG_SAMPLE_LO, 16'h5555);
+    reg_write(REG_TIME_LO, 16'h5555);
+    reg_write(REG_TIME_HI, 16'hAAAA);
+    reg_write(REG_DWELL_CYCLES, 16'h7777);
+    reg_write(8'h0E, 16'hBEEF);
+    reg_write(8'h40, 16'hBEEF);
+    reg_expect(REG_ID, ID_VALUE, "ID after write");
+    reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after write");
+    reg_expect(REG_SAMPLE_LO, 16'h0000, "SAMPLE_LO after write");
+    reg_expect(REG_TIME_LO, 16'h0000, "TIME_LO after write");
+    reg_expect(REG_TIME_HI, 16'h0000, "TIME_HI after write");
+    reg_expect(REG_DWELL_CYCLES, 16'h0000, "DWELL_CYCLES after write");
+    reg_expect(8'h0E, 16'h0000, "unused 0x0E after write");
+    reg_expect(8'h40, 16'h0000, "unused 0x40 after write");
+    reg_expect(REG_CONTROL, 16'h0000, "CONTROL reads 0");
+    reg_write(REG_DELAY, 16'd32);
+    reg_write(REG_SCALE, 16'd26);
+    reg_write(REG_REPLAY, 16'h0000);
+    reg_write(REG_COEF + 8'd31, 16'(DEFAULT_COEFS[31]));
+    group_close("");
+
+    group_open("ring forwarding");
+    ring_access(1'b1, REG_DELAY, 16'h0123, 8'h01, 1'b0, 1'b1, reply);
+    ring_access(1'b0, REG_ID, 16'h0000, 8'h02, 1'b0, 1'b1, reply);
+    ring_access(1'b1, REG_SCALE, 16'h0055, 8'h80, 1'b0, 1'b1, reply);
+    ring_access(1'b0, REG_ID, 16'h0000, 8'hFF, 1'b0, 1'b1, reply);
+    reg_expect(REG_DELAY, 16'd32, "DELAY after a frame for another node");
+    reg_expect(REG_SCALE, 16'd26, "SCALE after a frame for another node");
+    group_close("hop counts 1, 2, 128, 255");
+
+    group_open("commands before sync");
+    reg_write(REG_CONTROL, 16'h0001);
+    status_expect(16'h0100, 16'hFFFF, "after a dwell start while unsynchronized");
+    reg_write(REG_CONTROL, 16'h0002);
+    status_expect(16'h0300, 16'hFFFF, "after a replay with no capture");
+    reg_write(REG_STATUS, 16'h0100);
+    status_expect(16'h0200, 16'hFFFF, "after clearing DWELL_REFUSED");
+    reg_write(REG_STATUS, 16'h00FF);
+    status_expect(16'h0200, 16'hFFFF, "after writing 1 to the non-sticky bits");
+    reg_write(REG_STATUS, 16'h0200);
+    status_expect(16'h0000, 16'hFFFF, "after clearing REPLAY_REFUSED");
+    group_close("");
+
+    group_open("chn stream in phase with gaps");
+    stream_start(1'b0, 15);
+    wait_a_frames(4);
+    status_expect(16'h0001, 16'hFFFF, "while streaming");
+    wait_stream_end();
+    chn_drain();
+    reg_read(REG_SAMPLE_LO, value);
+    expect_equal("SAMPLE_LO after the stream", value, a_count & 16'hFFFF);
+    reg_read(REG_SAMPLE_HI, value);
+    expect_equal("SAMPLE_HI after the stream", value, (a_count >> 16) & 16'hFFFF);
+    if (chn_vec_frames[0] != smp_count / 8 || chn_vec_frames[1] != smp_count / 8)
+      fail($sformatf("chn: %0d/%0d frames checked against chn.hex, expected %0d",
+                     chn_vec_frames[0], chn_vec_frames[1], smp_count / 8));
+    group_close($sformatf("%0d samples, L = %0d", a_count, latency));
+  endtask
+
+  // ---- chan_coef: programmed taps, B one cycle after A, sync events ----
+  task automatic run_chan_coef();
+    logic [15:0] value;
+    int          earlier;
+    watchdog_ns = 300.0e3;
+    start_run("chan_coef");
+
+    group_open("coefficient programming");
+    for (int j = 0; j < 32; j++)
+      reg_write(REG_COEF + 8'(j), 16'(case_coefs[j]));
+    for (int j = 0; j < 32; j++)
+      reg_expect(REG_COEF + 8'(j), 16'(case_coefs[j]), $sformatf("COEF%0d", j));
+    ref_coefs = case_coefs;
+    coef_match = 1'b1;
+    group_close("skewed set");
+
+    group_open("chn stream B late");
+    stream_start(1'b1, 10);
+    wait_a_frames(30);
+    group_close("");
+
+    group_open("overrun");
+    drv_overrun_req[0] = 1'b1;
+    wait_a_frames(36);
+    drv_overrun_req[1] = 1'b1;
+    wait_a_frames(42);
+    if (overrun_sent != 2)
+      fail("bench: overrun valids not sent");
+    status_expect(16'h2001, 16'hFFFF, "after two dropped valids");
+    reg_write(REG_STATUS, 16'h2000);
+    status_expect(16'h0001, 16'hFFFF, "after clearing OVERRUN");
+    group_close("dropped valids leave the stream intact");
+
+    group_open("resync mid-frame");
+    wait_a_frames(60);
+    while (frame_pos[0] != 3)
+      @(negedge clk);
+    earlier = chn_frames[0] + chn_frames[1];
+    stream_sync(2);
+    wait_a_frames(16);
+    status_expect(16'h0001, 16'hFFFF, "after a resync");
+    stream_sync(1);
+    wait_a_frames(12);
+    group_close($sformatf("%0d frames since", chn_frames[0] + chn_frames[1] - earlier));
+
+    group_open("sync miss");
+    stream_sync(3);
+    wait_a_frames(8);
+    if (miss_seen != 1)
+      fail("bench: sync miss not produced");
+    status_expect(16'h1000, 16'hFFFF, "after a sync with no B valid");
+    reg_write(REG_STATUS, 16'h1000);
+    status_expect(16'h0000, 16'hFFFF, "after clearing SYNC_MISS");
+    stream_sync(1);
+    wait_a_frames(4);
+    status_expect(16'h0001, 16'hFFFF, "after a full sync");
+    group_close("B silent while unsynchronized");
+
+    group_open("chn stream to the end");
+    wait_stream_end();
+    chn_drain();
+    reg_read(REG_SAMPLE_LO, value);
+    expect_equal("SAMPLE_LO after the stream", value, a_count & 16'hFFFF);
+    group_close($sformatf("L = %0d", latency));
+  endtask
+
+  // ---- dwell: D = 32, records and replay under back-pressure ----
+  task automatic run_dwell();
+    int     cand;
+    longint start;
+    longint last_edge;
+    logic [15:0] value;
+    watchdog_ns = 600.0e3;
+    start_run("dwell32");
+    det_mode = 2;
+    rpl_mode = 2;
+    configure_case();
+
+    group_open("dwell D = 32");
+    stream_start(1'b0, 0);
+    dwell_command(start);
+    status_expect(16'h0003, 16'h003F, "during the capture");
+    dwell_wait();
+    dwell_check("dwell32", -1, cand, last_edge);
+    status_expect(16'h0021, 16'hFFFF, "after the dwell");
+    reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after draining");
+    reg_read(REG_DWELL_CYCLES, value);
+    if (value > DWELL_LIMIT || value < dwell_formula(32) * 98 / 100)
+      fail($sformatf("DWELL_CYCLES %0d against the formula %0d", value, dwell_formula(32)));
+    group_close($sformatf("candidate %0d", cand));
+
+    group_open("replay channel 3 lag +5");
+    if (cand >= 0) begin
+      reg_write(REG_CONTROL, 16'h0002);
+      status_expect(16'h0029, 16'h003F, "while replaying");
+      replay_check("dwell32", cand);
+      status_expect(16'h0021, 16'hFFFF, "after the replay");
+    end
+    group_close("");
+    chn_drain();
+  endtask
+
+  // ---- workload: D = 640, dwell time figure ----
+  task automatic run_workload();
+    int          cand;
+    longint      start;
+    longint      last_edge;
+    longint      cycles;
+    logic [15:0] value;
+    watchdog_ns = 700.0e3;
+    start_run("dwell_workload");
+    det_mode = 1;
+    configure_case();
+
+    group_open("workload dwell D = 640");
+    stream_start(1'b0, 0);
+    dwell_command(start);
+    dwell_wait();
+    dwell_check("workload", -1, cand, last_edge);
+    reg_read(REG_DWELL_CYCLES, value);
+    cycles = last_edge - start;
+    $display("WORKLOAD start edge %0d (first clk edge after the ring edge that samples byte 4 of the CONTROL write)",
+             start);
+    $display("WORKLOAD end edge %0d (clk edge accepting the last expected record at det_*)", last_edge);
+    $display("WORKLOAD DWELL_CYCLES register %0d, formula %0d", value, dwell_formula(640));
+    if (cand >= 0 && last_edge > 0) begin
+      $display("FIGURE dwell_cycles %0d", cycles);
+      if (cycles > DWELL_LIMIT)
+        fail($sformatf("dwell took %0d cycles, above %0d", cycles, DWELL_LIMIT));
+    end else begin
+      fail("workload: no detection to time");
+    end
+    if (value > DWELL_LIMIT)
+      fail($sformatf("DWELL_CYCLES %0d above %0d", value, DWELL_LIMIT));
+    group_close($sformatf("%0d cycles", cycles));
+  endtask
+
+  // ---- delays: D = 0, 31, 641 ----
+  task automatic run_delays();
+    string       names [3];
+    int          cand;
+    int          formula;
+    logic [15:0] value;
+    watchdog_ns = 1.6e6;
+    names = '{"delays_d0", "delays_d31", "delays_d641"};
+    foreach (names[n]) begin
+      start_run(names[n]);
+      det_mode = 2;
+      rpl_mode = 2;
+      configure_case();
+      group_open($sformatf("dwell D = %0d", case_delay));
+      stream_start(1'b0, 0);
+      run_dwell_case(names[n], 1'b1, cand);
+      reg_read(REG_DWELL_CYCLES, value);
+      formula = dwell_formula(case_delay);
+      if (value * 100 > formula * 102 || value * 100 < formula * 98)
+        fail($sformatf("D %0d: DWELL_CYCLES %0d outside 2%% of the formula %0d", case_delay, value, formula));
+      group_close($sformatf("DWELL_CYCLES %0d, formula %0d (2%% tolerance)", value, formula));
+    end
+  endtask
+
+  // ---- scale0: the list fills ----
+  task automatic run_scale0();
+    int          cand;
+    longint      start;
+    longint      last_edge;
+    logic [15:0] value;
+    logic [15:0] lo;
+    logic [15:0] hi;
+    int          count;
+    watchdog_ns = 600.0e3;
+    start_run("scale0");
+    det_mode = 0;
+    configure_case();
+
+    group_open("scale 0 list overflow");
+    stream_start(1'b0, 0);
+    dwell_command(start);
+    dwell_wait();
+    reg_read(REG_TIME_LO, lo);
+    reg_read(REG_TIME_HI, hi);
+    cand = find_candidate({hi, lo} / 8);
+    count = (cand >= 0) ? int'(idx_mem[cand][15:0]) : 0;
+    if (count <= LIST_DEPTH)
+      fail($sformatf("scale0: candidate has %0d records, the list cannot overflow", count));
+    reg_expect(REG_LIST_COUNT, 16'(LIST_DEPTH), "LIST_COUNT with the list full");
+    reg_expect(REG_LIST_DROPS, 16'(count - LIST_DEPTH), "LIST_DROPS");
+    status_expect(16'h0821, 16'hFFFF, "with records dropped");
+    det_mode = 2;
+    dwell_check("scale0", LIST_DEPTH, cand, last_edge);
+    reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after draining");
+    reg_write(REG_LIST_DROPS, 16'h1234);
+    reg_expect(REG_LIST_DROPS, 16'h0000, "LIST_DROPS after a write");
+    reg_write(REG_STATUS, 16'h0800);
+    status_expect(16'h0021, 16'hFFFF, "after clearing LIST_DROPPED");
+    group_close($sformatf("%0d records, %0d dropped", count, count - LIST_DEPTH));
+  endtask
+
+  // ---- frac and sat: one dwell, bit-exact ----
+  task automatic run_single(input string name);
+    int cand;
+    watchdog_ns = 600.0e3;
+    start_run(name);
+    det_mode = 2;
+    rpl_mode = 2;
+    configure_case();
+    group_open($sformatf("dwell %s", name));
+    stream_start(1'b0, 0);
+    run_dwell_case(name, 1'b1, cand);
+    wait_stream_end();
+    chn_drain();
+    group_close("");
+    if (name == "sat") begin
+      group_open("saturation reached");
+      if (chn_sat == 0)
+        fail("sat: no channelized value at the 12-bit limits");
+      group_close($sformatf("%0d channelized values at the 12-bit limits", chn_sat));
+    end
+  endtask
+
+  // ---- resets: each reset in mid-traffic ----
+  task automatic random_state(output logic [15:0] delay, output logic [15:0] scale, output logic [15:0] replay);
+    delay = 16'(100 + $urandom % 600);
+    scale = 16'($urandom % 256);
+    replay = {2'b00, 6'($urandom), 5'b00000, 3'($urandom)};
+    reg_write(REG_DELAY, delay);
+    reg_write(REG_SCALE, scale);
+    reg_write(REG_REPLAY, replay);
+    for (int j = 0; j < 4; j++) begin
+      int tap;
+      tap = int'($urandom % 32);
+      ref_coefs[tap] = int'($signed(16'($urandom)));
+      reg_write(REG_COEF + 8'(tap), 16'(ref_coefs[tap]));
+    end
+    coef_match = (ref_coefs == DEFAULT_COEFS);
+  endtask
+
+  task automatic first_access(input int kind, input string when);
+    reply_t reply;
+    int     tries;
+    ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+    if (!reply.answered) begin
+      fail($sformatf("first access after %s %s: no answer", reset_name(kind), when));
+    end else if (kind == 0 && reply.status == RS_RESET) begin
+      tries = 0;
+      while (reply.status == RS_RESET && tries < 4) begin
+        ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+        tries++;
+      end
+      if (reply.status != RS_DONE || reply.rdata != ID_VALUE)
+        fail($sformatf("access after %s %s: status 0x%02h data 0x%04h", reset_name(kind), when,
+                       reply.status, reply.rdata));
+    end else if (reply.status != RS_DONE || reply.rdata != ID_VALUE) begin
+      fail($sformatf("first access after %s %s: status 0x%02h data 0x%04h", reset_name(kind), when,
+                     reply.status, reply.rdata));
+    end
+  endtask
+
+  // Reset asserted a given time after the ring edge that samples byte 4 of a DELAY write
+  task automatic write_under_reset(input int kind, input logic [15:0] value, input real after_ns,
+                                   output reply_t reply);
+    fork
+      ring_access(1'b1, REG_DELAY, value, 8'h00, 1'b1, 1'b0, reply);
+      begin
+        wait (byte4_flag == 1'b1);
+        wait (byte4_flag == 1'b0);
+        #(after_ns);
+        pulse_reset(kind, RESET_NS);
+      end
+    join
+  endtask
+
+  task automatic run_resets();
+    int          order [3];
+    logic [15:0] delay;
+    logic [15:0] scale;
+    logic [15:0] replay;
+    logic [15:0] value;
+    logic [15:0] status;
+    reply_t      reply;
+    int          sweep;
+    watchdog_ns = 1.2e6;
+    order = '{1, 0, 2};
+    start_run("chan");
+
+    foreach (order[n]) begin
+      int kind;
+      kind = order[n];
+
+      group_open($sformatf("%s in mid-traffic", reset_name(kind)));
+      power_on_reset();
+      random_state(delay, scale, replay);
+      stream_start(1'b0, 10);
+      wait_a_frames(10);
+      reg_write(REG_CONTROL, 16'h0002);
+      reg_write(REG_CONTROL, 16'h0001);
+      reg_write(REG_CONTROL, 16'h0001);
+      drv_overrun_req[0] = 1'b1;
+      wait_a_frames(16);
+      status_expect(16'h2303, 16'hFFFF, "before the reset");
+
+      value = 16'(delay ^ 16'h0A5A) & 16'h0FFF;
+      write_under_reset(kind, value, real'($urandom % 160), reply);
+      wait_after_reset();
+      first_access(kind, "in mid-traffic");
+
+      if (kind == 1) begin
+        reg_read(REG_DELAY, value);
+        if (value != delay && value != (16'(delay ^ 16'h0A5A) & 16'h0FFF))
+          fail($sformatf("DELAY 0x%04h after a write cut by ring reset", value));
+        reg_expect(REG_SCALE, scale, "SCALE kept by ring reset");
+        reg_expect(REG_REPLAY, replay, "REPLAY kept by ring reset");
+        for (int j = 0; j < 32; j++)
+          reg_expect(REG_COEF + 8'(j), 16'(ref_coefs[j]), $sformatf("COEF%0d kept by ring reset", j));
+        status_expect(16'h2303, 16'hFFFF, "after ring reset");
+        wait_a_frames(frame_count[0] + 6);
+      end else begin
+        if (drv_on == 1'b0)
+          fail("bench: stream stopped");
+        reg_read(REG_DELAY, value);
+        if (value != 16'd32 && value != (16'(delay ^ 16'h0A5A) & 16'h0FFF))
+          fail($sformatf("DELAY 0x%04h after a write cut by %s", value, reset_name(kind)));
+        reg_write(REG_DELAY, 16'd32);
+        check_defaults($sformatf("after %s", reset_name(kind)));
+        repeat (300)
+          @(negedge clk);
+        if (chn_next[0] != 0 || chn_next[1] != 0)
+          fail("chn frame in progress after the reset");
+        stream_sync(1);
+        wait_a_frames(8);
+        status_expect(16'h0001, 16'hFFFF, "after a new sync");
+      end
+      group_close("");
+
+      group_open($sformatf("%s over a register write", reset_name(kind)));
+      reg_read(REG_DELAY, delay);
+      for (sweep = 0; sweep < 40; sweep++) begin
+        logic [15:0] sent;
+        real         after;
+        stream_sync(1);
+        wait_a_frames(3);
+        sent = 16'($urandom) & 16'h0FFF;
+        if (sent == delay)
+          sent = sent ^ 16'h0001;
+        after = sweep * clk_period + real'($urandom % 1000) / 1000.0 * clk_period;
+        write_under_reset(kind, sent, after, reply);
+        wait_after_reset();
+        first_access(kind, $sformatf("%0.1f ns after byte 4", after));
+        reg_read(REG_DELAY, value);
+        if (kind == 1) begin
+          if (value != delay && value != sent)
+            fail($sformatf("DELAY 0x%04h after a write of 0x%04h cut %0.1f ns after byte 4 (was 0x%04h)",
+                           value, sent, after, delay));
+          if (reply.answered && reply.status == RS_DONE && value != sent)
+            fail($sformatf("write answered done but DELAY is 0x%04h, sent 0x%04h", value, sent));
+          reg_expect(REG_SCALE, scale, "SCALE after the cut write");
+          delay = value;
+        end else begin
+          if (value != 16'd32 && value != sent)
+            fail($sformatf("DELAY 0x%04h after a write of 0x%04h cut %0.1f ns after byte 4",
+                           value, sent, after));
+          reg_expect(REG_SCALE, 16'd26, "SCALE after the cut write");
+          reg_read(REG_STATUS, status);
+          if ((status & 16'hFFFE) != 16'h0000)
+            fail($sformatf("STATUS 0x%04h after %s", status, reset_name(kind)));
+          delay = value;
+        end
+      end
+      group_close($sformatf("%0d offsets, one per clk cycle", sweep));
+    end
+    drv_on = 1'b0;
+  endtask
+
+  // ---- regreset: each reset at every ring cycle of a register access ----
+  task automatic run_regreset();
+    logic [15:0] value;
+    logic [15:0] sent;
+    logic [15:0] old;
+    logic [15:0] status;
+    reply_t      reply;
+    reply_t      hold_reply;
+    int          target;
+    watchdog_ns = 1.2e6;
+    start_run("");
+
+    group_open("core reset answers");
+    fork
+      pulse_reset(0, 40 * RING_PERIOD);
+      begin
+        repeat (6)
+          @(posedge ring_clk);
+        ring_access(1'b1, REG_DELAY, 16'h0155, 8'h00, 1'b0, 1'b0, hold_reply);
+        if (!hold_reply.answered || hold_reply.status != RS_RESET)
+          fail($sformatf("write while rst_n is low: status 0x%02h, expected core in reset", hold_reply.status));
+        ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, hold_reply);
+        if (!hold_reply.answered || hold_reply.status != RS_RESET)
+          fail($sformatf("read while rst_n is low: status 0x%02h, expected core in reset", hold_reply.status));
+      end
+    join
+    wait_after_reset();
+    repeat (4)
+      @(posedge ring_clk);
+    reg_expect(REG_DELAY, 16'd32, "DELAY written while the core was in reset");
+    group_close("");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int op = 0; op < 2; op++) begin
+        group_open($sformatf("%s over a %s", reset_name(kind), op ? "read" : "write"));
+        for (int offset = 0; offset < 18; offset++) begin
+          real after;
+          target = 3 + (offset % 8);
+          reg_read(REG_COEF + 8'(target), old);
+          sent = 16'($urandom);
+          if (sent == old)
+            sent = ~sent;
+          after = offset * RING_PERIOD + real'($urandom % 1000) / 1000.0 * RING_PERIOD;
+          fork
+            if (op == 0)
+              ring_access(1'b1, REG_COEF + 8'(target), sent, 8'h00, 1'b0, 1'b0, reply);
+            else
+              ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+            begin
+              wait (ring_in_frame == 1'b1);
+              @(posedge ring_clk);
+              #(after);
+              pulse_reset(kind, RESET_NS);
+            end
+          join
+          wait_after_reset();
+          first_access(kind, $sformatf("at ring cycle %0d", offset));
+
+          if (op == 0) begin
+            reg_read(REG_COEF + 8'(target), value);
+            if (kind != 1)
+              old = 16'(DEFAULT_COEFS[target]);
+            if (value != old && value != sent)
+              fail($sformatf("COEF%0d 0x%04h after a write of 0x%04h cut at ring cycle %0d (before 0x%04h)",
+                             target, value, sent, offset, old));
+            if (kind == 1 && reply.answered && reply.status == RS_DONE && value != sent)
+              fail($sformatf("write answered done at ring cycle %0d, but COEF%0d is 0x%04h", offset, target, value));
+            reg_read(REG_COEF + 8'(target + 1), value);
+            if (kind != 1 && value != 16'(DEFAULT_COEFS[target + 1]))
+              fail($sformatf("COEF%0d 0x%04h after a cut write to COEF%0d", target + 1, value, target));
+          end else begin
+            if (reply.answered && reply.status == RS_DONE && reply.rdata != ID_VALUE)
+              fail($sformatf("read cut at ring cycle %0d answered done with 0x%04h", offset, reply.rdata));
+          end
+          reg_read(REG_STATUS, status);
+          if (status != 16'h0000)
+            fail($sformatf("STATUS 0x%04h after a cut access", status));
+          reg_expect(REG_DELAY, 16'd32, "DELAY after a cut access");
+        end
+        group_close("18 ring cycles");
+      end
+    end
+    for (int j = 0; j < 32; j++)
+      reg_write(REG_COEF + 8'(j), 16'(DEFAULT_COEFS[j]));
+  endtask
+
+  // ---- replay: refusals and copied settings ----
+  task automatic run_replay();
+    int          cand;
+    longint      start;
+    longint      last_edge;
+    watchdog_ns = 800.0e3;
+    start_run("dwell32");
+    det_mode = 2;
+    rpl_mode = 2;
+    configure_case();
+
+    group_open("replay first after reset");
+    stream_start(1'b0, 0);
+    reg_write(REG_CONTROL, 16'h0002);
+    status_expect(16'h0201, 16'hFFFF, "after a replay with no capture");
+    repeat (400)
+      @(negedge clk);
+    if (rpl_q.size() != 0)
+      fail("replay beats after a refused replay");
+    reg_write(REG_STATUS, 16'h0200);
+    group_close("refused");
+
+    group_open("replay waiting behind a search");
+    dwell_command(start);
+    status_wait(ST_RINGS_VALID, 1'b1, 20000, "capture end");
+    reg_write(REG_CONTROL, 16'h0002);
+    status_expect(16'h0033, 16'h033F, "with the replay waiting");
+    write_replay(5, -7);
+    reg_write(REG_CONTROL, 16'h0002);
+    reg_write(REG_CONTROL, 16'h0001);
+    status_expect(16'h0333, 16'h033F, "after a second replay and a dwell start");
+    dwell_wait();
+    dwell_check("dwell32", -1, cand, last_edge);
+    if (cand >= 0)
+      replay_check("settings copied at acceptance", cand);
+    reg_write(REG_STATUS, 16'h0300);
+    reg_expect(REG_REPLAY, 16'h3905, "REPLAY register");
+    write_replay(case_rpl_channel, case_rpl_lag);
+    group_close("stream is channel 3 lag +5");
+
+    group_open("replay after rst_n in mid-capture");
+    stream_sync(1);
+    dwell_command(start);
+    repeat (200)
+      @(negedge clk);
+    status_expect(16'h0003, 16'h003F, "in the capture");
+    pulse_reset(0, RESET_NS);
+    wait_after_reset();
+    repeat (4)
+      @(posedge ring_clk);
+    status_expect(16'h0000, 16'hFFFF, "after rst_n");
+    configure_case();
+    stream_sync(1);
+    reg_write(REG_CONTROL, 16'h0002);
+    status_expect(16'h0201, 16'hFFFF, "after a replay");
+    repeat (400)
+      @(negedge clk);
+    if (rpl_q.size() != 0)
+      fail("replay beats after a refused replay");
+    reg_write(REG_STATUS, 16'h0200);
+    group_close("refused");
+
+    group_open("replay after an aborted capture");
+    dwell_command(start);
+    repeat (200)
+      @(negedge clk);
+    stream_sync(2);
+    status_wait(ST_DWELL_BUSY, 1'b0, 2000, "abort");
+    status_expect(16'h0401, 16'hFFFF, "after a sync in the capture");
+    reg_write(REG_CONTROL, 16'h0002);
+    status_expect(16'h0601, 16'hFFFF, "after a replay");
+    repeat (400)
+      @(negedge clk);
+    if (rpl_q.size() != 0 || det_q.size() != 0)
+      fail("beats or records after an aborted capture");
+    group_close("refused, no records");
+  endtask
+
+  // ---- arbiter: dwell against a pending and a stalled replay ----
+  task automatic run_arbiter();
+    int          cand;
+    int          cand2;
+    longint      start;
+    longint      last_edge;
+    watchdog_ns = 1.0e6;
+    start_run("dwell32");
+    det_mode = 2;
+    rpl_mode = 2;
+    configure_case();
+
+    group_open("dwell start in a search");
+    stream_start(1'b0, 0);
+    dwell_command(start);
+    status_wait(ST_RINGS_VALID, 1'b1, 20000, "capture end");
+    reg_write(REG_CONTROL, 16'h0002);
+    reg_write(REG_CONTROL, 16'h0001);
+    status_expect(16'h0133, 16'h033F, "replay pending, dwell refused");
+    stream_sync(1);
+    rpl_hold = BEATS - 1;
+    dwell_wait();
+    dwell_check("first dwell", -1, cand, last_edge);
+    group_close("refused; timestamp kept across a sync");
+
+    group_open("dwell start in a stalled replay");
+    while (rpl_q.size() < BEATS - 1)
+      @(negedge clk);
+    reg_write(REG_CONTROL, 16'h0001);
+    status_expect(16'h002D, 16'h003F, "replay stalled, dwell waiting");
+    repeat (1500)
+      @(negedge clk);
+    status_expect(16'h002D, 16'h003F, "still stalled");
+    stream_sync(1);
+    wait_a_frames(target_base() - 2);
+    rpl_hold = -1;
+    if (cand >= 0)
+      replay_check("stalled replay", cand);
+    status_expect(16'h0003, 16'h003F, "dwell started after the replay");
+    dwell_wait();
+    dwell_check("waiting dwell", -1, cand2, last_edge);
+    status_expect(16'h0121, 16'hFFFF, "after both");
+    group_close("");
+  endtask
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin : main
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "chan";
+    if (!$value$plusargs("cases=%s", cases_dir))
+      cases_dir = "tests/cases";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    void'($urandom(seed));
+    for (int p = 0; p < 2; p++) begin
+      chn_next[p] = 0;
+      chn_frames[p] = 0;
+      chn_vec_frames[p] = 0;
+      drv_next[p] = 0;
+    end
+    #1.0;
+    $display("RUN   %s seed %d, clk %0.3f ns, ring_clk %0.1f ns offset %0.2f ns", test_name, seed,
+             clk_period, RING_PERIOD, ring_offset);
+
+    case (test_name)
+      "chan":      run_chan();
+      "chan_coef": run_chan_coef();
+      "dwell":     run_dwell();
+      "workload":  run_workload();
+      "delays":    run_delays();
+      "scale0":    run_scale0();
+      "frac":      run_single("frac");
+      "resets":    run_resets();
+      "regreset":  run_regreset();
+      "replay":    run_replay();
+      "arbiter":   run_arbiter();
+      "sat":       run_single("sat");
+      default:     fail($sformatf("unknown run %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
