@@ -58,13 +58,6 @@ module caf_fft8 (
   logic               rotate_three_q;
   logic signed [17:0] rotate_t_q;
   logic signed [17:0] rotate_u_q;
-  logic               scale_valid_q;
-  logic               scale_path_q;
-  logic               scale_three_q;
-  logic signed [25:0] scale_t_high_q;
-  logic signed [25:0] scale_t_low_q;
-  logic signed [25:0] scale_u_high_q;
-  logic signed [25:0] scale_u_low_q;
   logic signed [17:0] scaled_t;
   logic signed [17:0] scaled_u;
 
@@ -80,32 +73,26 @@ module caf_fft8 (
   logic               second_path_q;
   logic               second_late_q;
   logic               second_resync_q;
-  logic signed [17:0] c0_i_q;
-  logic signed [17:0] c0_q_q;
+  logic signed [18:0] c0_i_q;
+  logic signed [18:0] c0_q_q;
   logic signed [17:0] c1_i_q;
   logic signed [17:0] c1_q_q;
-  logic signed [17:0] d0_i_q;
-  logic signed [17:0] d0_q_q;
+  logic signed [18:0] d0_i_q;
+  logic signed [18:0] d0_q_q;
   logic signed [17:0] d1_i_q;
   logic signed [17:0] d1_q_q;
-  logic signed [17:0] e0_i_q;
-  logic signed [17:0] e0_q_q;
+  logic signed [18:0] e0_i_q;
+  logic signed [18:0] e0_q_q;
   logic signed [18:0] e1_i_q;
   logic signed [18:0] e1_q_q;
-  logic signed [17:0] f0_i_q;
-  logic signed [17:0] f0_q_q;
+  logic signed [18:0] f0_i_q;
+  logic signed [18:0] f0_q_q;
   logic signed [18:0] f1_i_q;
   logic signed [18:0] f1_q_q;
 
-  logic               third_valid_q;
-  logic               third_path_q;
-  logic               third_late_q;
-  logic               third_resync_q;
-  logic signed [19:0] x_i_q [8];
-  logic signed [19:0] x_q_q [8];
-
+  logic signed [13:0] rounded_i [8];
+  logic signed [13:0] rounded_q [8];
   logic [191:0]       frame_bins;
-  logic               frm_late_q;
   logic [28:0]        frame_count_q [PATHS];
 
   // East ports
@@ -188,7 +175,7 @@ module caf_fft8 (
   // ==========================================================================
 
   // b'1 = R(br - bi) + i R(br + bi) and b'3 = R(-br - bi) + i R(br - bi),
-  // with R(x) = floor((181 x + 128) / 256) split over two stages.
+  // with R(x) = floor((181 x + 128) / 256) as one carry-save sum.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rotate_valid_q <= 1'b0;
@@ -205,28 +192,10 @@ module caf_fft8 (
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      scale_valid_q  <= 1'b0;
-      scale_path_q   <= 1'b0;
-      scale_three_q  <= 1'b0;
-      scale_t_high_q <= '0;
-      scale_t_low_q  <= '0;
-      scale_u_high_q <= '0;
-      scale_u_low_q  <= '0;
-    end else begin
-      scale_valid_q  <= rotate_valid_q;
-      scale_path_q   <= rotate_path_q;
-      scale_three_q  <= rotate_three_q;
-      scale_t_high_q <= (26'(rotate_t_q) <<< 7) + (26'(rotate_t_q) <<< 5);
-      scale_t_low_q  <= (26'(rotate_t_q) <<< 4) + (26'(rotate_t_q) <<< 2) + 26'(rotate_t_q) + 26'sd128;
-      scale_u_high_q <= (26'(rotate_u_q) <<< 7) + (26'(rotate_u_q) <<< 5);
-      scale_u_low_q  <= (26'(rotate_u_q) <<< 4) + (26'(rotate_u_q) <<< 2) + 26'(rotate_u_q) + 26'sd128;
-    end
-  end
-
-  assign scaled_t = 18'((scale_t_high_q + scale_t_low_q) >>> 8);
-  assign scaled_u = 18'((scale_u_high_q + scale_u_low_q) >>> 8);
+  assign scaled_t = 18'(((26'(rotate_t_q) <<< 7) + (26'(rotate_t_q) <<< 5) + (26'(rotate_t_q) <<< 4)
+                         + (26'(rotate_t_q) <<< 2) + 26'(rotate_t_q) + 26'sd128) >>> 8);
+  assign scaled_u = 18'(((26'(rotate_u_q) <<< 7) + (26'(rotate_u_q) <<< 5) + (26'(rotate_u_q) <<< 4)
+                         + (26'(rotate_u_q) <<< 2) + 26'(rotate_u_q) + 26'sd128) >>> 8);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -236,10 +205,10 @@ module caf_fft8 (
         rotated3_i_q[p] <= '0;
         rotated3_q_q[p] <= '0;
       end
-    end else if (scale_valid_q) begin
+    end else if (rotate_valid_q) begin
       for (int p = 0; p < PATHS; p++) begin
-        if (int'(scale_path_q) == p) begin
-          if (scale_three_q) begin
+        if (int'(rotate_path_q) == p) begin
+          if (rotate_three_q) begin
             rotated3_i_q[p] <= scaled_t;
             rotated3_q_q[p] <= scaled_u;
           end else begin
@@ -255,8 +224,10 @@ module caf_fft8 (
   // Second butterflies
   // ==========================================================================
 
-  // The frame's b'1 is written two cycles after its b1, which is never later
-  // than the cycle in which branch 0 reaches this stage.
+  // A frame's b'1 is written two cycles after branch 1 arrives, so it is in
+  // place before branch 0 of the same frame reaches this stage. The rounding
+  // offset of the 12-bit outputs (64) is added to c0, d0, e0 and f0 here, so
+  // every X carries it and needs no rounding adder of its own.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       second_valid_q  <= 1'b0;
@@ -285,19 +256,19 @@ module caf_fft8 (
       second_late_q   <= first_late_q;
       second_resync_q <= first_resync_q;
 
-      c0_i_q <= 18'(fold_i_q[first_path_q][0]) + 18'(fold_i_q[first_path_q][2]);
-      c0_q_q <= 18'(fold_q_q[first_path_q][0]) + 18'(fold_q_q[first_path_q][2]);
+      c0_i_q <= 19'(fold_i_q[first_path_q][0]) + 19'(fold_i_q[first_path_q][2]) + 19'sd64;
+      c0_q_q <= 19'(fold_q_q[first_path_q][0]) + 19'(fold_q_q[first_path_q][2]) + 19'sd64;
       c1_i_q <= 18'(fold_i_q[first_path_q][1]) + 18'(fold_i_q[first_path_q][3]);
       c1_q_q <= 18'(fold_q_q[first_path_q][1]) + 18'(fold_q_q[first_path_q][3]);
-      d0_i_q <= 18'(fold_i_q[first_path_q][0]) - 18'(fold_i_q[first_path_q][2]);
-      d0_q_q <= 18'(fold_q_q[first_path_q][0]) - 18'(fold_q_q[first_path_q][2]);
+      d0_i_q <= 19'(fold_i_q[first_path_q][0]) - 19'(fold_i_q[first_path_q][2]) + 19'sd64;
+      d0_q_q <= 19'(fold_q_q[first_path_q][0]) - 19'(fold_q_q[first_path_q][2]) + 19'sd64;
       d1_i_q <= 18'(fold_q_q[first_path_q][3]) - 18'(fold_q_q[first_path_q][1]);
       d1_q_q <= 18'(fold_i_q[first_path_q][1]) - 18'(fold_i_q[first_path_q][3]);
 
-      e0_i_q <= 18'(first_b0_i_q) - 18'(difference2_q_q[first_path_q]);
-      e0_q_q <= 18'(first_b0_q_q) + 18'(difference2_i_q[first_path_q]);
-      f0_i_q <= 18'(first_b0_i_q) + 18'(difference2_q_q[first_path_q]);
-      f0_q_q <= 18'(first_b0_q_q) - 18'(difference2_i_q[first_path_q]);
+      e0_i_q <= 19'(first_b0_i_q) - 19'(difference2_q_q[first_path_q]) + 19'sd64;
+      e0_q_q <= 19'(first_b0_q_q) + 19'(difference2_i_q[first_path_q]) + 19'sd64;
+      f0_i_q <= 19'(first_b0_i_q) + 19'(difference2_q_q[first_path_q]) + 19'sd64;
+      f0_q_q <= 19'(first_b0_q_q) - 19'(difference2_i_q[first_path_q]) + 19'sd64;
 
       e1_i_q <= 19'(rotated1_i_q[first_path_q]) + 19'(rotated3_i_q[first_path_q]);
       e1_q_q <= 19'(rotated1_q_q[first_path_q]) + 19'(rotated3_q_q[first_path_q]);
@@ -307,104 +278,82 @@ module caf_fft8 (
   end
 
   // ==========================================================================
-  // Outputs of the transform
+  // Outputs of the transform and 12-bit requantization
   // ==========================================================================
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      third_valid_q  <= 1'b0;
-      third_path_q   <= 1'b0;
-      third_late_q   <= 1'b0;
-      third_resync_q <= 1'b0;
-      for (int c = 0; c < 8; c++) begin
-        x_i_q[c] <= '0;
-        x_q_q[c] <= '0;
-      end
-    end else begin
-      third_valid_q  <= second_valid_q;
-      third_path_q   <= second_path_q;
-      third_late_q   <= second_late_q;
-      third_resync_q <= second_resync_q;
+  // The offset carried by c0, d0, e0 and f0 makes the shift round half up
+  assign rounded_i[0] = 14'((21'(c0_i_q) + 21'(c1_i_q)) >>> 7);
+  assign rounded_q[0] = 14'((21'(c0_q_q) + 21'(c1_q_q)) >>> 7);
+  assign rounded_i[4] = 14'((21'(c0_i_q) - 21'(c1_i_q)) >>> 7);
+  assign rounded_q[4] = 14'((21'(c0_q_q) - 21'(c1_q_q)) >>> 7);
+  assign rounded_i[2] = 14'((21'(d0_i_q) + 21'(d1_i_q)) >>> 7);
+  assign rounded_q[2] = 14'((21'(d0_q_q) + 21'(d1_q_q)) >>> 7);
+  assign rounded_i[6] = 14'((21'(d0_i_q) - 21'(d1_i_q)) >>> 7);
+  assign rounded_q[6] = 14'((21'(d0_q_q) - 21'(d1_q_q)) >>> 7);
+  assign rounded_i[1] = 14'((21'(e0_i_q) + 21'(e1_i_q)) >>> 7);
+  assign rounded_q[1] = 14'((21'(e0_q_q) + 21'(e1_q_q)) >>> 7);
+  assign rounded_i[5] = 14'((21'(e0_i_q) - 21'(e1_i_q)) >>> 7);
+  assign rounded_q[5] = 14'((21'(e0_q_q) - 21'(e1_q_q)) >>> 7);
+  assign rounded_i[3] = 14'((21'(f0_i_q) + 21'(f1_i_q)) >>> 7);
+  assign rounded_q[3] = 14'((21'(f0_q_q) + 21'(f1_q_q)) >>> 7);
+  assign rounded_i[7] = 14'((21'(f0_i_q) - 21'(f1_i_q)) >>> 7);
+  assign rounded_q[7] = 14'((21'(f0_q_q) - 21'(f1_q_q)) >>> 7);
 
-      x_i_q[0] <= 20'(c0_i_q) + 20'(c1_i_q);
-      x_q_q[0] <= 20'(c0_q_q) + 20'(c1_q_q);
-      x_i_q[4] <= 20'(c0_i_q) - 20'(c1_i_q);
-      x_q_q[4] <= 20'(c0_q_q) - 20'(c1_q_q);
-      x_i_q[2] <= 20'(d0_i_q) + 20'(d1_i_q);
-      x_q_q[2] <= 20'(d0_q_q) + 20'(d1_q_q);
-      x_i_q[6] <= 20'(d0_i_q) - 20'(d1_i_q);
-      x_q_q[6] <= 20'(d0_q_q) - 20'(d1_q_q);
-      x_i_q[1] <= 20'(e0_i_q) + 20'(e1_i_q);
-      x_q_q[1] <= 20'(e0_q_q) + 20'(e1_q_q);
-      x_i_q[5] <= 20'(e0_i_q) - 20'(e1_i_q);
-      x_q_q[5] <= 20'(e0_q_q) - 20'(e1_q_q);
-      x_i_q[3] <= 20'(f0_i_q) + 20'(f1_i_q);
-      x_q_q[3] <= 20'(f0_q_q) + 20'(f1_q_q);
-      x_i_q[7] <= 20'(f0_i_q) - 20'(f1_i_q);
-      x_q_q[7] <= 20'(f0_q_q) - 20'(f1_q_q);
+  // The rounded value fits 12 bits when bits 13 to 11 agree
+  function automatic logic [11:0] saturate(input logic signed [13:0] value);
+    if (value[13:11] == 3'b000 || value[13:11] == 3'b111) begin
+      return value[11:0];
     end
-  end
-
-  // ==========================================================================
-  // Requantize to 12 bits and frame bus
-  // ==========================================================================
-
-  // Rounding half up by 7 bits equals halving (X >> 6) + 1
-  function automatic logic [11:0] requantize(input logic signed [19:0] x);
-    logic signed [13:0] rounded;
-    rounded = 14'((15'(x >>> 6) + 15'sd1) >>> 1);
-    if (rounded > 14'sd2047) begin
-      return 12'h7FF;
-    end
-    if (rounded < -14'sd2048) begin
-      return 12'h800;
-    end
-    return rounded[11:0];
+    return value[13] ? 12'h800 : 12'h7FF;
   endfunction
 
   for (genvar c = 0; c < 8; c++) begin : g_bin
-    assign frame_bins[24*c+12 +: 12] = requantize(x_i_q[c]);
-    assign frame_bins[24*c +: 12]    = requantize(x_q_q[c]);
+    assign frame_bins[24*c+12 +: 12] = saturate(rounded_i[c]);
+    assign frame_bins[24*c +: 12]    = saturate(rounded_q[c]);
   end
+
+  // ==========================================================================
+  // Frame bus
+  // ==========================================================================
 
   // Frame numbers restart at the resync marker, which travels with the
   // samples and so lands between the last old frame and the first new one.
+  // The bins stay in the path's channel register, which the bus reads.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       frm_valid  <= 1'b0;
       frm_path   <= 1'b0;
       frm_number <= '0;
-      frm_bins   <= '0;
       frm_resync <= 1'b0;
-      frm_late_q <= 1'b0;
       for (int p = 0; p < PATHS; p++) begin
         frame_count_q[p] <= '0;
       end
     end else begin
-      frm_valid  <= third_valid_q;
-      frm_resync <= third_resync_q;
-      if (third_valid_q) begin
-        frm_path   <= third_path_q;
-        frm_number <= frame_count_q[third_path_q];
-        frm_bins   <= frame_bins;
-        frm_late_q <= third_late_q;
+      frm_valid  <= second_valid_q;
+      frm_resync <= second_resync_q;
+      if (second_valid_q) begin
+        frm_path   <= second_path_q;
+        frm_number <= frame_count_q[second_path_q];
       end
       for (int p = 0; p < PATHS; p++) begin
-        if (third_resync_q) begin
+        if (second_resync_q) begin
           frame_count_q[p] <= '0;
-        end else if (third_valid_q && int'(third_path_q) == p) begin
+        end else if (second_valid_q && int'(second_path_q) == p) begin
           frame_count_q[p] <= frame_count_q[p] + 29'd1;
         end
       end
     end
   end
 
+  assign frm_bins = hold_bins_q[frm_path];
+
   // ==========================================================================
   // East channel ports
   // ==========================================================================
 
-  // Channel 0 leaves three cycles after a frame reaches the bus, or two when
-  // its last sample waited for the slot, then one channel every second cycle.
+  // Channel 0 leaves two cycles after its frame reaches the bus, or one when
+  // the frame's last sample waited for its slot, then one channel every
+  // second cycle.
   for (genvar p = 0; p < PATHS; p++) begin : g_east
     assign hold_bin[p] = hold_bins_q[p][24*tick_q[p][3:1] +: 24];
     assign emit[p]     = active_q[p] & tick_q[p][0];
@@ -414,9 +363,9 @@ module caf_fft8 (
         hold_bins_q[p] <= '0;
         tick_q[p]      <= '0;
         active_q[p]    <= 1'b0;
-      end else if (frm_valid && int'(frm_path) == p) begin
-        hold_bins_q[p] <= frm_bins;
-        tick_q[p]      <= {3'd0, frm_late_q};
+      end else if (second_valid_q && int'(second_path_q) == p) begin
+        hold_bins_q[p] <= frame_bins;
+        tick_q[p]      <= {3'd0, second_late_q};
         active_q[p]    <= 1'b1;
       end else if (active_q[p]) begin
         tick_q[p]      <= tick_q[p] + 4'd1;
@@ -424,6 +373,7 @@ module caf_fft8 (
       end
     end
 
+    // Channel register, transport stages and output register
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
         for (int s = 0; s < TRANSPORT + 2; s++) begin

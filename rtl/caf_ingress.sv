@@ -126,6 +126,7 @@ module caf_ingress (
         a_synced_q <= 1'b0;
       end
 
+      // The count restarts at A's sample 0 and reads 0 while A is unsynchronized
       if (a_accept & a_first) begin
         a_count_q <= 32'd1;
       end else if (a_accept) begin

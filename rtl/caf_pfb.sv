@@ -24,9 +24,9 @@ module caf_pfb (
 
   localparam int DEPTH  = 24;
   localparam int TAPS   = 4;
-  localparam int STAGES = 4;
+  localparam int STAGES = 2;
 
-  // Tags of the operand stage and the three arithmetic stages
+  // Tags of the operand and product stages
   logic [STAGES-1:0]       tag_valid_q;
   logic [STAGES-1:0]       tag_path_q;
   logic [STAGES-1:0][2:0]  tag_index_q;
@@ -35,7 +35,8 @@ module caf_pfb (
 
   logic [DEPTH-1:0][19:0]  history_a_q;
   logic [DEPTH-1:0][19:0]  history_b_q;
-  logic [TAPS-1:0][19:0]   tap;
+  logic [9:0]              tap_i       [TAPS];
+  logic [9:0]              tap_q       [TAPS];
   logic [TAPS-1:0][15:0]   weight;
 
   logic signed [9:0]       operand_i_q [TAPS];
@@ -43,12 +44,8 @@ module caf_pfb (
   logic signed [15:0]      weight_q    [TAPS];
   logic signed [25:0]      product_i_q [TAPS];
   logic signed [25:0]      product_q_q [TAPS];
-  logic signed [26:0]      pair_i_q    [2];
-  logic signed [26:0]      pair_q_q    [2];
-  logic signed [19:0]      sum_i_q;
-  logic signed [19:0]      sum_q_q;
-  logic signed [19:0]      round_i;
-  logic signed [19:0]      round_q;
+  logic signed [18:0]      round_i;
+  logic signed [18:0]      round_q;
 
   // ==========================================================================
   // Sample history
@@ -73,10 +70,12 @@ module caf_pfb (
   // Operand registers
   // ==========================================================================
 
-  assign tap[0] = {slot_i, slot_q};
+  assign tap_i[0] = slot_i;
+  assign tap_q[0] = slot_q;
 
   for (genvar t = 1; t < TAPS; t++) begin : g_tap
-    assign tap[t] = slot_path ? history_b_q[8*t-1] : history_a_q[8*t-1];
+    assign tap_i[t] = slot_path ? history_b_q[8*t-1][19:10] : history_a_q[8*t-1][19:10];
+    assign tap_q[t] = slot_path ? history_b_q[8*t-1][9:0] : history_a_q[8*t-1][9:0];
   end
 
   for (genvar t = 0; t < TAPS; t++) begin : g_weight
@@ -92,15 +91,15 @@ module caf_pfb (
       end
     end else begin
       for (int t = 0; t < TAPS; t++) begin
-        operand_i_q[t] <= tap[t][19:10];
-        operand_q_q[t] <= tap[t][9:0];
+        operand_i_q[t] <= tap_i[t];
+        operand_q_q[t] <= tap_q[t];
         weight_q[t]    <= weight[t];
       end
     end
   end
 
   // ==========================================================================
-  // Multiply-add
+  // Multiply-add, round and saturate to 16 bits
   // ==========================================================================
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -109,54 +108,36 @@ module caf_pfb (
         product_i_q[t] <= '0;
         product_q_q[t] <= '0;
       end
-      pair_i_q[0] <= '0;
-      pair_i_q[1] <= '0;
-      pair_q_q[0] <= '0;
-      pair_q_q[1] <= '0;
-      sum_i_q     <= '0;
-      sum_q_q     <= '0;
     end else begin
       for (int t = 0; t < TAPS; t++) begin
         product_i_q[t] <= weight_q[t] * operand_i_q[t];
         product_q_q[t] <= weight_q[t] * operand_q_q[t];
       end
-      pair_i_q[0] <= 27'(product_i_q[0]) + 27'(product_i_q[1]);
-      pair_i_q[1] <= 27'(product_i_q[2]) + 27'(product_i_q[3]);
-      pair_q_q[0] <= 27'(product_q_q[0]) + 27'(product_q_q[1]);
-      pair_q_q[1] <= 27'(product_q_q[2]) + 27'(product_q_q[3]);
-      sum_i_q     <= 20'((28'(pair_i_q[0]) + 28'(pair_i_q[1])) >>> 8);
-      sum_q_q     <= 20'((28'(pair_q_q[0]) + 28'(pair_q_q[1])) >>> 8);
     end
   end
 
-  // ==========================================================================
-  // Round and saturate to 16 bits
-  // ==========================================================================
+  // The four products and the rounding offset are summed in one stage, which
+  // synthesis maps to a carry-save tree and a single 28-bit adder.
+  assign round_i = 19'((28'(product_i_q[0]) + 28'(product_i_q[1]) + 28'(product_i_q[2])
+                        + 28'(product_i_q[3]) + 28'sd256) >>> 9);
+  assign round_q = 19'((28'(product_q_q[0]) + 28'(product_q_q[1]) + 28'(product_q_q[2])
+                        + 28'(product_q_q[3]) + 28'sd256) >>> 9);
 
-  // Rounding half up by 9 bits equals halving (S >> 8) + 1, which keeps the
-  // rounding constant out of the 28-bit sum.
-  assign round_i = 20'((21'(sum_i_q) + 21'sd1) >>> 1);
-  assign round_q = 20'((21'(sum_q_q) + 21'sd1) >>> 1);
+  // The rounded value fits 16 bits when bits 18 to 15 agree
+  function automatic logic [15:0] saturate(input logic signed [18:0] value);
+    if (value[18:15] == 4'b0000 || value[18:15] == 4'b1111) begin
+      return value[15:0];
+    end
+    return value[18] ? 16'h8000 : 16'h7FFF;
+  endfunction
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       branch_i <= '0;
       branch_q <= '0;
     end else begin
-      if (round_i > 20'sd32767) begin
-        branch_i <= 16'sd32767;
-      end else if (round_i < -20'sd32768) begin
-        branch_i <= -16'sd32768;
-      end else begin
-        branch_i <= round_i[15:0];
-      end
-      if (round_q > 20'sd32767) begin
-        branch_q <= 16'sd32767;
-      end else if (round_q < -20'sd32768) begin
-        branch_q <= -16'sd32768;
-      end else begin
-        branch_q <= round_q[15:0];
-      end
+      branch_i <= saturate(round_i);
+      branch_q <= saturate(round_q);
     end
   end
 
