@@ -24,11 +24,11 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stage inputs
 # ------------------------------------------------------------------------------
 
-SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc constraints/caf_flow.sdc flow/config.mk
+SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc constraints/caf_flow.sdc $(STAMPS)/synth.settings
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floorplan_size.tcl \
     flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/regions.tcl flow/pdn.tcl flow/check_grid.tcl flow/design_query.tcl
-GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl
+GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl flow/design_query.tcl $(wildcard constraints/*.sdc)
 DPLACE_INPUTS    = flow/config.mk flow/check_placement.tcl
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -48,10 +48,28 @@ endef
 .PHONY: synth floorplan gplace place ci-flow check-floorplan check-floorplan-fail layout-image clean-flow
 
 # ------------------------------------------------------------------------------
+# SRAM views
+# ------------------------------------------------------------------------------
+
+SRAM_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+SRAM_VIEWS   = $(addprefix $(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_, \
+    slow_1p08V_125C.lib fast_1p32V_m55C.lib typ_1p20V_25C.lib)
+
+# max_capacitance is written in farads in a picofarad library: scale it.
+$(WORK)/lib/%.lib: $(SRAM_LIB_DIR)/%.lib
+	@mkdir -p $(dir $@)
+	perl -pe 's/(max_capacitance\s*:\s*)"?([0-9.eE+-]+)"?/$$1 . ($$2 < 1e-6 ? $$2 * 1e12 : $$2)/e' $< > $@
+
+# ------------------------------------------------------------------------------
 # Flow stages
 # ------------------------------------------------------------------------------
 
-synth:
+# Synthesis reads only these settings, so other edits of config.mk keep it.
+SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|SRAM|VERILOG|SDC|SYNTH|ABC|ADDITIONAL_(LIBS|TYP)|CAF_RTL)
+
+synth: $(SRAM_VIEWS)
+	@mkdir -p $(STAMPS)
+	@grep -E '$(SYNTH_SETTINGS)' flow/config.mk > $(STAMPS)/synth.settings
 	$(call stage,synth,none,$(SYNTH_INPUTS), \
 	    $(FLOW_MAKE) clean_synth && $(FLOW_MAKE) synth && \
 	    cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v)

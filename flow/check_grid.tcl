@@ -19,8 +19,11 @@ if {$open} {
     error "check_grid: $open supply pins are unconnected"
 }
 
-# Each supply net reaches every pin on it from the block pins
+# Each supply net reaches the macros and the rails from the block pins. Cells
+# are not placed yet, so only the grid and the macros are traced.
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND}} continue
-    check_power_grid -net [$net getName] -error_unconnected
+    if {![check_power_grid -net [$net getName] -floorplanning]} {
+        error "check_grid: [$net getName] has unconnected parts"
+    }
 }

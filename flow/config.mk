@@ -35,16 +35,21 @@ export REMOVE_ABC_BUFFERS     = 1
 # Libraries and corners
 # ------------------------------------------------------------------------------
 
+# The SRAM views give max_capacitance in farads on a picofarad scale, which
+# stops the resizer (RSZ-0169). The flow reads run-time copies in pF that the
+# top Makefile writes to $(WORK_HOME)/lib.
+export CAF_SRAM_LIBS = $(WORK_HOME)/lib
+
 export ADDITIONAL_LEFS     = $(PLATFORM_DIR)/lef/$(SRAM).lef
 export ADDITIONAL_GDS      = $(PLATFORM_DIR)/gds/$(SRAM).gds
-export ADDITIONAL_LIBS     = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
-export ADDITIONAL_TYP_LIBS = $(PLATFORM_DIR)/lib/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_LIBS     = $(CAF_SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
+export ADDITIONAL_TYP_LIBS = $(CAF_SRAM_LIBS)/$(SRAM)_typ_1p20V_25C.lib
 
 export CORNERS        = slow fast
 export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                        $(PLATFORM_DIR)/lib/$(SRAM)_slow_1p08V_125C.lib
+                        $(CAF_SRAM_LIBS)/$(SRAM)_slow_1p08V_125C.lib
 export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
-                        $(PLATFORM_DIR)/lib/$(SRAM)_fast_1p32V_m55C.lib
+                        $(CAF_SRAM_LIBS)/$(SRAM)_fast_1p32V_m55C.lib
 
 # ------------------------------------------------------------------------------
 # Floorplan
@@ -69,10 +74,10 @@ export POST_PDN_TCL       = $(CAF_FLOW)/check_grid.tcl
 # Keep-outs and regions, in um and as fractions
 export CAF_MACRO_HALO     = 4.0
 export CAF_PIN_CHANNEL    = 30.0
-export CAF_WINDOW_DENSITY = 0.70
-export CAF_WINDOW_GAP     = 150.0
-export CAF_REGION_DENSITY = 0.55
-export CAF_REGION_TYPE    = INCLUSIVE
+
+# Floorplan check limits
+export CAF_DENSITY_LIMIT  = 0.80
+export CAF_READ_NET_LIMIT = 400
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5

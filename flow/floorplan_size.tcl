@@ -17,16 +17,23 @@ remove_buffers
 # crashes on this kit once the grid exists. The chains are stitched later.
 scan_replace
 
+# Until the chains are stitched, each scan flop takes scan_en on its enable and
+# its own output on its scan input, so that no scan pin floats or goes untimed.
 set scan_en [$block findNet scan_en]
 set swapped 0
 foreach inst [$block getInsts] {
     set enable [$inst findITerm SCE]
-    if {$enable eq "NULL" || [$enable getNet] ne "NULL"} continue
-    if {![[$inst getMaster] isSequential]} continue
+    set scan_in [$inst findITerm SCD]
+    if {$enable eq "NULL" || $scan_in eq "NULL" || [$scan_in getNet] ne "NULL"} continue
+    set output [$inst findITerm Q]
+    if {[$output getNet] eq "NULL"} {
+        $output connect [odb::dbNet_create $block "[$inst getName]_scan_q"]
+    }
     $enable connect $scan_en
+    $scan_in connect [$output getNet]
     incr swapped
 }
-puts "floorplan_size: $swapped scan flops enabled by scan_en"
+puts "floorplan_size: $swapped scan flops on scan_en, chains not stitched"
 
 # ------------------------------------------------------------------------------
 # Die and core

@@ -28,11 +28,12 @@ add_pdn_ring -grid core -layers {Metal5 TopMetal1} -widths {5.0 5.0} -spacings {
     -core_offsets {4.5 4.5}
 
 add_pdn_stripe -grid core -layer Metal1    -width 0.44 -followpins -extend_to_core_ring
-add_pdn_stripe -grid core -layer Metal5    -width 2.20 -pitch 90.72 -offset 22.68 -extend_to_core_ring
+add_pdn_stripe -grid core -layer Metal5    -width 2.00 -pitch 90.72 -offset 24.57 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 4.00 -pitch 75.60 -offset 18.90 -extend_to_core_ring
 
 # Metal1 and Metal5 both run east-west, so the rails are fed by via stacks
-# from the TopMetal1 straps above them.
+# from the TopMetal1 straps above them. The Metal5 straps sit between two
+# rails (centred mid-row) to leave those stacks a way through.
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
