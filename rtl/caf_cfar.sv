@@ -55,10 +55,13 @@ module caf_cfar #(
   logic [5:0]           sum_cell;
   logic [19:0]          sum_metric;
   logic [23:0]          sum;
+  logic [7:0]           scale;
   logic                 product_valid;
   logic [5:0]           product_cell;
   logic [19:0]          product_metric;
-  logic [31:0]          product;
+  logic [27:0]          product_low;
+  logic [27:0]          product_high;
+  logic [33:0]          margin;
   logic                 rec_last;
   logic [5:0]           rec_cell;
   logic [19:0]          rec_metric;
@@ -134,7 +137,7 @@ module caf_cfar #(
     if (!rst_n) begin
       pending   <= 1'b0;
       scanning  <= 1'b0;
-      test_cell      <= '0;
+      test_cell <= '0;
       channel   <= '0;
       cfar_busy <= 1'b0;
     end else begin
@@ -209,7 +212,7 @@ module caf_cfar #(
     end
   end
 
-  // Scale times sum
+  // Scale times sum, as two partial products to keep the stage shallow
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       product_valid <= 1'b0;
@@ -218,27 +221,47 @@ module caf_cfar #(
     end
   end
 
+  // Local copy of the working scale, which is held for the whole dwell, so
+  // the multiplier starts from a flop of this unit
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      scale <= '0;
+    end else begin
+      scale <= cfar_scale;
+    end
+  end
+
   always_ff @(posedge gclk) begin
     product_cell   <= sum_cell;
     product_metric <= sum_metric;
-    product        <= cfar_scale * sum;
+    product_low    <= scale[3:0] * sum;
+    product_high   <= scale[7:4] * sum;
   end
 
-  // Compare and record
+  // Compare and record. The margin is negative when 256 * metric is above
+  // scale * sum.
+  assign margin = {6'd0, product_low} + {2'd0, product_high, 4'd0} - {6'd0, product_metric, 8'd0};
+
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
       rec_valid <= 1'b0;
       rec_last  <= 1'b0;
     end else begin
-      rec_valid <= product_valid & ({4'd0, product_metric, 8'd0} > product);
+      rec_valid <= product_valid & margin[33];
       rec_last  <= product_valid & (product_cell == 6'(CELLS - 1));
     end
   end
 
-  always_ff @(posedge gclk) begin
-    rec_cell    <= product_cell;
-    rec_metric  <= product_metric;
-    rec_channel <= channel;
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_cell    <= '0;
+      rec_metric  <= '0;
+      rec_channel <= '0;
+    end else begin
+      rec_cell    <= product_cell;
+      rec_metric  <= product_metric;
+      rec_channel <= channel;
+    end
   end
 
   // The timestamp is held by the writer from the capture start until the

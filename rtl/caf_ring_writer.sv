@@ -41,9 +41,13 @@ module caf_ring_writer (
   logic [28:0]  start_b;
   logic         newer_a;
   logic         early;
-  logic [5:0]   step_a;
-  logic [11:0]  step_b;
+  logic [4:0]   delay_a;
+  logic [11:0]  delay_b;
+  logic [28:0]  offset_a;
+  logic [28:0]  offset_b;
   logic         setup;
+  logic         setup_delay;
+  logic [11:0]  delay;
 
   logic         frame1_valid;
   logic         frame1_path;
@@ -55,8 +59,11 @@ module caf_ring_writer (
   logic [28:0]  frame2_number;
   logic         frame3_valid;
   logic         frame3_path;
-  logic         frame3_first_a;
-  logic         frame3_first_b;
+  logic [28:0]  frame3_number;
+  logic         frame4_valid;
+  logic         frame4_path;
+  logic         frame4_first_a;
+  logic         frame4_first_b;
 
   logic [15:0]  channel_value [8];
   logic [63:0]  word0;
@@ -98,27 +105,36 @@ module caf_ring_writer (
   // --------------------------------------------------------------------------
 
   // Frame numbers compare modulo 2**29. A frame on the bus in the cycle of
-  // the start pulse is not yet delivered. start_b holds base - 1 for one
-  // cycle, and the delay is taken in the next cycle, when it is stable.
+  // the start pulse is not yet delivered. start_b holds base - 1 for two
+  // cycles. The delay is sampled in the cycle after the pulse, when it is
+  // stable, and added in the next.
   assign abort         = frm_resync & (cap_busy | cap_start_pulse);
   assign begin_capture = cap_start_pulse & ~cap_busy & ~frm_resync;
   assign newer_a       = 29'(last_a - last_b) < 29'h1000_0000;
-  assign early         = cap_delay[11:5] == 7'd0;
-  assign step_a        = early ? 6'd33 - {1'b0, cap_delay[4:0]} : 6'd1;
-  assign step_b        = early ? 12'd1 : cap_delay - 12'd31;
+  assign early         = delay[11:5] == 7'd0;
+  assign delay_a       = early ? delay[4:0] : 5'd0;
+  assign delay_b       = early ? 12'd0 : delay;
+  assign offset_a      = early ? 29'd33 : 29'd1;
+  assign offset_b      = early ? 29'd1 : -29'd31;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      setup   <= 1'b0;
-      start_a <= '0;
-      start_b <= '0;
+      setup       <= 1'b0;
+      setup_delay <= 1'b0;
+      delay       <= '0;
+      start_a     <= '0;
+      start_b     <= '0;
     end else begin
-      setup <= begin_capture;
+      setup       <= begin_capture;
+      setup_delay <= setup;
+      if (setup) begin
+        delay <= cap_delay;
+      end
       if (begin_capture) begin
         start_b <= newer_a ? last_a : last_b;
-      end else if (setup) begin
-        start_a <= start_b + {23'd0, step_a};
-        start_b <= start_b + {17'd0, step_b};
+      end else if (setup_delay) begin
+        start_a <= start_b + offset_a - {24'd0, delay_a};
+        start_b <= start_b + offset_b + {17'd0, delay_b};
       end
     end
   end
@@ -159,7 +175,7 @@ module caf_ring_writer (
 
   // Every frame of a path still short of its words is written at the
   // current address while capturing, and only counted once its number has
-  // been matched two stages later. A frame that is not counted is
+  // been matched three stages later. A frame that is not counted is
   // overwritten by the next frame of its path, which comes at least 16
   // cycles later. This keeps the number compare and the start arithmetic
   // out of the write path.
@@ -173,8 +189,11 @@ module caf_ring_writer (
       frame2_number  <= '0;
       frame3_valid   <= 1'b0;
       frame3_path    <= 1'b0;
-      frame3_first_a <= 1'b0;
-      frame3_first_b <= 1'b0;
+      frame3_number  <= '0;
+      frame4_valid   <= 1'b0;
+      frame4_path    <= 1'b0;
+      frame4_first_a <= 1'b0;
+      frame4_first_b <= 1'b0;
     end else begin
       frame1_valid   <= frm_valid;
       frame1_path    <= frm_path;
@@ -184,8 +203,11 @@ module caf_ring_writer (
       frame2_number  <= frame1_number;
       frame3_valid   <= frame2_valid;
       frame3_path    <= frame2_path;
-      frame3_first_a <= frame2_number == start_a;
-      frame3_first_b <= frame2_number == start_b;
+      frame3_number  <= frame2_number;
+      frame4_valid   <= frame3_valid;
+      frame4_path    <= frame3_path;
+      frame4_first_a <= frame3_number == start_a;
+      frame4_first_b <= frame3_number == start_b;
     end
   end
 
@@ -214,8 +236,8 @@ module caf_ring_writer (
   assign wb_data0 = write_b ? frame1_word0 : 64'd0;
   assign wb_data1 = write_b ? frame1_word1 : 64'd0;
 
-  assign accept_a = cap_busy & frame3_valid & ~frame3_path & ~full_a & (started_a | frame3_first_a);
-  assign accept_b = cap_busy & frame3_valid & frame3_path & ~full_b & (started_b | frame3_first_b);
+  assign accept_a = cap_busy & frame4_valid & ~frame4_path & ~full_a & (started_a | frame4_first_a);
+  assign accept_b = cap_busy & frame4_valid & frame4_path & ~full_b & (started_b | frame4_first_b);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
