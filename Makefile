@@ -118,3 +118,30 @@ layout-image:
 
 clean-flow:
 	rm -rf $(WORK)
+
+# ------------------------------------------------------------------------------
+# Model, vectors and sign-off groups
+# ------------------------------------------------------------------------------
+
+.PHONY: ci model-test vectors vectors-check function early
+
+model-test:
+	python3 -m pytest -q tests/test_model.py
+
+vectors:
+	python3 model/make_vectors.py
+
+# The committed cases must be exactly what the generator writes now.
+vectors-check:
+	rm -rf build/vectors
+	python3 model/make_vectors.py --out build/vectors > build/vectors.log
+	diff -r -q tests/cases build/vectors --exclude README.rst
+
+function:
+	signoff run signoff/caf.toml --only lock,design,bench --out build/signoff/function
+
+early: gplace
+	signoff run signoff/caf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+
+ci:
+	scripts/ci.sh model-test vectors-check function ci-flow early

@@ -55,9 +55,20 @@
     "data": [
       "tests/cases"
     ],
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
-      "+test=chan"
+      "+test=chan +seed=1",
+      "+test=chan_coef +seed=2",
+      "+test=dwell +seed=3",
+      "+test=workload +seed=4",
+      "+test=delays +seed=5",
+      "+test=scale0 +seed=6",
+      "+test=frac +seed=7",
+      "+test=resets +seed=8",
+      "+test=regreset +seed=9",
+      "+test=replay +seed=10",
+      "+test=arbiter +seed=11",
+      "+test=sat +seed=12"
     ]
   },
   "spec": "doc/specification.rst",

@@ -110,7 +110,9 @@ sample 0 of each path as that path's first sample whose valid is asserted in
 cycle ``t`` or ``t + 1``. Both paths then number their samples 0, 1, 2 and so
 on, and frame ``m`` of a path holds its samples ``8m`` to ``8m + 7``. A path
 with no valid in the two cycles stays unsynchronized until the next sync,
-and ``SYNC_MISS`` is set. The 32-bit sample counter holds the number of A
+ignores its samples (they do not enter its filter history) and sets
+``SYNC_MISS``. The overrun rule is applied before the sync window, so a
+dropped valid never becomes sample 0. The 32-bit sample counter holds the number of A
 samples since the sync and wraps.
 
 After ``rst_n`` the block ignores both sample inputs until the first sync.
@@ -165,7 +167,8 @@ second cycle. The east port of channel ``c`` of a frame is driven after
 clock edge ``e + L - 2*(7 - c)``, where ``e`` is the edge that samples the
 frame's last input sample at the west pins. ``L`` is a constant of the design,
 equal for every frame of both paths whatever the phase of the two valids,
-and at most 42.
+and at most 42. The design's value is ``L = 27``. While a port carries no
+channel, its valid, index and data are 0.
 
 3.6 Default coefficients
 ------------------------
@@ -216,7 +219,9 @@ both in one write                      the dwell is taken first, then the
                                        replay by the rules above
 =====================================  =======================================
 
-A waiting replay is served before a waiting dwell. Rings-valid is cleared by
+A waiting replay is served before a waiting dwell. A waiting dwell that
+finds the block unsynchronized when the replay ends is refused and sets
+``DWELL_REFUSED``. Rings-valid is cleared by
 ``rst_n`` and by every capture start, and is set when a capture completes.
 
 4.2 Capture
@@ -290,9 +295,12 @@ modulo 8. ``rpl_last`` marks beat 383.
 --------------
 
 The dwell time from the start to the last record written is about
-``16*(max(D, 32) + 223) + 8*ceil(64/LANES)*(192 + R) + 100`` cycles with the
-refill ``R`` of section 6. The 40,000-cycle dwell is promised for ``D`` from
-0 to the largest delay given in section 6.
+``16*(max(D, 32) + 223) + 8*ceil(64/LANES)*(191 + LANES) + 100`` cycles: a
+lag group takes 192 cycles of products and ``LANES - 1`` cycles of window
+refill, and groups follow each other without a gap. The 40,000-cycle dwell
+is promised for ``D`` from 0 to the largest delay given in section 6.
+``DWELL_CYCLES`` counts the cycles in which ``DWELL_BUSY`` is high and is
+updated at the end of every dwell, an aborted one included.
 
 5. Register ring
 ================

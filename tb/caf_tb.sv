@@ -16,8 +16,9 @@ module caf_tb;
   localparam int  BEATS       = 384;
   localparam int  LIST_DEPTH  = 256;
   localparam int  LANES       = 4;
-  localparam int  REFILL      = 8;
+  localparam int  LATENCY     = 27;
   localparam int  DWELL_LIMIT = 40000;
+  localparam int  DWELL_SLACK = 150;
   localparam real RING_PERIOD = 40.0;
   localparam real RESET_NS    = 8 * RING_PERIOD;
 
@@ -65,8 +66,12 @@ module caf_tb;
   // Design
   // ==========================================================================
 
-  logic        rst_n = 1'b0;
-  logic        ring_rst_n = 1'b0;
+  logic        rst_n = 1'b1;
+  logic        ring_rst_n = 1'b1;
+  bit          armed = 1'b0;
+
+  // Outputs are judged 1 ns after a reset falls, since it acts asynchronously
+  real         reset_time = 0.0;
   logic        scan_en = 1'b0;
   logic        test_mode = 1'b0;
   logic [7:0]  scan_in = 8'h00;
@@ -249,7 +254,7 @@ module caf_tb;
       "sat": begin
         foreach (case_coefs[j])
           case_coefs[j] = BOXCAR_COEF;
-        case_scale = 20;
+        case_scale = 24;
         case_replay = 1'b1;
         case_rpl_channel = 0;
         case_rpl_lag = 7;
@@ -319,6 +324,7 @@ module caf_tb;
   typedef logic [7:0] byte_queue_t [$];
 
   typedef struct {
+    int         length;
     bit         answered;
     logic [7:0] status;
     logic [15:0] rdata;
@@ -326,18 +332,24 @@ module caf_tb;
 
   bit     byte4_flag = 1'b0;
   longint byte4_cycle = 0;
+  int     byte4_frames = 0;
   bit     ring_busy = 1'b0;
 
   // Core edge count at the ring edge that samples byte 4 of a marked frame
   always @(posedge ring_clk)
     if (byte4_flag) begin
       byte4_cycle = cycle;
+      byte4_frames = (frame_count[0] > frame_count[1]) ? frame_count[0] : frame_count[1];
       byte4_flag = 1'b0;
     end
 
-  always @(negedge ring_clk)
-    if (!ring_rst_n && ring_out_frame !== 1'b0)
+  // The node drives zero data between frames and in reset
+  always @(negedge ring_clk) begin
+    if (armed && !ring_rst_n && $realtime - reset_time >= 1.0 && ring_out_frame !== 1'b0)
       fail("ring_out_frame high during ring reset");
+    if (armed && (ring_rst_n || $realtime - reset_time >= 1.0) && ring_out_frame === 1'b0 && ring_out_data !== 8'h00)
+      fail($sformatf("ring_out_data 0x%02h between frames", ring_out_data));
+  end
 
   task automatic ring_frame(input byte_queue_t tx, output byte_queue_t rx, input bit mark);
     rx = {};
@@ -360,9 +372,9 @@ module caf_tb;
   endtask
 
   // One frame; strict accesses must be answered with done alone
-  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] wdata,
-                             input logic [7:0] hop, input bit mark, input bit strict,
-                             output reply_t reply);
+  task automatic ring_frame_access(input bit write, input logic [7:0] address, input logic [15:0] wdata,
+                                   input logic [7:0] hop, input bit mark, input bit strict,
+                                   output reply_t reply);
     byte_queue_t tx;
     byte_queue_t rx;
     int length;
@@ -378,6 +390,7 @@ module caf_tb;
     tx[4] = wdata[7:0];
     ring_frame(tx, rx, mark);
 
+    reply.length = rx.size();
     reply.answered = (rx.size() == length);
     reply.status = 8'h00;
     reply.rdata = 16'h0000;
@@ -406,6 +419,41 @@ module caf_tb;
     end
     if (strict && hop == 8'h00 && reply.status != RS_DONE)
       fail($sformatf("%s 0x%02h: status 0x%02h, expected done", write ? "write" : "read", address, reply.status));
+  endtask
+
+  // Every frame goes through one process, so that the frame code is
+  // elaborated once rather than at each of the many call sites.
+  bit          access_go = 1'b0;
+  bit          access_write;
+  logic [7:0]  access_address;
+  logic [15:0] access_wdata;
+  logic [7:0]  access_hop;
+  bit          access_mark;
+  bit          access_strict;
+  reply_t      access_reply;
+
+  initial begin : ring_server
+    forever begin
+      wait (access_go);
+      ring_frame_access(access_write, access_address, access_wdata, access_hop, access_mark, access_strict,
+                        access_reply);
+      access_go = 1'b0;
+    end
+  end
+
+  task automatic ring_access(input bit write, input logic [7:0] address, input logic [15:0] wdata,
+                             input logic [7:0] hop, input bit mark, input bit strict,
+                             output reply_t reply);
+    wait (!access_go);
+    access_write = write;
+    access_address = address;
+    access_wdata = wdata;
+    access_hop = hop;
+    access_mark = mark;
+    access_strict = strict;
+    access_go = 1'b1;
+    wait (!access_go);
+    reply = access_reply;
   endtask
 
   task automatic reg_write(input logic [7:0] address, input logic [15:0] data);
@@ -439,10 +487,6 @@ module caf_tb;
       fail($sformatf("STATUS %s: expected 0x%04h under mask 0x%04h, got 0x%04h", when, want, mask, got));
   endtask
 
-  task automatic status_clear();
-    reg_write(REG_STATUS, STICKY_MASK);
-  endtask
-
   task automatic write_replay(input int channel, input int lag);
     logic [5:0] lag_bits;
     lag_bits = 6'(lag);
@@ -452,6 +496,7 @@ module caf_tb;
   // ==========================================================================
   // Resets
   // ==========================================================================
+
 
   // kind 0 core, 1 ring, 2 both
   function automatic string reset_name(int kind);
@@ -463,6 +508,7 @@ module caf_tb;
   endfunction
 
   task automatic pulse_reset(input int kind, input real length);
+    reset_time = $realtime;
     if (kind != 1)
       rst_n = 1'b0;
     if (kind != 0)
@@ -472,16 +518,34 @@ module caf_tb;
     ring_rst_n = 1'b1;
   endtask
 
-  // The two-stage synchronizer releases the logic at the second ring edge
-  // after the pin, so the first usable ring cycle starts there.
+  // The two-stage synchronizer releases the ring node at the second ring
+  // edge after the pin, so a frame sent right after this wait begins in the
+  // first ring cycle of the released node.
   task automatic wait_after_reset();
     @(posedge ring_clk);
     @(posedge ring_clk);
   endtask
 
+  // The node needs one idle cycle after its release to tell a frame start
+  // from the tail of a frame cut by the reset.
+  task automatic wait_ring_ready();
+    wait_after_reset();
+    @(posedge ring_clk);
+  endtask
+
+  function automatic bit core_reset_settled();
+    return !rst_n && $realtime - reset_time >= 1.0;
+  endfunction
+
+  always @(negedge rst_n) begin
+    #1.0;
+    if (armed && !rst_n && (chn_a_valid || chn_b_valid || det_valid || rpl_valid))
+      fail("east valid still high 1 ns after rst_n asserted");
+  end
+
   always @(negedge ring_rst_n) begin
     #1.0;
-    if (!ring_rst_n && ring_out_frame !== 1'b0)
+    if (armed && !ring_rst_n && ring_out_frame !== 1'b0)
       fail("ring_out_frame not low right after ring_rst_n asserted");
   end
 
@@ -498,7 +562,13 @@ module caf_tb;
 
   bit          drv_on = 1'b0;
   bit          drv_noise = 1'b0;
+  bit          drv_a_odd = 1'b0;
   bit          drv_b_late = 1'b0;
+  bit          drv_sync_b = 1'b0;
+  int          drv_lag = 0;
+  int          drv_lag_path = 0;
+  int          drv_hold = 0;
+  bit          drv_loop = 1'b0;
   int          drv_gap_pct = 0;
   int          drv_next [2];
   int          drv_req = 0;
@@ -506,6 +576,7 @@ module caf_tb;
   longint      sync_edge = -10;
   int          sync_kind = 0;
   longint      miss_until = -10;
+  longint      miss_a_until = -10;
 
   bit          path_synced [2];
   bit          sync_pend [2];
@@ -611,10 +682,19 @@ module caf_tb;
         miss_seen++;
       end
 
-    a_slot = (edge_number % 2) == 0;
-    b_slot = ((edge_number + longint'(drv_b_late)) % 2) == 0;
+    // A looping stream starts the file again without a sync
+    if (drv_loop && drv_on && drv_next[0] >= smp_count && drv_next[1] >= smp_count) begin
+      drv_next[0] = 0;
+      drv_next[1] = 0;
+      stream_vector[0] = 1'b0;
+      stream_vector[1] = 1'b0;
+    end
+
+    a_slot = ((edge_number + longint'(drv_a_odd)) % 2) == 0;
+    b_slot = ((edge_number + longint'(drv_a_odd) + longint'(drv_b_late)) % 2) == 0;
     sync = 1'b0;
-    if ((drv_on || drv_noise) && drv_req != 0 && a_slot) begin
+    // With B late, a sync on B's valid makes A the late path of the numbering
+    if ((drv_on || drv_noise) && drv_req != 0 && (drv_sync_b ? b_slot : a_slot)) begin
       sync = 1'b1;
       sync_edge = edge_number;
       sync_kind = drv_req;
@@ -622,17 +702,30 @@ module caf_tb;
       sync_pend[0] = 1'b1;
       sync_pend[1] = 1'b1;
       if (sync_kind == 1) begin
+        drv_hold = drv_lag;
         drv_next[0] = 0;
         drv_next[1] = 0;
         drv_on = 1'b1;
         drv_noise = 1'b0;
       end
       miss_until = (sync_kind == 3) ? edge_number + 1 : -10;
+      miss_a_until = (sync_kind == 4) ? edge_number + 1 : -10;
     end
     in_window = edge_number <= sync_edge + 1;
 
-    va = a_slot && ((drv_on && drv_next[0] < smp_count) || drv_noise);
+    va = a_slot && ((drv_on && drv_next[0] < smp_count) || drv_noise) && edge_number > miss_a_until;
     vb = b_slot && ((drv_on && drv_next[1] < smp_count) || drv_noise) && edge_number > miss_until;
+    // One path held back after a restart, so that the other leads by frames
+    if (drv_hold > 0 && !in_window) begin
+      if (drv_lag_path == 0 && va) begin
+        va = 1'b0;
+        drv_hold--;
+      end
+      if (drv_lag_path == 1 && vb) begin
+        vb = 1'b0;
+        drv_hold--;
+      end
+    end
     if (drv_gap_pct > 0 && !in_window) begin
       if (($urandom % 100) < drv_gap_pct)
         va = 1'b0;
@@ -677,7 +770,7 @@ module caf_tb;
   endfunction
 
   // kind 1 restarts the case file with the sync, 2 syncs in place,
-  // 3 syncs in place with no B valid in the two sync cycles
+  // 3 and 4 sync in place with no B or no A valid in the two sync cycles
   task automatic stream_sync(input int kind);
     drv_req = kind;
     while (drv_req != 0)
@@ -688,6 +781,7 @@ module caf_tb;
 
   task automatic stream_start(input bit b_late, input int gap_pct);
     drv_b_late = b_late;
+    drv_sync_b = b_late & seed[2];
     drv_gap_pct = gap_pct;
     drv_noise = 1'b1;
     repeat (4)
@@ -742,6 +836,8 @@ module caf_tb;
     logic [23:0] vec;
 
     path = (p == 0) ? "A" : "B";
+    if (!valid && (index != 3'd0 || vi != 12'd0 || vq != 12'd0))
+      fail($sformatf("chn %s: index %0d I %0d Q %0d with valid low", path, index, vi, vq));
     if (!valid) begin
       if (chn_next[p] != 0 && cycle >= chn_last[p] + 2) begin
         fail($sformatf("chn %s frame %0d: channel %0d missing", path, chn_cur[p].number, chn_next[p]));
@@ -776,8 +872,8 @@ module caf_tb;
     lat = int'(cycle - chn_cur[p].last_edge) + 2 * (7 - channel);
     if (latency < 0) begin
       latency = lat;
-      if (lat > 42)
-        fail($sformatf("channelizer latency L = %0d, above 42", lat));
+      if (lat != LATENCY)
+        fail($sformatf("channelizer latency L = %0d, specified %0d", lat, LATENCY));
     end else if (lat != latency) begin
       fail($sformatf("chn %s frame %0d channel %0d: latency %0d, expected %0d",
                      path, chn_cur[p].number, channel, lat, latency));
@@ -815,9 +911,12 @@ module caf_tb;
   endfunction
 
   always @(negedge clk) begin : chn_monitor
-    if (!rst_n) begin
-      if (chn_a_valid || chn_b_valid)
+    if (!armed) begin
+    end else if (!rst_n) begin
+      if (core_reset_settled() && (chn_a_valid || chn_b_valid))
         fail("chn valid while rst_n is low");
+      if (core_reset_settled() && {chn_a_index, chn_a_i, chn_a_q, chn_b_index, chn_b_i, chn_b_q} != '0)
+        fail("chn index or data not 0 while rst_n is low");
       frames_a.delete();
       frames_b.delete();
       chn_next[0] = 0;
@@ -873,8 +972,9 @@ module caf_tb;
     bit ready;
     ready = ready_draw(det_mode);
     det_ready = ready;
-    if (!rst_n) begin
-      if (det_valid)
+    if (!armed) begin
+    end else if (!rst_n) begin
+      if (core_reset_settled() && det_valid)
         fail("det_valid while rst_n is low");
       det_prev_valid = 1'b0;
     end else begin
@@ -902,8 +1002,9 @@ module caf_tb;
       ready = 1'b0;
     rpl_ready = ready;
     beat = {rpl_last, rpl_path, rpl_data};
-    if (!rst_n) begin
-      if (rpl_valid)
+    if (!armed) begin
+    end else if (!rst_n) begin
+      if (core_reset_settled() && rpl_valid)
         fail("rpl_valid while rst_n is low");
       rpl_prev_valid = 1'b0;
     end else begin
@@ -957,11 +1058,18 @@ module caf_tb;
     return (low + high) / 2;
   endfunction
 
-  // Formula of the dwell time, in cycles
+  // Dwell time of the specification, in cycles
   function automatic int dwell_formula(int delay);
     int d;
     d = (delay > 32) ? delay : 32;
-    return 16 * (d + 223) + 8 * ((64 + LANES - 1) / LANES) * (192 + REFILL) + 100;
+    return 16 * (d + 223) + 8 * ((64 + LANES - 1) / LANES) * (191 + LANES) + 100;
+  endfunction
+
+  // The formula is approximate, so DWELL_CYCLES may differ from it by up to
+  // DWELL_SLACK cycles, about half a percent.
+  function automatic void dwell_time_check(string label, int delay, int cycles);
+    if (cycles < dwell_formula(delay) - DWELL_SLACK || cycles > dwell_formula(delay) + DWELL_SLACK)
+      fail($sformatf("%s: DWELL_CYCLES %0d, formula %0d for D = %0d", label, cycles, dwell_formula(delay), delay));
   endfunction
 
   task automatic configure_case();
@@ -977,14 +1085,27 @@ module caf_tb;
     coef_match = 1'b1;
   endtask
 
+  // Frames completed by the leading path when the command's byte 4 was
+  // sampled, or -1. The base must lie within 3 frames of it, because the
+  // command reaches the core in a few cycles and a frame reaches the ring
+  // writer within the channelizer latency.
+  int base_expected = -1;
+
   // Issue the dwell so that its base lands near the middle of the window
   task automatic dwell_command(output longint start);
+    dwell_command_value(16'h0001, start);
+  endtask
+
+  task automatic dwell_command_value(input logic [15:0] control, output longint start);
     int base;
     base = target_base();
+    if (!path_synced[0] || frame_count[0] > base - 3)
+      stream_sync(1);
     wait_a_frames(base - 1);
     det_q.delete();
     det_edge_q.delete();
-    reg_write_marked(REG_CONTROL, 16'h0001, start);
+    reg_write_marked(REG_CONTROL, control, start);
+    base_expected = byte4_frames;
   endtask
 
   task automatic status_wait(input int bit_index, input bit value, input int timeout, input string what);
@@ -1033,6 +1154,14 @@ module caf_tb;
       fail($sformatf("%s: start frame %0d (TIME %0d) outside the candidate window", label, stamp / 8, stamp));
       return;
     end
+    if (base_expected >= 0) begin
+      int base;
+      base = int'(stamp / 8) - ((case_delay >= 32) ? 0 : 32 - case_delay);
+      if (base < base_expected - 3 || base > base_expected + 3)
+        fail($sformatf("%s: base frame %0d, but %0d frames had been sent at the command", label, base,
+                       base_expected));
+    end
+    base_expected = -1;
     first = int'(idx_mem[cand][31:16]);
     count = int'(idx_mem[cand][15:0]);
     want = (delivered >= 0 && delivered < count) ? delivered : count;
@@ -1054,6 +1183,8 @@ module caf_tb;
     $display("DWELL %s: D %0d scale %0d, start frame %0d, %0d records, DWELL_CYCLES %0d",
              label, case_delay, case_scale, stamp / 8, count, cycles_reg);
   endtask
+
+  int replay_limits = 0;
 
   task automatic replay_check(input string label, input int cand);
     longint t0;
@@ -1078,6 +1209,7 @@ module caf_tb;
           sat8++;
     end
     rpl_q.delete();
+    replay_limits = sat8;
     $display("REPLAY %s: channel %0d lag %0d, %0d beats, %0d bytes at 8-bit limits",
              label, case_rpl_channel, case_rpl_lag, BEATS, sat8);
   endtask
@@ -1086,13 +1218,20 @@ module caf_tb;
   // Run steps
   // ==========================================================================
 
+  // The first reset follows a short run from the power-up state, so that
+  // both resets fall and every flop, gated or not, sees the edge. Outputs
+  // are judged only from then on.
   task automatic power_on_reset();
+    if (!armed)
+      #(4 * RING_PERIOD);
+    reset_time = $realtime;
     rst_n = 1'b0;
     ring_rst_n = 1'b0;
+    armed = 1'b1;
     #(RESET_NS);
     rst_n = 1'b1;
     ring_rst_n = 1'b1;
-    wait_after_reset();
+    wait_ring_ready();
   endtask
 
   task automatic start_run(input string name);
@@ -1141,8 +1280,9 @@ module caf_tb;
   // ---- chan: channelizer, default taps, valids in phase ----
   task automatic run_chan();
     logic [15:0] value;
+    logic [15:0] upper;
     reply_t      reply;
-    watchdog_ns = 200.0e3;
+    watchdog_ns = 1.5e6;
     start_run("chan");
 
     group_open("register reset values");
@@ -1221,6 +1361,31 @@ module caf_tb;
       fail($sformatf("chn: %0d/%0d frames checked against chn.hex, expected %0d",
                      chn_vec_frames[0], chn_vec_frames[1], smp_count / 8));
     group_close($sformatf("%0d samples, L = %0d", a_count, latency));
+
+    // SAMPLE_HI must keep the upper half seen by the SAMPLE_LO read, even
+    // after the counter crosses 65536.
+    group_open("sample counter upper half");
+    drv_gap_pct = 0;
+    drv_loop = 1'b1;
+    stream_sync(1);
+    while (a_count < 65536 - 40)
+      @(negedge clk);
+    reg_read(REG_SAMPLE_LO, value);
+    if (value < 16'hFF00 && value > 16'h0100)
+      fail($sformatf("SAMPLE_LO 0x%04h, expected near 0x10000", value));
+    reg_read(REG_SAMPLE_HI, upper);
+    if (a_count < 65536 + 20)
+      fail("bench: counter not past 65536 at the SAMPLE_HI read");
+    expect_equal("SAMPLE_HI latched by the SAMPLE_LO read", upper, (value >= 16'h8000) ? 0 : 1);
+    reg_read(REG_SAMPLE_HI, upper);
+    expect_equal("SAMPLE_HI read twice", upper, (value >= 16'h8000) ? 0 : 1);
+    reg_read(REG_SAMPLE_LO, value);
+    reg_read(REG_SAMPLE_HI, upper);
+    expect_equal("SAMPLE_HI after a new SAMPLE_LO read", upper, 1);
+    drv_loop = 1'b0;
+    drv_on = 1'b0;
+    chn_drain();
+    group_close($sformatf("%0d samples", a_count));
   endtask
 
   // ---- chan_coef: programmed taps, B one cycle after A, sync events ----
@@ -1279,7 +1444,17 @@ module caf_tb;
     stream_sync(1);
     wait_a_frames(4);
     status_expect(16'h0001, 16'hFFFF, "after a full sync");
-    group_close("B silent while unsynchronized");
+    stream_sync(4);
+    repeat (300)
+      @(negedge clk);
+    if (miss_seen != 2)
+      fail("bench: sync miss of A not produced");
+    status_expect(16'h1000, 16'hFFFF, "after a sync with no A valid");
+    reg_write(REG_STATUS, 16'h1000);
+    stream_sync(1);
+    wait_a_frames(4);
+    status_expect(16'h0001, 16'hFFFF, "after a full sync");
+    group_close("the path that missed stays silent");
 
     group_open("chn stream to the end");
     wait_stream_end();
@@ -1302,7 +1477,7 @@ module caf_tb;
     configure_case();
 
     group_open("dwell D = 32");
-    stream_start(1'b0, 0);
+    stream_start(seed[1], 0);
     dwell_command(start);
     status_expect(16'h0003, 16'h003F, "during the capture");
     dwell_wait();
@@ -1310,8 +1485,7 @@ module caf_tb;
     status_expect(16'h0021, 16'hFFFF, "after the dwell");
     reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after draining");
     reg_read(REG_DWELL_CYCLES, value);
-    if (value > DWELL_LIMIT || value < dwell_formula(32) * 98 / 100)
-      fail($sformatf("DWELL_CYCLES %0d against the formula %0d", value, dwell_formula(32)));
+    dwell_time_check("dwell32", 32, int'(value));
     group_close($sformatf("candidate %0d", cand));
 
     group_open("replay channel 3 lag +5");
@@ -1338,7 +1512,7 @@ module caf_tb;
     configure_case();
 
     group_open("workload dwell D = 640");
-    stream_start(1'b0, 0);
+    stream_start(seed[1], 0);
     dwell_command(start);
     dwell_wait();
     dwell_check("workload", -1, cand, last_edge);
@@ -1348,6 +1522,7 @@ module caf_tb;
              start);
     $display("WORKLOAD end edge %0d (clk edge accepting the last expected record at det_*)", last_edge);
     $display("WORKLOAD DWELL_CYCLES register %0d, formula %0d", value, dwell_formula(640));
+    dwell_time_check("workload", 640, int'(value));
     if (cand >= 0 && last_edge > 0) begin
       $display("FIGURE dwell_cycles %0d", cycles);
       if (cycles > DWELL_LIMIT)
@@ -1363,10 +1538,13 @@ module caf_tb;
   // ---- delays: D = 0, 31, 641 ----
   task automatic run_delays();
     string       names [3];
+    longint      start;
+    logic [15:0] lo;
+    logic [15:0] hi;
     int          cand;
-    int          formula;
+    int          measured [3];
     logic [15:0] value;
-    watchdog_ns = 1.6e6;
+    watchdog_ns = 4.0e6;
     names = '{"delays_d0", "delays_d31", "delays_d641"};
     foreach (names[n]) begin
       start_run(names[n]);
@@ -1374,14 +1552,52 @@ module caf_tb;
       rpl_mode = 2;
       configure_case();
       group_open($sformatf("dwell D = %0d", case_delay));
-      stream_start(1'b0, 0);
+      stream_start(seed[1], 0);
       run_dwell_case(names[n], 1'b1, cand);
       reg_read(REG_DWELL_CYCLES, value);
-      formula = dwell_formula(case_delay);
-      if (value * 100 > formula * 102 || value * 100 < formula * 98)
-        fail($sformatf("D %0d: DWELL_CYCLES %0d outside 2%% of the formula %0d", case_delay, value, formula));
-      group_close($sformatf("DWELL_CYCLES %0d, formula %0d (2%% tolerance)", value, formula));
+      measured[n] = int'(value);
+      dwell_time_check(names[n], case_delay, measured[n]);
+      group_close($sformatf("DWELL_CYCLES %0d, formula %0d within %0d", value, dwell_formula(case_delay),
+                            DWELL_SLACK));
     end
+
+    // Records at D = 4095 are not in the vectors, so only the timestamp and
+    // the length are judged. The dwell starts near frame 0x2AAA, so that the
+    // timestamp sets alternate bits of TIME_LO and bit 0 of TIME_HI.
+    group_open("dwell D = 4095");
+    reg_write(REG_DELAY, 16'd4095);
+    reg_expect(REG_DELAY, 16'd4095, "DELAY");
+    drv_loop = 1'b1;
+    stream_sync(1);
+    wait_a_frames(10920);
+    det_q.delete();
+    reg_write_marked(REG_CONTROL, 16'h0001, start);
+    base_expected = byte4_frames;
+    status_wait(ST_DWELL_BUSY, 1'b0, 120000, "dwell end at D = 4095");
+    reg_expect(REG_DWELL_CYCLES, 16'hFFFF, "DWELL_CYCLES saturated");
+    status_expect(16'h0021, 16'h00FF, "after the dwell");
+    reg_read(REG_TIME_LO, lo);
+    reg_read(REG_TIME_HI, hi);
+    if ({hi, lo} % 8 != 0 || {hi, lo} / 8 < base_expected - 3 || {hi, lo} / 8 > base_expected + 3)
+      fail($sformatf("TIME %0d for a dwell started when %0d frames had been sent", {hi, lo}, base_expected));
+    repeat (200)
+      @(negedge clk);
+    foreach (det_q[i])
+      if (det_q[i][63:32] != {hi, lo})
+        fail($sformatf("record %0d: TIME field %0d, TIME registers %0d", i, det_q[i][63:32], {hi, lo}));
+    base_expected = -1;
+    drv_loop = 1'b0;
+    group_close($sformatf("TIME %0d, %0d records, DWELL_CYCLES saturated", {hi, lo}, det_q.size()));
+    det_q.delete();
+
+    // Only the capture depends on D, by 16 cycles a channel sample
+    group_open("dwell time against D");
+    if (measured[1] - measured[0] > 32 || measured[0] - measured[1] > 32)
+      fail($sformatf("DWELL_CYCLES %0d at D = 0 and %0d at D = 31 differ by more than 32", measured[0], measured[1]));
+    if ((measured[2] - measured[0]) - 16 * (641 - 32) > 32 || 16 * (641 - 32) - (measured[2] - measured[0]) > 32)
+      fail($sformatf("DWELL_CYCLES grows by %0d from D = 0 to D = 641, expected %0d within 32",
+                     measured[2] - measured[0], 16 * (641 - 32)));
+    group_close($sformatf("D = 0 to 641 adds %0d cycles, 16 x 609 = %0d", measured[2] - measured[0], 16 * 609));
   endtask
 
   // ---- scale0: the list fills ----
@@ -1389,17 +1605,27 @@ module caf_tb;
     int          cand;
     longint      start;
     longint      last_edge;
-    logic [15:0] value;
+    longint      drop_offset;
     logic [15:0] lo;
     logic [15:0] hi;
     int          count;
-    watchdog_ns = 600.0e3;
+    watchdog_ns = 1.2e6;
     start_run("scale0");
-    det_mode = 0;
     configure_case();
 
+    group_open("scale 0 records streamed");
+    det_mode = 1;
+    stream_start(seed[1], 0);
+    dwell_command(start);
+    dwell_wait();
+    // The list is not read while the CFAR writes a burst of 64 records, so
+    // the first record of channel 5 leaves just after its burst ends.
+    drop_offset = (det_q.size() > 320) ? det_edge_q[320] - 35 - start : 0;
+    dwell_check("scale0 streamed", -1, cand, last_edge);
+    group_close($sformatf("channel 5 records about %0d cycles after the command", drop_offset));
+
     group_open("scale 0 list overflow");
-    stream_start(1'b0, 0);
+    det_mode = 0;
     dwell_command(start);
     dwell_wait();
     reg_read(REG_TIME_LO, lo);
@@ -1419,6 +1645,23 @@ module caf_tb;
     reg_write(REG_STATUS, 16'h0800);
     status_expect(16'h0021, 16'hFFFF, "after clearing LIST_DROPPED");
     group_close($sformatf("%0d records, %0d dropped", count, count - LIST_DEPTH));
+
+    // Reset in the burst of dropped records of channel 5
+    group_open("rst_n while records are dropped");
+    det_mode = 0;
+    dwell_command(start);
+    while (cycle < start + drop_offset)
+      @(negedge clk);
+    pulse_reset(0, RESET_NS);
+    wait_ring_ready();
+    status_expect(16'h0000, 16'hFFFF, "after rst_n");
+    reg_expect(REG_LIST_DROPS, 16'h0000, "LIST_DROPS after rst_n");
+    reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after rst_n");
+    repeat (200)
+      @(negedge clk);
+    status_expect(16'h0000, 16'hFFFF, "200 cycles after rst_n");
+    base_expected = -1;
+    group_close("");
   endtask
 
   // ---- frac and sat: one dwell, bit-exact ----
@@ -1426,11 +1669,13 @@ module caf_tb;
     int cand;
     watchdog_ns = 600.0e3;
     start_run(name);
+    drv_lag = 12;
+    drv_lag_path = (name == "frac") ? 0 : 1;
     det_mode = 2;
     rpl_mode = 2;
     configure_case();
     group_open($sformatf("dwell %s", name));
-    stream_start(1'b0, 0);
+    stream_start(seed[1], 0);
     run_dwell_case(name, 1'b1, cand);
     wait_stream_end();
     chn_drain();
@@ -1439,11 +1684,17 @@ module caf_tb;
       group_open("saturation reached");
       if (chn_sat == 0)
         fail("sat: no channelized value at the 12-bit limits");
-      group_close($sformatf("%0d channelized values at the 12-bit limits", chn_sat));
+      if (replay_limits == 0)
+        fail("sat: no replayed ring value at the 8-bit limits");
+      group_close($sformatf("%0d channelized values at the 12-bit limits, %0d replayed bytes at the 8-bit limits",
+                            chn_sat, replay_limits));
     end
   endtask
 
   // ---- resets: each reset in mid-traffic ----
+  int early_ignored = 0;
+  int early_served = 0;
+
   task automatic random_state(output logic [15:0] delay, output logic [15:0] scale, output logic [15:0] replay);
     delay = 16'(100 + $urandom % 600);
     scale = 16'($urandom % 256);
@@ -1460,25 +1711,35 @@ module caf_tb;
     coef_match = (ref_coefs == DEFAULT_COEFS);
   endtask
 
-  task automatic first_access(input int kind, input string when);
+  // First access after a reset, read of ID. An early frame begins in the
+  // first ring cycle of the released node and may be ignored as a whole; a
+  // frame one cycle later must be served, or for rst_n alone be answered
+  // with core in reset until the core is out of reset.
+  task automatic first_access(input int kind, input string when, input bit early);
     reply_t reply;
     int     tries;
+    if (!early)
+      @(posedge ring_clk);
     ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
-    if (!reply.answered) begin
-      fail($sformatf("first access after %s %s: no answer", reset_name(kind), when));
-    end else if (kind == 0 && reply.status == RS_RESET) begin
-      tries = 0;
-      while (reply.status == RS_RESET && tries < 4) begin
-        ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
-        tries++;
-      end
-      if (reply.status != RS_DONE || reply.rdata != ID_VALUE)
-        fail($sformatf("access after %s %s: status 0x%02h data 0x%04h", reset_name(kind), when,
-                       reply.status, reply.rdata));
-    end else if (reply.status != RS_DONE || reply.rdata != ID_VALUE) begin
-      fail($sformatf("first access after %s %s: status 0x%02h data 0x%04h", reset_name(kind), when,
-                     reply.status, reply.rdata));
+    if (early && reply.length == 0) begin
+      early_ignored++;
+      return;
     end
+    if (!reply.answered) begin
+      fail($sformatf("%s access after %s %s: %0d bytes out", early ? "early" : "first", reset_name(kind),
+                     when, reply.length));
+      return;
+    end
+    tries = 0;
+    while (kind == 0 && reply.status == RS_RESET && tries < 4) begin
+      ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+      tries++;
+    end
+    if (reply.status != RS_DONE || reply.rdata != ID_VALUE)
+      fail($sformatf("%s access after %s %s: status 0x%02h data 0x%04h", early ? "early" : "first",
+                     reset_name(kind), when, reply.status, reply.rdata));
+    if (early)
+      early_served++;
   endtask
 
   // Reset asserted a given time after the ring edge that samples byte 4 of a DELAY write
@@ -1504,7 +1765,7 @@ module caf_tb;
     logic [15:0] status;
     reply_t      reply;
     int          sweep;
-    watchdog_ns = 1.2e6;
+    watchdog_ns = 2.0e6;
     order = '{1, 0, 2};
     start_run("chan");
 
@@ -1527,7 +1788,7 @@ module caf_tb;
       value = 16'(delay ^ 16'h0A5A) & 16'h0FFF;
       write_under_reset(kind, value, real'($urandom % 160), reply);
       wait_after_reset();
-      first_access(kind, "in mid-traffic");
+      first_access(kind, "in mid-traffic", 1'b0);
 
       if (kind == 1) begin
         reg_read(REG_DELAY, value);
@@ -1538,7 +1799,6 @@ module caf_tb;
         for (int j = 0; j < 32; j++)
           reg_expect(REG_COEF + 8'(j), 16'(ref_coefs[j]), $sformatf("COEF%0d kept by ring reset", j));
         status_expect(16'h2303, 16'hFFFF, "after ring reset");
-        wait_a_frames(frame_count[0] + 6);
       end else begin
         if (drv_on == 1'b0)
           fail("bench: stream stopped");
@@ -1570,7 +1830,7 @@ module caf_tb;
         after = sweep * clk_period + real'($urandom % 1000) / 1000.0 * clk_period;
         write_under_reset(kind, sent, after, reply);
         wait_after_reset();
-        first_access(kind, $sformatf("%0.1f ns after byte 4", after));
+        first_access(kind, $sformatf("%0.1f ns after byte 4", after), sweep % 2 == 0);
         reg_read(REG_DELAY, value);
         if (kind == 1) begin
           if (value != delay && value != sent)
@@ -1591,8 +1851,113 @@ module caf_tb;
           delay = value;
         end
       end
-      group_close($sformatf("%0d offsets, one per clk cycle", sweep));
+      group_close($sformatf("%0d offsets, one per clk cycle; early frames %0d ignored, %0d served",
+                            sweep, early_ignored, early_served));
+      early_ignored = 0;
+      early_served = 0;
     end
+
+    // A path whose sync cycles are cut by rst_n must stay unsynchronized
+    group_open("rst_n in the sync cycles");
+    for (int trial = 0; trial < 4; trial++) begin
+      drv_b_late = trial[0];
+      drv_sync_b = 1'b0;
+      drv_req = 1;
+      wait (drv_req == 0);
+      while (cycle < sync_edge + trial / 2)
+        @(negedge clk);
+      pulse_reset(0, RESET_NS);
+      wait_ring_ready();
+      repeat (400)
+        @(negedge clk);
+      status_expect(16'h0000, 16'hFFFF, "after rst_n in the sync cycles");
+    end
+    group_close("valids in phase and B late, one and two cycles after the sync");
+    run_resets_east();
+  endtask
+
+  // Resets with the east streams busy
+  task automatic run_resets_east();
+    longint      start;
+    longint      last_edge;
+    logic [15:0] lo;
+    logic [15:0] hi;
+    logic [15:0] count;
+    int          cand;
+    int          beats;
+    int          records;
+    start_run("dwell32");
+    configure_case();
+    det_mode = 0;
+    rpl_mode = 2;
+
+    group_open("ring_rst_n in a replay");
+    stream_start(seed[1], 0);
+    dwell_command(start);
+    dwell_wait();
+    reg_read(REG_TIME_LO, lo);
+    reg_read(REG_TIME_HI, hi);
+    cand = find_candidate({hi, lo} / 8);
+    reg_write(REG_CONTROL, 16'h0002);
+    while (rpl_q.size() < 100)
+      @(negedge clk);
+    pulse_reset(1, RESET_NS);
+    wait_ring_ready();
+    if (cand >= 0)
+      replay_check("replay across ring_rst_n", cand);
+    det_mode = 2;
+    dwell_check("dwell across ring_rst_n", -1, cand, last_edge);
+    group_close("replay and records intact");
+
+    group_open("rst_n in a replay and a record stream");
+    det_mode = 0;
+    dwell_command(start);
+    dwell_wait();
+    reg_read(REG_LIST_COUNT, count);
+    if (count == 0)
+      fail("no records queued before the reset");
+    reg_write(REG_CONTROL, 16'h0002);
+    while (rpl_q.size() < 100)
+      @(negedge clk);
+
+    // Stall the replay so that its output queue is full at the reset
+    rpl_hold = rpl_q.size();
+    repeat (30)
+      @(negedge clk);
+    det_mode = 2;
+    while (det_q.size() < 1)
+      @(negedge clk);
+    pulse_reset(0, RESET_NS);
+    rpl_hold = -1;
+    beats = rpl_q.size();
+    records = det_q.size();
+    wait_ring_ready();
+    repeat (4)
+      @(posedge ring_clk);
+    status_expect(16'h0000, 16'hFFFF, "after rst_n");
+    reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after rst_n");
+    repeat (1000)
+      @(negedge clk);
+    if (rpl_q.size() != beats || det_q.size() != records)
+      fail($sformatf("%0d beats and %0d records after rst_n", rpl_q.size() - beats, det_q.size() - records));
+    reg_write(REG_CONTROL, 16'h0002);
+    status_expect(16'h0200, 16'hFFFF, "after a replay");
+    rpl_q.delete();
+    det_q.delete();
+    group_close($sformatf("cut after %0d beats and %0d of %0d records", beats, records, count));
+
+    group_open("dwell and replay after rst_n");
+    configure_case();
+    reg_write(REG_STATUS, 16'h0200);
+    stream_sync(1);
+    dwell_command(start);
+    dwell_wait();
+    dwell_check("dwell after rst_n", -1, cand, last_edge);
+    if (cand >= 0) begin
+      reg_write(REG_CONTROL, 16'h0002);
+      replay_check("replay after rst_n", cand);
+    end
+    group_close("");
     drv_on = 1'b0;
   endtask
 
@@ -1630,7 +1995,10 @@ module caf_tb;
 
     for (int kind = 0; kind < 3; kind++) begin
       for (int op = 0; op < 2; op++) begin
-        group_open($sformatf("%s over a %s", reset_name(kind), op ? "read" : "write"));
+        if (op == 0)
+          group_open($sformatf("%s over a write", reset_name(kind)));
+        else
+          group_open($sformatf("%s over a read", reset_name(kind)));
         for (int offset = 0; offset < 18; offset++) begin
           real after;
           target = 3 + (offset % 8);
@@ -1652,7 +2020,7 @@ module caf_tb;
             end
           join
           wait_after_reset();
-          first_access(kind, $sformatf("at ring cycle %0d", offset));
+          first_access(kind, $sformatf("at ring cycle %0d", offset), offset % 2 == 0);
 
           if (op == 0) begin
             reg_read(REG_COEF + 8'(target), value);
@@ -1675,7 +2043,9 @@ module caf_tb;
             fail($sformatf("STATUS 0x%04h after a cut access", status));
           reg_expect(REG_DELAY, 16'd32, "DELAY after a cut access");
         end
-        group_close("18 ring cycles");
+        group_close($sformatf("18 ring cycles; early frames %0d ignored, %0d served", early_ignored, early_served));
+        early_ignored = 0;
+        early_served = 0;
       end
     end
     for (int j = 0; j < 32; j++)
@@ -1684,6 +2054,7 @@ module caf_tb;
 
   // ---- replay: refusals and copied settings ----
   task automatic run_replay();
+    logic [15:0] value;
     int          cand;
     longint      start;
     longint      last_edge;
@@ -1694,7 +2065,7 @@ module caf_tb;
     configure_case();
 
     group_open("replay first after reset");
-    stream_start(1'b0, 0);
+    stream_start(seed[1], 0);
     reg_write(REG_CONTROL, 16'h0002);
     status_expect(16'h0201, 16'hFFFF, "after a replay with no capture");
     repeat (400)
@@ -1722,12 +2093,17 @@ module caf_tb;
     write_replay(case_rpl_channel, case_rpl_lag);
     group_close("stream is channel 3 lag +5");
 
-    group_open("replay after rst_n in mid-capture");
+    group_open("dwell and replay in one write");
     stream_sync(1);
-    dwell_command(start);
+    status_expect(16'h0021, 16'hFFFF, "with the rings valid");
+    dwell_command_value(16'h0003, start);
     repeat (200)
       @(negedge clk);
-    status_expect(16'h0003, 16'h003F, "in the capture");
+    status_expect(16'h0203, 16'hFFFF, "in the capture");
+    reg_write(REG_STATUS, 16'h0200);
+    group_close("dwell started, replay refused");
+
+    group_open("replay after rst_n in mid-capture");
     pulse_reset(0, RESET_NS);
     wait_after_reset();
     repeat (4)
@@ -1750,6 +2126,11 @@ module caf_tb;
       @(negedge clk);
     stream_sync(2);
     status_wait(ST_DWELL_BUSY, 1'b0, 2000, "abort");
+
+    // The abort takes effect when the sync has passed the channelizer
+    reg_read(REG_DWELL_CYCLES, value);
+    if (value + 20 < sync_edge - start || value > sync_edge - start + LATENCY + 40)
+      fail($sformatf("DWELL_CYCLES %0d for a dwell aborted %0d cycles after its command", value, sync_edge - start));
     status_expect(16'h0401, 16'hFFFF, "after a sync in the capture");
     reg_write(REG_CONTROL, 16'h0002);
     status_expect(16'h0601, 16'hFFFF, "after a replay");
@@ -1757,7 +2138,10 @@ module caf_tb;
       @(negedge clk);
     if (rpl_q.size() != 0 || det_q.size() != 0)
       fail("beats or records after an aborted capture");
-    group_close("refused, no records");
+    reg_write(REG_STATUS, 16'h0400);
+    status_expect(16'h0201, 16'hFFFF, "after clearing CAPTURE_ABORTED");
+    group_close($sformatf("refused, no records, DWELL_CYCLES %0d for an abort %0d cycles after the command",
+                          value, sync_edge - start));
   endtask
 
   // ---- arbiter: dwell against a pending and a stalled replay ----
@@ -1773,7 +2157,7 @@ module caf_tb;
     configure_case();
 
     group_open("dwell start in a search");
-    stream_start(1'b0, 0);
+    stream_start(seed[1], 0);
     dwell_command(start);
     status_wait(ST_RINGS_VALID, 1'b1, 20000, "capture end");
     reg_write(REG_CONTROL, 16'h0002);
@@ -1794,7 +2178,7 @@ module caf_tb;
       @(negedge clk);
     status_expect(16'h002D, 16'h003F, "still stalled");
     stream_sync(1);
-    wait_a_frames(target_base() - 2);
+    wait_a_frames(target_base());
     rpl_hold = -1;
     if (cand >= 0)
       replay_check("stalled replay", cand);
@@ -1803,6 +2187,25 @@ module caf_tb;
     dwell_check("waiting dwell", -1, cand2, last_edge);
     status_expect(16'h0121, 16'hFFFF, "after both");
     group_close("");
+
+    // The capture of a dwell needs a synchronized block, so a waiting dwell
+    // that finds none when the replay ends is refused like a new command.
+    group_open("waiting dwell without sync");
+    reg_write(REG_STATUS, 16'h0100);
+    rpl_hold = BEATS - 1;
+    reg_write(REG_CONTROL, 16'h0002);
+    while (rpl_q.size() < BEATS - 1)
+      @(negedge clk);
+    reg_write(REG_CONTROL, 16'h0001);
+    status_expect(16'h002D, 16'h033F, "replay stalled, dwell waiting");
+    stream_sync(3);
+    repeat (100)
+      @(negedge clk);
+    rpl_hold = -1;
+    if (cand2 >= 0)
+      replay_check("replay of the second dwell", cand2);
+    status_expect(16'h1120, 16'h133F, "after the replay, unsynchronized");
+    group_close("refused");
   endtask
 
   // ==========================================================================
@@ -1817,12 +2220,20 @@ module caf_tb;
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
     void'($urandom(seed));
+    drv_a_odd = seed[0];
+    case_settings("");
+    ingress_reset();
     for (int p = 0; p < 2; p++) begin
       chn_next[p] = 0;
+      chn_last[p] = 0;
       chn_frames[p] = 0;
       chn_vec_frames[p] = 0;
       drv_next[p] = 0;
+      stream_clean[p] = 1'b0;
     end
+    smp_count = 0;
+    chn_count = 0;
+    have_chn = 1'b0;
     #1.0;
     $display("RUN   %s seed %d, clk %0.3f ns, ring_clk %0.1f ns offset %0.2f ns", test_name, seed,
              clk_period, RING_PERIOD, ring_offset);

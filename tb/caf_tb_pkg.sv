@@ -35,7 +35,6 @@ package caf_tb_pkg;
   localparam int ST_LIST_DROPPED    = 11;
   localparam int ST_SYNC_MISS       = 12;
   localparam int ST_OVERRUN         = 13;
-  localparam logic [15:0] STICKY_MASK = 16'h3F00;
 
   // Ring frame status byte
   localparam logic [7:0] RS_DONE  = 8'h01;
