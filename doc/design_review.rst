@@ -119,7 +119,7 @@ covers it. R12 to R14 came from a second review of the plan.
        of exactly 8 cycles.
      - minor
      - The dwell time is given as a formula in D, LANES and the refill.
-     - Specification section 4.6, checked by the ``workload`` and
+     - Specification section 8, checked by the ``workload`` and
        ``delays`` runs.
    * - R12
      - The plan did not define which sample starts a frame. If reset

@@ -10,20 +10,35 @@ Runoff-CAF block specification
 ===========
 
 Runoff-CAF is a two-path channelized cross-ambiguity detector, hardened as
-one flat IHP SG13G2 macro named ``caf``. Samples of paths A and B enter on
-the west edge at half the core clock. A shared polyphase channelizer splits
-each path into 8 channels and streams them east with a fixed latency. A
-dwell captures channel samples of both paths into four sample rings, then
-``LANES`` correlator lanes search 8 channels by 64 lags, a cell-averaging
-CFAR detector thresholds the lag metrics of each channel, and detections are
-queued in a list memory and streamed east. A replay engine streams one
-channel and its two neighbours of both paths from the rings on request. A
-daisy-chained register ring on the north edge, clocked by its own clock,
-configures the block and reads its status.
+one flat IHP SG13G2 macro named ``caf``. It takes one transponder seen
+through two satellites (paths A and B) and finds emitters by their
+differential time and frequency offset.
+
+Samples of paths A and B enter on the west edge at half the core clock. A
+shared polyphase channelizer splits each path into 8 channels and streams
+them east with a fixed latency. A dwell captures channel samples of both
+paths into four sample rings, then ``LANES`` correlator lanes search 8
+channels by 64 lags, a cell-averaging CFAR detector thresholds the lag
+metrics of each channel, and detections are queued in a list memory and
+streamed east. A replay engine streams one channel and its two neighbours
+of both paths from the rings on request. A daisy-chained register ring on
+the north edge, clocked by its own clock, configures the block and reads
+its status.
+
+In words, the data flow runs west to east through the middle of the die:
+input registers, channelizer, ring writer, window register file and lanes,
+CFAR, detection list, east output registers. The four ring SRAMs lie in two
+strips along the north and south edges with their pins facing the middle,
+and the list SRAM lies in the middle band near the east edge (section 9).
 
 All arithmetic is two's complement. Every requantization rounds half up and
-saturates, as defined in section 3.1. The reference model reproduces every
+saturates, as defined in section 4.1. The reference model reproduces every
 output of the block bit for bit.
+
+Ports, registers, the ring frame, the stream handshakes, the behaviour of
+each port in reset and the outcome of every conflict are specified in the
+interface document (Runoff-CAF interface). The unit interfaces are in the
+unit document (Runoff-CAF unit interfaces).
 
 2. Clocks, resets and modes
 ===========================
@@ -40,38 +55,32 @@ Clock          Period       Use
 ``ring_clk``   40 ns        ring node only, asynchronous to ``clk``
 =============  ===========  ==================================================
 
-In the ``shift`` mode both clocks run at 40 ns.
+In the ``shift`` mode both clocks run at 40 ns. The setup uncertainty is
+225 ps on ``clk`` and 1 ns on ``ring_clk``, the hold uncertainty 50 ps on
+both, and the paths are derated by 5% (on-chip variation).
+
+Register accesses cross between the two domains by a four-phase request and
+acknowledge through two-stage synchronizers. The address, write data and
+read data are held in registers while the handshake is open, and each
+receiver copies them in the first cycle that it sees the synchronized edge.
 
 2.2 Resets
 ----------
 
 ``rst_n`` and ``ring_rst_n`` are active low. Each asserts asynchronously and
-is released through a two-stage reset synchronizer of its own clock. The
-minimum pulse of either reset is 8 ``ring_clk`` periods (320 ns) with both
-clocks running. This covers the two-stage synchronizers of both domains, the
-ring node's abort of an open access and the core's view of the request
-falling.
+is released through a two-stage reset synchronizer of its own clock.
+``rst_n`` clears the core and ``ring_rst_n`` the ring node. The held
+address, write data and read data registers of the register crossing are
+never reset, and SRAM contents are not reset. A ring access cut by either
+reset either completes with the values that were sent or is never
+performed. It is never performed with other values. The minimum length of
+each reset, what it clears port by port, and how the first accesses after a
+reset are answered are given in section 8 of the interface document.
 
-==================  =========================================================
-Reset               Clears
-==================  =========================================================
-``rst_n``           every core register: configuration to its default, the
-                    ingress and sample counter (the block waits for a new
-                    ``smp_sync``), channelizer pipeline, capture, search,
-                    CFAR, replay, detection list pointers, status flags,
-                    rings-valid, the core side of the ring handshake
-``ring_rst_n``      the ring node: frame counter, forwarding registers,
-                    request and its state machine; ``ring_out_frame`` is
-                    low during reset
-==================  =========================================================
+2.3 Modes
+---------
 
-The held address, write data and read data registers of the register
-crossing are never reset, and SRAM contents are not reset. A ring access cut
-by either reset either completes with the values that were sent or is never
-performed. It is never performed with other values.
-
-2.3 Modes and test
-------------------
+The block has two modes, set by two ports.
 
 ==========  ===========  ===============  ====================================
 Mode        ``scan_en``  ``test_mode``    Use
@@ -80,15 +89,90 @@ Mode        ``scan_en``  ``test_mode``    Use
 ``shift``   1            1                scan shift at 40 ns
 ==========  ===========  ===============  ====================================
 
-With ``test_mode`` high the reset synchronizers are bypassed, so the reset
-pins reach the flops directly. The clock gates are opened by ``scan_en``
-through their test input. The block has eight scan chains: chains 0 to 6
-hold the ``clk`` flops and chain 7 the ``ring_clk`` flops.
+Scan is described in section 12.
 
-3. Channelizer
+3. Units and size
+=================
+
+3.1 Units
+---------
+
+The block is divided into the units below, one module per file. The planned
+cells are the estimates made before design at ``LANES`` = 4. The
+synthesized cells and flops are from the flow's synthesis of the
+``LANES`` = 3 netlist (synthesis statistics report of the current flow run),
+each unit with its clock gates, synchronizers and stream buffer, and the
+cell counts include the buffers and ties that synthesis left.
+
+======================  =================  ===========  =============  =======
+Unit                    Module             Planned      Synthesized    Flops
+======================  =================  ===========  =============  =======
+ingress                 caf_ingress        700          480            162
+polyphase filter        caf_pfb            7,000        15,065         1,365
+8-point transform       caf_fft8           4,000        11,728         1,619
+ring writer             caf_ring_writer    1,200        2,739          376
+replay                  caf_replay         1,000        2,571          244
+window register file    caf_window_rf      2,600        3,706          463
+lane (each of 3)        caf_lane           1,800        3,356          279
+sequencer               caf_search_ctrl    800          1,200          195
+CFAR                    caf_cfar           4,500        4,397          1,576
+detection list          caf_det_list       900          1,835          296
+registers               caf_regs           2,000        3,288          632
+ring node               caf_ring_node      400          389            82
+SRAM wrapper (each, 5)  caf_sram_256x64    none         277            65
+reset synchronizers     caf_reset_sync     none         14             4
+top level               caf                none         109            0
+total                                      32,300       58,974         8,176
+======================  =================  ===========  =============  =======
+
+The lanes, the CFAR, the replay engine and the coefficient bank are clock
+gated (seven gates at ``LANES`` = 3). The SRAMs, clock gates, synchronizers
+and reset synchronizers sit behind the wrappers ``caf_sram_256x64``,
+``caf_clock_gate`` (on ``sg13g2_slgcp_1``), ``caf_sync`` and
+``caf_reset_sync``.
+
+3.2 Memories
+------------
+
+The block contains five ``RM_IHPSG13_1P_256x64_c2_bm_bist`` macros of the
+PDK (784.48 x 118.78 um each, 465,903 um2 together), each behind
+``caf_sram_256x64``. The instances are ``u_ring_a0``, ``u_ring_a1``,
+``u_ring_b0``, ``u_ring_b1`` and ``u_list``. All pins lie on one long edge
+on Metal2, with the clock and address at its centre. The macro blocks
+Metal1 to Metal3 and part of Metal4, where its supply pins run. Its
+clock-to-data time at the slow corner is 5.15 to 5.46 ns (the kit's slow
+Liberty view), so the wrapper registers the read data in flops at the macro
+edge with only their load select in front. A read with the address in cycle
+``t`` gives the data in cycle ``t + 2``. The BIST pins are tied inactive,
+the byte mask is all ones and ``A_DLY`` is tied to 1.
+
+3.3 Sizing
+----------
+
+``LANES`` was set at the first synthesis to the value whose cell count
+comes nearest the 32,000-instance estimate. The count is the sign-off
+``logic_cells`` figure (buffers and ties aside) of the flow's synthesis with
+ABC's buffers removed. The figures of that synthesis at each lane count are
+listed below.
+
+==========  ============  ===========  =======================================
+``LANES``   Logic cells   Registers    Search cycles
+==========  ============  ===========  =======================================
+3           55,438        8,176        34,156
+4           59,028        8,412        24,972
+5           63,152        8,816        20,396
+==========  ============  ===========  =======================================
+
+Every value is well above the estimate, so ``LANES = 3`` is the design's
+value and the block's size is about 55,000 cells plus the five SRAMs. The
+40,000-cycle dwell is promised for ``D`` from 0 to 128. Above that the
+dwell takes the time given by the formula of section 8. The locked limit of
+64,000 cells is a ceiling and not a size to reach.
+
+4. Channelizer
 ==============
 
-3.1 Number formats
+4.1 Number formats
 ------------------
 
 Two operations are used at every requantization:
@@ -97,7 +181,7 @@ Two operations are used at every requantization:
 * ``sat(x, n)``: clamp to the signed ``n``-bit range ``-2**(n-1)`` to
   ``2**(n-1) - 1``, or for an unsigned result to ``0`` to ``2**n - 1``.
 
-3.2 Ingress and sample numbering
+4.2 Ingress and sample numbering
 --------------------------------
 
 Each path delivers a 10-bit complex sample (``smp_x_i``, ``smp_x_q``) with a
@@ -112,15 +196,21 @@ on, and frame ``m`` of a path holds its samples ``8m`` to ``8m + 7``. A path
 with no valid in the two cycles stays unsynchronized until the next sync,
 ignores its samples (they do not enter its filter history) and sets
 ``SYNC_MISS``. The overrun rule is applied before the sync window, so a
-dropped valid never becomes sample 0. The 32-bit sample counter holds the number of A
-samples since the sync and wraps.
+dropped valid never becomes sample 0. The 32-bit sample counter holds the
+number of A samples since the sync and wraps.
 
 After ``rst_n`` the block ignores both sample inputs until the first sync.
 A sync while synchronized discards the partial frame of each path (the
 samples stay in the filter history) and restarts the numbering. A sync
-during a capture aborts the dwell (section 4.2).
+during a capture aborts the dwell (section 5.2).
 
-3.3 Polyphase filter
+The ingress gives path A the even cycle and path B the odd cycle of a fixed
+two-cycle slot, so the filter takes one sample per cycle. A sample accepted
+in the other path's slot waits one cycle and is marked, and the output
+stage gives that cycle back, so the latency does not depend on the phase of
+the two valids.
+
+4.3 Polyphase filter
 --------------------
 
 The filter has 32 taps ``h[0]`` to ``h[31]`` (16-bit signed, registers
@@ -136,7 +226,7 @@ before the first sample accepted after ``rst_n``), the branch outputs for
 applied to I and Q separately (``S`` is exact, at most 28 bits). The filter
 history is cleared by ``rst_n`` only.
 
-3.4 8-point transform
+4.4 8-point transform
 ---------------------
 
 The channel outputs are ``X[c] = sum over k of v[k] * exp(+2 pi i c k / 8)``,
@@ -158,19 +248,36 @@ No step loses range (``X`` fits 20 bits). The channelized output is
 ``c/8`` cycles per sample, so channels 4 to 7 are the negative frequencies
 and channel 0 and channel 7 are neighbours.
 
-3.5 Channelized stream and latency
-----------------------------------
+4.5 Latency
+-----------
 
-Each path streams its frames on its own port: ``chn_x_valid`` is high for one
-cycle per channel, with ``chn_x_index`` = 0 to 7 in order, one channel every
-second cycle. The east port of channel ``c`` of a frame is driven after
-clock edge ``e + L - 2*(7 - c)``, where ``e`` is the edge that samples the
-frame's last input sample at the west pins. ``L`` is a constant of the design,
-equal for every frame of both paths whatever the phase of the two valids,
-and at most 42. The design's value is ``L = 27``. While a port carries no
-channel, its valid, index and data are 0.
+Each path's frames leave on that path's own east port, one channel every
+second cycle, channel 0 first. The latency ``L`` is counted from the clock
+edge that samples a frame's last input sample at the west pins to the edge
+after which channel 7 of that frame is driven at the east pins. ``L`` is a
+constant of the design, equal for every frame of both paths whatever the
+phase of the two valids, and at most 42. The design's value is ``L = 27``,
+made up as follows.
 
-3.6 Default coefficients
+========================================================  ========
+Stage                                                     Cycles
+========================================================  ========
+slot register (the input register samples at edge e)      1
+polyphase filter: operands, products, sum and saturation  3
+transform: first butterflies, second butterflies, frame   3
+path alignment slot                                       1
+channel register                                          1
+transport towards the east edge                           3
+output register                                           1
+channels 1 to 7, two cycles each                          14
+total, against 42 allowed                                 27
+========================================================  ========
+
+The 15 cycles left against the limit are margin that the design does not
+take up, since ``L`` is fixed and the recorder relies on it. The port-level timing of the stream is
+given in section 5 of the interface document.
+
+4.6 Default coefficients
 ------------------------
 
 ``rst_n`` loads a Hann-windowed sinc prototype,
@@ -188,43 +295,28 @@ j     +0      +1      +2      +3      +4      +5      +6      +7
 A coefficient write takes effect in the filter in the next cycle. Frames in
 flight during the write can mix the old and new value.
 
-4. Dwell
+5. Dwell
 ========
 
-4.1 Commands
-------------
+5.1 Commands and ring arbitration
+---------------------------------
 
 A dwell and a replay are started by writing 1 to ``CONTROL.DWELL`` or
 ``CONTROL.REPLAY``. The settings that a command uses (``DELAY`` and
 ``SCALE`` for a dwell, ``REPLAY.CHANNEL`` and ``REPLAY.LAG`` for a replay)
 are copied into working registers of that command when it is accepted, so a
 later register write applies to the next command. The rings are shared by
-the dwell and the replay through one arbiter, and a ring is never read and
-written in the same cycle.
+the capture, the search and the replay through one arbiter, and a ring is
+never read and written in the same cycle. A dwell start during a dwell is
+refused, a replay request while a replay runs or waits is refused, and a
+waiting replay is served before a waiting dwell. The outcome of each
+command in each state is given in section 9 of the interface document.
 
-=====================================  =======================================
-Condition at the command               Outcome
-=====================================  =======================================
-dwell start, block idle and synced     the dwell starts
-dwell start, replay running or         the dwell waits and starts when the
-waiting, no dwell waiting              replay ends
-dwell start, dwell running or waiting  refused, ``DWELL_REFUSED`` set
-dwell start, not synchronized          refused, ``DWELL_REFUSED`` set
-replay, rings-valid clear              refused, ``REPLAY_REFUSED`` set
-replay, replay running or waiting      refused, ``REPLAY_REFUSED`` set
-replay, dwell running (search)         the replay waits and starts when the
-                                       dwell ends
-replay, block idle, rings valid        the replay starts
-both in one write                      the dwell is taken first, then the
-                                       replay by the rules above
-=====================================  =======================================
+Rings-valid is cleared by ``rst_n`` and by every capture start, and is set
+when a capture completes. A replay while it is clear is refused, so a
+replay never reads words that the last capture did not write.
 
-A waiting replay is served before a waiting dwell. A waiting dwell that
-finds the block unsynchronized when the replay ends is refused and sets
-``DWELL_REFUSED``. Rings-valid is cleared by
-``rst_n`` and by every capture start, and is set when a capture completes.
-
-4.2 Capture
+5.2 Capture
 -----------
 
 A dwell captures 192 channel samples of path A (ring words ``n = 0..191``)
@@ -239,18 +331,24 @@ not changed by a later sync.
 Ring word layout: ``u_ring_x0`` holds channels 0 to 3 and ``u_ring_x1``
 channels 4 to 7, at the address of the time index. A channel's 16-bit value
 is ``{I[7:0], Q[7:0]}`` with ``I = sat(rhu(Y_I, 4), 8)`` and likewise Q, and
-bit ``b`` of channel ``4s + k`` is word bit ``4b + k``.
+bit ``b`` of channel ``4s + k`` is word bit ``4b + k``. This interleaving
+makes a channel select a local 4:1 multiplexer at the SRAM edge.
 
 A sync during the capture aborts the dwell: rings-valid stays clear,
-``CAPTURE_ABORTED`` is set and no search runs.
+``CAPTURE_ABORTED`` is set and no search runs. The sync takes effect at the
+writer when its marker has passed the channelizer, 8 cycles after the sync
+is registered, so a capture started in those 8 cycles is aborted as well.
 
-4.3 Search
+5.3 Search
 ----------
 
 Lag ``L`` (-32 to +31) pairs A word ``n`` with B word ``n + L + 32``. The
 search takes channels 0 to 7 in order and, in each, lag groups of ``LANES``
 consecutive lags from -32 up. Lanes of the last group above +31 make no read
-and write no metric. Each lane computes, for ``n = 0..191``::
+and write no metric. In a group, each cycle reads one A word and one B word,
+writes one entry of each into the window register file, and every lane
+multiplies the broadcast A operand by its own lagged B operand. Each lane
+computes, for ``n = 0..191``::
 
     p[n]  = a[n] * conj(b[n + L + 32])        re = ar*br + ai*bi, im = ai*br - ar*bi
     C[k]  = sum of p[n] for n = 16k .. 16k+15        k = 0..11
@@ -258,8 +356,16 @@ and write no metric. Each lane computes, for ``n = 0..191``::
     M16   = sat(rhu(M[k], 3), 16)                    unsigned
     metric = sum of M16 over k = 0..11                20 bits unsigned
 
-4.4 CFAR and records
---------------------
+The window register file holds 24 entries of 16 bits (8 A entries, 16 B
+entries) with two write ports and ``LANES + 1`` read ports. A written entry
+is readable in the next cycle, and a read goes from the address register to
+the lane's operand register in one cycle. The file is built in 16 bit
+slices, each holding the 24 storage flops of one bit, its read multiplexers
+and the operand register of every port for that bit, with one A operand
+register shared by all lanes.
+
+6. CFAR and detection list
+==========================
 
 For each channel, cell ``i = L + 32`` holds the metric of lag ``L``. The left
 sum ``SL`` adds cells ``i-10`` to ``i-3`` and the right sum ``SR`` cells
@@ -267,125 +373,316 @@ sum ``SL`` adds cells ``i-10`` to ``i-3`` and the right sum ``SR`` cells
 ``2*SR`` for ``i < 10`` and ``2*SL`` for ``i > 53``. A detection is recorded
 when ``256 * metric[i] > SCALE * sum``, with ``SCALE`` unsigned, 4 fraction
 bits. Records are written in channel order and, within a channel, in lag
-order.
+order. The CFAR buffers one channel's 64 metrics and tests them while the
+lanes work on the next channel.
 
-=========  =======  ===========================================================
-Bits       Field    Meaning
-=========  =======  ===========================================================
-63:32      TIME     the dwell's timestamp (section 4.2)
-31:29      CHANNEL  channel 0 to 7
-28:23      LAG      lag, 6-bit two's complement
-22:20      zero
-19:0       METRIC   the metric of the cell
-=========  =======  ===========================================================
+A record holds the dwell's timestamp, the channel, the lag and the metric
+in one 64-bit word (interface section 6). The list memory holds 256 records
+as a queue. A record that finds the queue full is dropped,
+``LIST_DROPPED`` is set and ``LIST_DROPS`` counts it.
 
-The list memory holds 256 records as a queue. A record that finds the queue
-full is dropped, ``LIST_DROPPED`` is set and ``LIST_DROPS`` counts it.
-
-4.5 Replay
-----------
+7. Replay
+=========
 
 A replay of channel ``c`` with lag ``L`` streams 384 beats, alternating path
 A and B for ``n = 0..191``: beat ``2n`` (``rpl_path`` 0) carries A word ``n``,
 beat ``2n+1`` (``rpl_path`` 1) B word ``n + L + 32``. ``rpl_data[15:0]`` is
 channel ``c-1``, ``[31:16]`` channel ``c`` and ``[47:32]`` channel ``c+1``,
-modulo 8. ``rpl_last`` marks beat 383.
+modulo 8. ``rpl_last`` marks beat 383. The replay reads the rings only as
+fast as the stream is accepted, so a stalled stream holds the rings.
 
-4.6 Dwell time
---------------
+8. Throughput
+=============
 
 The dwell time from the start to the last record written is about
 ``16*(max(D, 32) + 223) + 8*ceil(64/LANES)*(191 + LANES) + 100`` cycles: a
 lag group takes 192 cycles of products and ``LANES - 1`` cycles of window
-refill, and groups follow each other without a gap. The 40,000-cycle dwell
-is promised for ``D`` from 0 to the largest delay given in section 6.
-``DWELL_CYCLES`` counts the cycles in which ``DWELL_BUSY`` is high and is
-updated at the end of every dwell, an aborted one included.
+refill, and groups follow each other without a gap. The capture waits for
+B's samples in real time, 16 cycles for each channel sample. The 40,000-cycle
+dwell is promised for ``D`` from 0 to the largest delay given in section
+3.3. ``DWELL_CYCLES`` counts the cycles in which ``DWELL_BUSY`` is high and
+is updated at the end of every dwell, an aborted one included.
 
-5. Register ring
-================
+The parts of the dwell at ``LANES`` = 3 (22 lag groups per channel) are
+listed below.
 
-5.1 Frames
-----------
+==============================================  =============================
+Part                                            Cycles
+==============================================  =============================
+capture, ``16 x (max(D, 32) + 223)``            4,080 for D up to 32,
+                                                5,616 at D = 128
+search, ``8 x 22 x 194``                        34,144
+CFAR of the last channel, list write            about 100
+dwell, against 40,000 allowed                   38,324 for D up to 32,
+                                                39,860 at D = 128
+==============================================  =============================
 
-Frames travel on ``ring_in_*`` and leave on ``ring_out_*`` one ``ring_clk``
-cycle later. A frame is the bytes sent while ``ring_in_frame`` is high, at
-least 12 bytes, with at least 4 idle cycles between frames.
+The formula stays within 40,000 cycles up to ``D`` = 136, so the promise
+to ``D`` = 128 keeps 140 cycles of margin. The workload run of the testbench
+(``+test=workload``, ``D`` = 128) measures the dwell from the first clock
+edge after the ring edge that samples byte 4 of the ``CONTROL`` write to
+the edge that accepts the last record at ``det_*``, and prints it as
+``FIGURE dwell_cycles N``. On the current RTL, in the bench group of the
+sign-off command, it printed 39,847.
 
-======  ==================  ===================================================
-Byte    Content             Use by the addressed node
-======  ==================  ===================================================
-0       hop count           0 addresses this node, which forwards 0xFF; other
-                            nodes forward the count less one
-1       command             bit 0: 1 write, 0 read; forwarded unchanged
-2       register address    forwarded unchanged
-3, 4    write data 15:8,    forwarded unchanged
-        7:0
-5..7    gap                 forwarded unchanged
-8, 9    read data 15:8,     replaced by the read data (read), forwarded (write)
-        7:0
-10      gap                 forwarded unchanged
-11      status              replaced: bit 0 done, bit 1 core in reset, bit 2
-                            busy, bit 3 late; other bits 0
-12+     any                 forwarded unchanged
-======  ==================  ===================================================
+9. Floorplan
+============
 
-The node starts a read after byte 2 and a write after byte 4. At the
-specified clock periods the access always completes before byte 8. If it has not, the read data is 0 and ``late`` is
-set. While the core is in reset the node answers with ``core in reset`` and
-performs no access. A frame that finds the previous access still open is
-answered with ``busy``.
+9.1 Outline
+-----------
 
-5.2 Registers
+The outline is a rectangle at 1.6:1, long side east-west, sized for a
+starting utilization of 53%. The die is the outline that the LEF hands off,
+so the die is sized first and the core is derived from it with a margin of
+17.5 um on each side for the power ring. The floorplan hook
+(``flow/floorplan_size.tcl``) removes ABC's buffers, replaces the flops by
+scan flops, sums the cell and macro areas, and solves
+``(1.6 H - 2 m)(H - 2 m) = (cells + macros) / 0.53`` for the die height
+``H`` with ``m`` = 17.5 um. The core edges are then put on the site grid
+(0.48 um by 3.78 um).
+
+The figures below are from the floorplan log of the current flow run, on
+the synthesized ``LANES`` = 3 netlist.
+
+===============================  ============================================
+Item                             Value
+===============================  ============================================
+scan flops                       8,176
+instances                        55,361
+standard-cell area               939,573 um2
+macro area                       465,903 um2
+core target                      2,651,840 um2
+die                              2105.36 x 1315.85 um (1.6000)
+core                             17.76, 18.90 to 2087.52, 1296.54 um
+core area                        2,644,408 um2
+utilization                      53.1%, 54% after the tie cells are added
+===============================  ============================================
+
+The outline is fixed at RTL freeze and will be derived again from the
+frozen netlist by the same hook, so these figures move with the netlist
+until then.
+
+9.2 Macro placement
+-------------------
+
+The SRAMs form two strips along the north and south edges, so that the
+west-to-east sample flow runs through an unobstructed middle band, and each
+faces the band with its pins. ``flow/macros.tcl`` places them by query, with
+a halo of 4 um. The positions below are the lower-left corners from the
+same floorplan log.
+
+=============  ==========================  ===========  =========  ==========
+Macro          Place                       Origin (um)  Orient.    Pins face
+=============  ==========================  ===========  =========  ==========
+``u_ring_b0``  north-west corner, flush    17.76,       R0         south
+                                           1177.76
+``u_ring_b1``  north-east corner, flush    1303.04,     R0         south
+                                           1177.76
+``u_ring_a0``  south-west corner, flush    17.76,       MX         north
+                                           18.90
+``u_ring_a1``  south-east corner, flush    1303.04,     MX         north
+                                           18.90
+``u_list``     middle band, 80 um from     1223.04,     R0         south
+               the east core edge, one     661.50
+               row above the centre line
+=============  ==========================  ===========  =========  ==========
+
+The gap between the two SRAMs of a strip is 500.8 um wide and lies at the
+centre of the edge. The north gap holds the ring pins and the ring node,
+and the south gap holds ``clk``, ``rst_n`` and the scan pins, so the clock
+enters at the centre. The middle band between the strips is 1040 um high.
+
+9.3 Regions
+-----------
+
+A soft blockage 30 um deep in front of the pins of each ring SRAM, beyond
+its halo, keeps other logic out of the channel that holds the SRAM's
+capture flops and channel selects (``flow/regions.tcl``). From west to east
+the middle band holds the ingress and channelizer, the ring writer and
+replay engine, the window register file with the lanes beside it, and the
+east output registers at their pins. The CFAR and the detection list
+controller sit south of ``u_list``, facing its pins, and the registers and
+the sequencer north of it, so that the band west of ``u_list`` stays near
+the core's average density.
+
+The placer's region support failed on this block (GPL-0301 and GPL-0305), so
+the window file and the units around ``u_list`` have no placement region in
+the current run. Their placement is measured by the floorplan check script
+instead, which reports each group's placed density and the length of the
+window read-port nets. Its figures for the global placement of the current
+run (``LANES`` = 3 netlist) are listed below.
+
+=========================================  ===========  =====================
+Figure                                     Value        Limit
+=========================================  ===========  =====================
+utilization at floorplan                   54.1%        53% within 2 points
+utilization as placed                      56.0%        reported
+core average density                       46.6%        reference
+window file density                        57.8%        at most 80%
+density south of ``u_list``                55.2%        at most 80%
+density north of ``u_list``                57.1%        at most 80%
+density of the band west of ``u_list``     49.5%        average + 8 points
+longest window read-port path              897.5 um     at most 400 um
+=========================================  ===========  =====================
+
+The read-port length is the sum of the half-perimeter lengths of the nets
+from a storage flop to an operand register. It misses the limit, and the
+miss is open.
+
+9.4 Pin order
 -------------
 
-Registers are 16 bits wide. Unused bits read 0, writes to read-only
-registers and to unused addresses are ignored, and unused addresses read 0.
+Pins are placed by ``flow/pins.tcl`` from the pin order file
+``flow/caf.pins``, which is delivered with the hand-off. Each edge stretch
+keeps 20 um clear of the SRAM pin channels at its ends, and its pins are
+spread evenly, north to south on the west and east edges and west to east
+on the north and south edges. West and east pins are on Metal3, north and
+south pins on Metal2. The order is listed below.
 
-======  ===============  ====  ========  ======================================
-Addr    Name             Acc   Reset     Content
-======  ===============  ====  ========  ======================================
-0x00    ID               R     0xCAF1    block identifier
-0x01    CONTROL          W     0         bit 0 DWELL, bit 1 REPLAY (write 1 to
-                                         issue; reads 0)
-0x02    STATUS           R/W1C 0         section 5.3
-0x03    DELAY            R/W   32        bits 11:0 D in channel samples
-0x04    SCALE            R/W   26        bits 7:0 CFAR scale, 4 fraction bits
-0x05    REPLAY           R/W   0         bits 2:0 CHANNEL, bits 13:8 LAG
-0x06    LIST_COUNT       R     0         records queued, 0 to 256
-0x07    LIST_DROPS       R/W   0         records dropped, saturates at 0xFFFF;
-                                         any write clears it
-0x08    SAMPLE_LO        R     0         sample counter 15:0; the read latches
-                                         31:16 for SAMPLE_HI
-0x09    SAMPLE_HI        R     0         latched sample counter 31:16
-0x0A    TIME_LO          R     0         last dwell's timestamp 15:0
-0x0B    TIME_HI          R     0         last dwell's timestamp 31:16
-0x0C    DWELL_CYCLES     R     0         last dwell's length in cycles,
-                                         saturates at 0xFFFF
-0x10+j  COEFj            R/W   table     filter tap ``h[j]``, j = 0..31
-======  ===============  ====  ========  ======================================
+=====  =====================  ===============================================
+Edge   Stretch (um)           Pins in order
+=====  =====================  ===============================================
+west   middle band,           ``smp_b_valid``, ``smp_b_i[9:0]``,
+       157.68 to 1157.76      ``smp_b_q[9:0]``, ``smp_sync``,
+                              ``smp_a_valid``, ``smp_a_i[9:0]``,
+                              ``smp_a_q[9:0]``
+east   above ``u_list``,      ``chn_b_valid``, ``chn_b_index[2:0]``,
+       800.28 to 1157.76      ``chn_b_i[11:0]``, ``chn_b_q[11:0]``,
+                              ``chn_a_valid``, ``chn_a_index[2:0]``,
+                              ``chn_a_i[11:0]``, ``chn_a_q[11:0]``
+east   below ``u_list``,      ``det_ready``, ``det_valid``,
+       157.68 to 641.50       ``det_data[63:0]``, ``rpl_ready``,
+                              ``rpl_valid``, ``rpl_last``, ``rpl_path``,
+                              ``rpl_data[47:0]``
+north  strip gap,             ``ring_rst_n``, ``ring_in_frame``,
+       822.24 to 1283.04      ``ring_in_data[7:0]``, ``ring_clk``,
+                              ``ring_out_frame``, ``ring_out_data[7:0]``
+south  strip gap,             ``scan_in[7:0]``, ``scan_en``, ``rst_n``,
+       822.24 to 1283.04      ``clk``, ``test_mode``, ``scan_out[7:0]``
+=====  =====================  ===============================================
 
-5.3 Status
-----------
+All 257 ports are placed. The stretches are the ones of the current
+floorplan and move with the outline.
 
-======  =================  ====================================================
-Bit     Name               Meaning
-======  =================  ====================================================
-0       SYNCED             both paths synchronized
-1       DWELL_BUSY         a dwell is capturing, searching or finishing
-2       DWELL_WAITING      a dwell waits for a replay
-3       REPLAY_BUSY        a replay is streaming
-4       REPLAY_WAITING     a replay waits for a dwell
-5       RINGS_VALID        the rings hold a complete capture
-8       DWELL_REFUSED      sticky, write 1 to clear
-9       REPLAY_REFUSED     sticky, write 1 to clear
-10      CAPTURE_ABORTED    sticky, write 1 to clear
-11      LIST_DROPPED       sticky, write 1 to clear
-12      SYNC_MISS          sticky, write 1 to clear
-13      OVERRUN            sticky, write 1 to clear
-======  =================  ====================================================
+9.5 Routing layers and power grid
+---------------------------------
 
-6. Sizing
-=========
+Signals route on Metal2 to Metal5, with Metal1 left to the cells. The grid
+(``flow/pdn.tcl``) is built as follows.
 
-``LANES`` and the refill ``R`` are set at the first synthesis.
+================  ===========================================================
+Layer             Use
+================  ===========================================================
+Metal1            rails along the rows, 0.44 um
+Metal5            horizontal straps 2.0 um wide at 90.72 um pitch, placed
+                  between two rails, and straps 2.2 um wide at 22.68 um
+                  pitch across each SRAM, which pick up its Metal4 supply
+                  pins
+TopMetal1         vertical straps 4.0 um wide at 75.60 um pitch, which are
+                  the block's supply pins
+Metal5 and        core ring, two 5 um rings 2 um apart, 4.5 um from the
+TopMetal1         core edge
+================  ===========================================================
+
+Metal1 and Metal5 both run east-west, so the rails are fed by via stacks
+from the TopMetal1 straps. TopMetal2 is left to the chip. In the current
+run the grid check found every shape of VDD and VSS connected, and the
+floorplan check counted 13 Metal5 straps across ``u_list`` and 20 across
+each ring SRAM. The static
+drop (at most 3% on each rail) has not been analysed yet, because no routed
+database with a power figure exists.
+
+10. Clocking and clock tree
+===========================
+
+``clk`` enters at the centre of the south edge and clocks about 8,090
+flops, the five SRAMs and seven clock gates. The tree is built by the
+flow's clock tree synthesis with clusters of 8 sinks and buffers at most
+100 um apart. The gated units (lanes, CFAR, replay, coefficient bank) take
+their clock through ``sg13g2_slgcp_1`` gates placed with the unit, so each
+gate drives a local subtree. The plan allows the SRAM clock pins to be
+reached up to 0.5 ns early, since the read data path is the tight one
+(section 11) and the SRAM address and data inputs have slack to spare.
+``ring_clk`` enters at the centre of the north edge and clocks only the ring
+node and its synchronizers (84 flops), which are meant to sit in the north
+gap.
+
+Hold must be met at both corners with 50 ps of uncertainty, and hold repair
+keeps a further 30 ps of margin. The clock tree has not been built yet,
+because the flow has not been run beyond placement.
+
+11. Timing budgets
+==================
+
+The budgets below are for the slow corner (1.08 V, 125 C) with the
+uncertainties of section 2.1 and 5% derate. External delays are counted
+from the mean clock arrival at the block's registers, so the tree's latency
+is not charged to the ports.
+
+=====================  ======================================================
+Path                   Budget and margin
+=====================  ======================================================
+west inputs            7.5 - 3.4 - 0.225 leaves 3.875 ns from pin to the
+                       input register, which holds the samples with no
+                       logic in front
+east outputs           7.5 - 3.75 - 0.225 leaves 3.525 ns from the clock to
+                       the pin, launched from output registers at the pins
+east ready inputs      the same 3.525 ns from ``det_ready`` and
+                       ``rpl_ready`` to the output register load, pointers
+                       and credits, which is all that they reach
+SRAM read              7.5 - 0.225 - 1.05 x 5.46 leaves about 1.5 ns for the
+                       load select, wire and setup of the capture register
+                       at the pins
+window read            7.275 ns after uncertainty from the address register
+                       through an 8:1 (A) or 16:1 (B) multiplexer and at most
+                       400 um of wire to the operand register
+channelizer transport  three register stages over about 1.5 mm, inside the
+                       latency of section 4.5
+ring ports             40 - 16 - 1.0 leaves 23 ns inside the block for
+                       ``ring_in_*`` and for ``ring_out_*``
+crossings              every path between ``clk`` and ``ring_clk`` is bounded
+                       to 7.5 ns. A receiver copies the held values in the
+                       cycle after its synchronizer output changes, at
+                       least 15 ns after launch in the core and 80 ns in the
+                       ring node, so at least 7.5 ns of margin remains
+reset pins             ``rst_n`` and ``ring_rst_n`` are bounded to 7.5 ns to
+                       their synchronizers, with no hold check
+=====================  ======================================================
+
+The global placement of the current run (``LANES`` = 3 netlist, ideal
+clocks, slow corner) gives the figures below. Detailed placement, the clock
+tree and routing have not been run on this netlist.
+
+=====================================  ======================================
+Path                                   Slack
+=====================================  ======================================
+worst setup path, SRAM read of         +0.31 ns (5.44 ns clock to data,
+``u_ring_b1`` into its capture         1.07 ns of load select, 0.38 ns
+register                               setup)
+ring port ``ring_in_frame`` to the     +19.66 ns
+held write data
+crossing from the held address         +0.81 ns against the 7.5 ns bound
+through the read multiplexer to the
+held read data
+worst hold path, into the data input   -0.64 ns, before hold repair
+of ``u_list``
+=====================================  ======================================
+
+12. Scan and test
+=================
+
+Full scan uses eight chains. Chains 0 to 6 hold the ``clk`` flops, balanced
+within 10%, and chain 7 holds the ``ring_clk`` flops, so no chain mixes
+clocks. No chain ends on a synchronizer's first stage. ``scan_in[0..6]`` and
+``scan_out[0..6]`` are timed on ``clk`` and ``scan_in[7]`` and
+``scan_out[7]`` on ``ring_clk``.
+
+With ``test_mode`` high the reset synchronizers are bypassed, so the reset
+pins reach the flops directly and must be held high while shifting. The
+clock gates are opened by ``scan_en`` through their test input. The SRAMs
+are not in the chains, and their BIST ports are tied inactive.
+
+In the current flow run every flop is replaced by a scan flop before the
+power grid is built, and each scan flop takes ``scan_en`` on its enable and
+its own output on its scan input. The chains are not stitched yet, and the
+RTL drives ``scan_out`` low until they are.

@@ -2,9 +2,9 @@
 .. units.rst : Runoff-CAF unit interfaces
 .. ============================================================================
 
-=========================
+==========================
 Runoff-CAF unit interfaces
-=========================
+==========================
 
 1. Hierarchy
 ============
