@@ -3,7 +3,7 @@
 // ============================================================================
 
 module caf #(
-  parameter int LANES = 4
+  parameter int LANES = 3
 ) (
   // clock, reset and test
   input  logic        clk,

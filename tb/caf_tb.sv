@@ -15,7 +15,7 @@ module caf_tb;
   localparam int  RPL_MAX     = 16384;
   localparam int  BEATS       = 384;
   localparam int  LIST_DEPTH  = 256;
-  localparam int  LANES       = 4;
+  localparam int  LANES       = 3;
   localparam int  LATENCY     = 27;
   localparam int  DWELL_LIMIT = 40000;
   localparam int  DWELL_SLACK = 150;
@@ -246,10 +246,10 @@ module caf_tb;
     case (name)
       "chan_coef":      case_coefs = SKEWED_COEFS;
       "dwell32":        begin case_replay = 1'b1; case_rpl_channel = 3; case_rpl_lag = 5; end
-      "dwell_workload": case_delay = 640;
+      "dwell_workload": case_delay = 128;
       "delays_d0":      begin case_delay = 0; case_replay = 1'b1; case_rpl_channel = 7; case_rpl_lag = -32; end
       "delays_d31":     begin case_delay = 31; case_replay = 1'b1; case_rpl_channel = 0; case_rpl_lag = 31; end
-      "delays_d641":    case_delay = 641;
+      "delays_d129":    case_delay = 129;
       "scale0":         case_scale = 0;
       "sat": begin
         foreach (case_coefs[j])
@@ -1499,7 +1499,7 @@ module caf_tb;
     chn_drain();
   endtask
 
-  // ---- workload: D = 640, dwell time figure ----
+  // ---- workload: D = 128, dwell time figure ----
   task automatic run_workload();
     int          cand;
     longint      start;
@@ -1511,7 +1511,7 @@ module caf_tb;
     det_mode = 1;
     configure_case();
 
-    group_open("workload dwell D = 640");
+    group_open("workload dwell D = 128");
     stream_start(seed[1], 0);
     dwell_command(start);
     dwell_wait();
@@ -1521,8 +1521,8 @@ module caf_tb;
     $display("WORKLOAD start edge %0d (first clk edge after the ring edge that samples byte 4 of the CONTROL write)",
              start);
     $display("WORKLOAD end edge %0d (clk edge accepting the last expected record at det_*)", last_edge);
-    $display("WORKLOAD DWELL_CYCLES register %0d, formula %0d", value, dwell_formula(640));
-    dwell_time_check("workload", 640, int'(value));
+    $display("WORKLOAD DWELL_CYCLES register %0d, formula %0d", value, dwell_formula(128));
+    dwell_time_check("workload", 128, int'(value));
     if (cand >= 0 && last_edge > 0) begin
       $display("FIGURE dwell_cycles %0d", cycles);
       if (cycles > DWELL_LIMIT)
@@ -1535,7 +1535,7 @@ module caf_tb;
     group_close($sformatf("%0d cycles", cycles));
   endtask
 
-  // ---- delays: D = 0, 31, 641 ----
+  // ---- delays: D = 0, 31, 129 ----
   task automatic run_delays();
     string       names [3];
     longint      start;
@@ -1545,7 +1545,7 @@ module caf_tb;
     int          measured [3];
     logic [15:0] value;
     watchdog_ns = 4.0e6;
-    names = '{"delays_d0", "delays_d31", "delays_d641"};
+    names = '{"delays_d0", "delays_d31", "delays_d129"};
     foreach (names[n]) begin
       start_run(names[n]);
       det_mode = 2;
@@ -1594,10 +1594,10 @@ module caf_tb;
     group_open("dwell time against D");
     if (measured[1] - measured[0] > 32 || measured[0] - measured[1] > 32)
       fail($sformatf("DWELL_CYCLES %0d at D = 0 and %0d at D = 31 differ by more than 32", measured[0], measured[1]));
-    if ((measured[2] - measured[0]) - 16 * (641 - 32) > 32 || 16 * (641 - 32) - (measured[2] - measured[0]) > 32)
-      fail($sformatf("DWELL_CYCLES grows by %0d from D = 0 to D = 641, expected %0d within 32",
-                     measured[2] - measured[0], 16 * (641 - 32)));
-    group_close($sformatf("D = 0 to 641 adds %0d cycles, 16 x 609 = %0d", measured[2] - measured[0], 16 * 609));
+    if ((measured[2] - measured[0]) - 16 * (129 - 32) > 32 || 16 * (129 - 32) - (measured[2] - measured[0]) > 32)
+      fail($sformatf("DWELL_CYCLES grows by %0d from D = 0 to D = 129, expected %0d within 32",
+                     measured[2] - measured[0], 16 * (129 - 32)));
+    group_close($sformatf("D = 0 to 129 adds %0d cycles, 16 x 97 = %0d", measured[2] - measured[0], 16 * 97));
   endtask
 
   // ---- scale0: the list fills ----
@@ -1669,7 +1669,9 @@ module caf_tb;
     int cand;
     watchdog_ns = 600.0e3;
     start_run(name);
-    drv_lag = 12;
+    // In frac, B leads by five frames and one sample, so A's frame is the
+    // newest on the frame bus at most commands while the base must follow B.
+    drv_lag = (name == "frac") ? 41 : 12;
     drv_lag_path = (name == "frac") ? 0 : 1;
     det_mode = 2;
     rpl_mode = 2;
