@@ -28,8 +28,12 @@ SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc cons
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floorplan_size.tcl \
     flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/regions.tcl flow/pdn.tcl flow/check_grid.tcl flow/design_query.tcl
-GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl flow/design_query.tcl $(wildcard constraints/*.sdc)
-DPLACE_INPUTS    = flow/config.mk flow/check_placement.tcl
+GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl flow/scan_chains.tcl \
+    $(wildcard constraints/*.sdc)
+DPLACE_INPUTS    = flow/config.mk flow/check_placement.tcl flow/repair_placed.tcl
+CTS_INPUTS       = flow/config.mk flow/post_cts.tcl $(wildcard constraints/*.sdc)
+ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/global_route.tcl
+FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
 # before it changes. Its key is a hash of both, kept in build/flow/stamps.
@@ -45,7 +49,8 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace place ci-flow check-floorplan check-floorplan-fail layout-image clean-flow
+.PHONY: synth floorplan gplace place cts route final layout ci-flow check-floorplan check-floorplan-fail \
+    stage-timing layout-image clean-flow
 
 # ------------------------------------------------------------------------------
 # SRAM views
@@ -86,6 +91,20 @@ place: gplace
 	$(call stage,place,gplace,$(DPLACE_INPUTS), \
 	    $(FLOW_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc)
 
+cts: place
+	$(call stage,cts,place,$(CTS_INPUTS), \
+	    $(FLOW_MAKE) do-cts)
+
+route: cts
+	$(call stage,route,cts,$(ROUTE_INPUTS), \
+	    $(FLOW_MAKE) do-route)
+
+final: route
+	$(call stage,final,route,$(FINAL_INPUTS), \
+	    $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds)
+
+layout: final
+
 # ------------------------------------------------------------------------------
 # Checks
 # ------------------------------------------------------------------------------
@@ -111,10 +130,28 @@ check-floorplan-fail:
 ci-flow: gplace
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
 
+# Setup at the slow corner in the sign-off mode and with the flow's
+# constraints, one session each: on the detailed placement by default, or on
+# a later stage with CLOCK_TREE_BUILT=1.
+TIMING_ODB       ?= $(RESULTS)/3_place.odb
+CLOCK_TREE_BUILT ?= 0
+TIMING_LOG        = $(WORK)/logs/ihp-sg13g2/caf/$(VARIANT)/timing_$(basename $(notdir $(TIMING_ODB)))
+
+stage-timing:
+	for sdc in caf_func caf_flow; do \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/stage_timing.tcl \
+	        RUN_LOG_NAME_STEM=$(notdir $(TIMING_LOG))_$$sdc CAF_CHECK_ODB=$(abspath $(TIMING_ODB)) \
+	        CAF_TIMING_SDC=$(CURDIR)/constraints/$$sdc.sdc CAF_CLOCK_TREE_BUILT=$(CLOCK_TREE_BUILT) \
+	        > /dev/null || exit 1; \
+	    grep -E '^(stage_timing|worst slack|tns)' $(TIMING_LOG)_$$sdc.log; \
+	done
+
+LAYOUT_IMAGE ?= $(WORK)/caf_layout.png
+
 layout-image:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/save_layout.tcl \
 	    RUN_LOG_NAME_STEM=save_layout CAF_CHECK_ODB=$(abspath $(CHECK_ODB)) \
-	    CAF_IMAGE=$(abspath $(WORK))/caf_layout.png
+	    CAF_IMAGE=$(abspath $(LAYOUT_IMAGE))
 
 clean-flow:
 	rm -rf $(WORK)
@@ -138,10 +175,150 @@ vectors-check:
 	diff -r -q tests/cases build/vectors --exclude README.rst
 
 function:
-	signoff run signoff/caf.toml --only lock,design,bench --out build/signoff/function
+	signoff run signoff/caf.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
 
 early: gplace
 	signoff run signoff/caf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 ci:
 	scripts/ci.sh model-test vectors-check function ci-flow early
+
+# ------------------------------------------------------------------------------
+# Lane count simulations
+# ------------------------------------------------------------------------------
+
+# The search at several lane counts, outside the sign-off bench. The design
+# is built once per LANES, and one dwell is compared with the model.
+LANES_LIST   ?= 3 4 5
+LANES_CASE   ?= tests/cases/dwell32
+LANES_DIR     = build/lanes
+LANES_SRAM    = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
+LANES_RTL     = $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+LANES_SOURCES = tests/lanes/caf_lanes_tb.sv $(LANES_RTL) tests/models/sg13g2_slgcp_1.sv \
+    $(LANES_SRAM)/RM_IHPSG13_1P_256x64_c2_bm_bist.v $(LANES_SRAM)/RM_IHPSG13_1P_core_behavioral_bm_bist.v
+
+.PHONY: lanes
+
+lanes:
+	@mkdir -p $(LANES_DIR)
+	@status=0; \
+	for lanes in $(LANES_LIST); do \
+	    python3 tests/lanes/make_metrics.py $(notdir $(LANES_CASE)) --lanes $$lanes \
+	        --out $(LANES_DIR)/metrics$$lanes.hex || exit 1; \
+	    verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DFUNCTIONAL \
+	        --top-module caf_lanes_tb -GLANES=$$lanes -Mdir $(LANES_DIR)/obj$$lanes -o caf_lanes_tb \
+	        $(LANES_SOURCES) > $(LANES_DIR)/build$$lanes.log 2>&1 || { echo "lanes $$lanes: build failed"; exit 1; }; \
+	    if $(LANES_DIR)/obj$$lanes/caf_lanes_tb +case=$(LANES_CASE) \
+	           +metrics=$(LANES_DIR)/metrics$$lanes.hex > $(LANES_DIR)/lanes$$lanes.log 2>&1 \
+	       && grep -q "^LANES PASS" $(LANES_DIR)/lanes$$lanes.log; then \
+	        echo "lanes $$lanes: pass"; \
+	    else \
+	        echo "lanes $$lanes: FAIL, see $(LANES_DIR)/lanes$$lanes.log"; status=1; \
+	    fi; \
+	done; \
+	exit $$status
+
+# ------------------------------------------------------------------------------
+# Scan chains and reset, on gate netlists
+# ------------------------------------------------------------------------------
+
+.PHONY: scan-sim scan-sim-fail reset-sim reset-sim-fail
+
+DFT_WORK      ?= build/dft
+SCAN_NETLIST  ?= $(RESULTS)/6_final.v
+SCAN_CHAINS   ?= $(RESULTS)/scan_chains.tsv
+RESET_NETLIST ?= $(SCAN_NETLIST)
+
+scan-sim:
+	scripts/scan_shift_sim --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) --out $(DFT_WORK)/scan_sim
+
+# The simulation must reject a netlist with one chain link cut. Exit code 3
+# is a wrong shift; any other failure is trouble with the tools.
+scan-sim-fail:
+	scripts/break_scan_chain --netlist $(SCAN_NETLIST) --chains $(SCAN_CHAINS) \
+	    --out $(DFT_WORK)/broken/scan_cut.v
+	@scripts/scan_shift_sim --netlist $(DFT_WORK)/broken/scan_cut.v --chains $(SCAN_CHAINS) \
+	    --out $(DFT_WORK)/scan_sim_cut; status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	    echo "scan-sim-fail: the shift rejected the cut chain, as expected"; \
+	else \
+	    echo "scan-sim-fail: expected a wrong shift (3), got exit $$status"; exit 1; \
+	fi
+
+reset-sim:
+	scripts/reset_xsim --netlist $(RESET_NETLIST) --out $(DFT_WORK)/reset_sim
+
+# The simulation must reject a netlist whose det_valid flop has no reset.
+reset-sim-fail:
+	scripts/break_output_reset --netlist $(RESET_NETLIST) --port det_valid \
+	    --out $(DFT_WORK)/broken/reset_cut.v
+	@scripts/reset_xsim --netlist $(DFT_WORK)/broken/reset_cut.v --out $(DFT_WORK)/reset_sim_cut; status=$$?; \
+	if [ $$status -eq 3 ]; then \
+	    echo "reset-sim-fail: the simulation showed X behind the unreset flop, as expected"; \
+	else \
+	    echo "reset-sim-fail: expected X on a control output (3), got exit $$status"; exit 1; \
+	fi
+
+# ------------------------------------------------------------------------------
+# Own layout and clock checks, and sign-off
+# ------------------------------------------------------------------------------
+
+.PHONY: own-checks own-checks-fail signoff
+
+OWN_WORK       ?= build/ownchecks
+LAYOUT_ODB     ?= $(RESULTS)/6_final.odb
+FINAL_NETLIST  ?= $(RESULTS)/6_final.v
+FINAL_SPEF     ?= $(RESULTS)/6_final.spef
+OWN_OPENROAD    = openroad -exit -no_splash -threads 4
+OWN_FILTER      = grep -v '^\[INFO'
+
+PLATFORM_LIB_DIR = $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+CLOCK_LIBS_slow  = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_slow_1p08V_125C.lib \
+    $(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_slow_1p08V_125C.lib
+CLOCK_LIBS_fast  = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
+    $(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
+
+# The flow's own extraction is used when it is as new as the database, and
+# placement estimates otherwise. Every part runs even after a failure.
+own-checks: $(SRAM_VIEWS)
+	@mkdir -p $(OWN_WORK)
+	@failed=""; \
+	CAF_LAYOUT_ODB=$(LAYOUT_ODB) $(OWN_OPENROAD) scripts/check_layout.tcl 2>&1 \
+	    | tee $(OWN_WORK)/check_layout.log | $(OWN_FILTER) || failed="$$failed check_layout"; \
+	spef=""; \
+	if [ -f $(FINAL_SPEF) ] && [ ! $(FINAL_SPEF) -ot $(LAYOUT_ODB) ]; then spef=$(FINAL_SPEF); fi; \
+	$(foreach corner,slow fast, \
+	CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" CAF_SPEF=$$spef CAF_CLOCK_ODB=$(LAYOUT_ODB) \
+	    $(OWN_OPENROAD) scripts/check_clocks.tcl 2>&1 \
+	    | tee $(OWN_WORK)/check_clocks_$(corner).log | $(OWN_FILTER) || failed="$$failed check_clocks_$(corner)";) \
+	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-sim"; \
+	$(MAKE) --no-print-directory reset-sim SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed reset-sim"; \
+	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
+	echo "own-checks: PASS"
+
+# The layout check must reject a copy of the database with smp_sync on the
+# east edge and one read-port net 500 um longer, and for those two reasons.
+own-checks-fail:
+	@mkdir -p $(OWN_WORK)
+	CAF_LAYOUT_ODB=$(LAYOUT_ODB) CAF_SPOILED_ODB=$(OWN_WORK)/spoiled.odb \
+	    $(OWN_OPENROAD) scripts/spoil_layout.tcl > $(OWN_WORK)/spoil_layout.log 2>&1
+	@log=$(OWN_WORK)/check_layout_spoiled.log; \
+	if CAF_LAYOUT_ODB=$(OWN_WORK)/spoiled.odb $(OWN_OPENROAD) scripts/check_layout.tcl > $$log 2>&1; then \
+	    echo "own-checks-fail: check_layout passed a spoiled layout"; exit 1; \
+	fi; \
+	grep 'MISS$$' $$log; \
+	if grep -q '^pin sides .*MISS$$' $$log && grep -q '^read-port length .*MISS$$' $$log; then \
+	    echo "own-checks-fail: check_layout rejected the spoiled layout, as expected"; \
+	else \
+	    echo "own-checks-fail: check_layout failed, but not on both planted faults, see $$log"; exit 1; \
+	fi
+
+# The verdict of the sign-off command does not stop the own checks, but
+# either one failing fails the target.
+signoff:
+	$(MAKE) --no-print-directory layout
+	@failed=""; \
+	signoff run signoff/caf.toml -j 8 || failed="$$failed signoff"; \
+	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
+	echo "signoff: PASS"

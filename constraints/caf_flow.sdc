@@ -7,3 +7,14 @@ source $::env(CAF_CONSTRAINTS)/caf_func.sdc
 # The flow times both modes in one session: scan_en is left free so that the
 # shift paths through the scan inputs get hold repair after the clock tree.
 unset_case_analysis [get_ports scan_en]
+
+# scan_en arrives with no external delay here, in place of the 3.0 ns that
+# caf_func.sdc gives the other test inputs. Functional mode holds it at 0, and
+# its only budget is the shift mode's 40% of the 40 ns clock, so repair must
+# not chase a 7.5 ns path that no mode has. The delay stays at zero rather
+# than unset, which would leave every scan enable pin unconstrained.
+set_input_delay {*}$core 0.00 [get_ports scan_en]
+
+# No mode checks hold from scan_en, which every sign-off mode holds constant,
+# so the flow must not delay its tree to meet the clock tree's latency.
+set_false_path -hold -from [get_ports scan_en]

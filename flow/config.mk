@@ -74,6 +74,8 @@ export POST_PDN_TCL       = $(CAF_FLOW)/check_grid.tcl
 # Keep-outs and regions, in um and as fractions
 export CAF_MACRO_HALO     = 4.0
 export CAF_PIN_CHANNEL    = 30.0
+export CAF_WINDOW_DENSITY = 0.70
+export CAF_UNIT_DENSITY   = 0.65
 
 # Floorplan check limits
 export CAF_DENSITY_LIMIT  = 0.80
@@ -89,14 +91,33 @@ export MAX_ROUTING_LAYER = Metal5
 export PLACE_DENSITY        = 0.62
 export GPL_TIMING_DRIVEN    = 1
 export GPL_ROUTABILITY_DRIVEN = 1
-export POST_GLOBAL_PLACE_TCL  = $(CAF_FLOW)/check_setup.tcl
-export POST_DETAIL_PLACE_TCL  = $(CAF_FLOW)/check_placement.tcl
+# Window slices and the units around u_list go into boxes of their own.
+export POST_GLOBAL_PLACE_TCL  = $(CAF_FLOW)/place_units.tcl
+export POST_DETAIL_PLACE_TCL  = $(CAF_FLOW)/repair_placed.tcl
 
 # ------------------------------------------------------------------------------
-# Clock tree and routing
+# Clock tree
 # ------------------------------------------------------------------------------
 
+# Liberty's fanout limit of 8 binds the tree as well.
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
-export HOLD_SLACK_MARGIN = 0.03
+
+# Repair runs in the hook, after the constraints are read on the built tree.
+# SDC_FILE is gone by then, so the hook takes the path under its own name.
+export SKIP_CTS_REPAIR_TIMING = 1
+export CAF_FLOW_SDC           = $(CAF_CONSTRAINTS)/caf_flow.sdc
+export POST_CTS_TCL           = $(CAF_FLOW)/post_cts.tcl
+export HOLD_SLACK_MARGIN      = 0.03
+
+# ------------------------------------------------------------------------------
+# Routing and finishing
+# ------------------------------------------------------------------------------
+
 export PRE_GLOBAL_ROUTE_TCL = $(CAF_FLOW)/global_route.tcl
+
+# Fill without decap: decap cells break spacing to wires already routed.
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+# The router stops here with whatever markers remain, to bound the run.
+export DETAILED_ROUTE_END_ITERATION = 30

@@ -1,0 +1,337 @@
+# ==============================================================================
+# place_units.tcl : window slices and east units into their boxes
+# ==============================================================================
+
+# The placer's regions failed on this block, so the window file and the units
+# around u_list are moved by hand after global placement. Each group's cells
+# are packed into a box of its own, in their global placement order, and held
+# fixed while the rest of the design is placed again around them.
+
+source $::env(CAF_FLOW)/design_query.tcl
+
+set block [ord::get_db_block]
+set site_width [caf_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+set row_height [caf_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+lassign [caf_core] core_x0 core_y0 core_x1 core_y1
+set halo    $::env(CAF_MACRO_HALO)
+set channel $::env(CAF_PIN_CHANNEL)
+
+foreach wrapper [caf_module_paths caf_sram_256x64] {
+    set macro_box([lindex [split $wrapper /] end]) [caf_box [caf_macro $wrapper]]
+}
+
+# Middle band between the strips' pin channels
+set band_y0 [expr {[lindex $macro_box(u_ring_a0) 3] + $halo + $channel}]
+set band_y1 [expr {[lindex $macro_box(u_ring_b0) 1] - $halo - $channel}]
+lassign $macro_box(u_list) list_x0 list_y0 list_x1 list_y1
+
+proc cell_centre {inst} {
+    lassign [caf_box $inst] x0 y0 x1 y1
+    return [list [expr {($x0 + $x1) / 2.0}] [expr {($y0 + $y1) / 2.0}]]
+}
+
+proc median {values} {
+    set values [lsort -real $values]
+    return [lindex $values [expr {[llength $values] / 2}]]
+}
+
+# Packs cells into a box, row by row, keeping their global placement order:
+# bottom to top by y, then west to east by x within a row. Each row takes the
+# share of the cells still to place that its width gives, and the gaps in a
+# row are spread evenly.
+proc pack_box {insts x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set site [[[lindex [$block getRows] 0] getSite] getWidth]
+    set rows {}
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        set ry [caf_um [$box yMin]]
+        if {$ry < $y0 - 1e-3 || $ry + [caf_um [$box dy]] > $y1 + 1e-3} continue
+        set origin [$box xMin]
+        set rx0 [expr {max([caf_dbu $x0], $origin)}]
+        set rx1 [expr {min([caf_dbu $x1], [$box xMax])}]
+        set rx0 [expr {$origin + int(ceil(($rx0 - $origin) / double($site))) * $site}]
+        set rx1 [expr {$origin + int(floor(($rx1 - $origin) / double($site))) * $site}]
+        if {$rx1 - $rx0 < 4 * $site} continue
+        lappend rows [list $ry $rx0 $rx1 [$row getOrient]]
+    }
+    set rows [lsort -real -index 0 $rows]
+    if {![llength $rows]} { error "place_units: no rows in box $x0 $y0 $x1 $y1" }
+
+    set capacity 0
+    foreach row $rows { incr capacity [expr {[lindex $row 2] - [lindex $row 1]}] }
+    set width 0
+    set order {}
+    foreach inst $insts {
+        incr width [[$inst getMaster] getWidth]
+        lappend order [list $inst {*}[cell_centre $inst]]
+    }
+    if {$width > $capacity} {
+        error [format "place_units: %.0f um of cells in %.0f um of rows" [caf_um $width] [caf_um $capacity]]
+    }
+    set order [lsort -real -index 2 $order]
+
+    set index 0
+    set count [llength $order]
+    foreach row $rows {
+        lassign $row ry rx0 rx1 orient
+        set span [expr {$rx1 - $rx0}]
+        set budget [expr {double($width) * $span / $capacity}]
+        set capacity [expr {$capacity - $span}]
+        set members {}
+        set used 0
+        while {$index < $count} {
+            set inst [lindex $order $index 0]
+            set w [[$inst getMaster] getWidth]
+            if {$used + $w > $span} break
+            if {$used + 0.5 * $w > $budget && [llength $members] && $capacity > 0} break
+            lappend members [lindex $order $index]
+            incr used $w
+            incr index
+        }
+        set width [expr {$width - $used}]
+        if {![llength $members]} continue
+
+        # Site-aligned, each cell no further west than its even share allows
+        set members [lsort -real -index 1 $members]
+        set gap [expr {double($span - $used) / [llength $members]}]
+        set ideal [expr {$rx0 + $gap / 2.0}]
+        set x $rx0
+        foreach member $members {
+            set inst [lindex $member 0]
+            set w [[$inst getMaster] getWidth]
+            set snapped [expr {$rx0 + int(round(($ideal - $rx0) / $site)) * $site}]
+            set x [expr {max($x, $snapped)}]
+            $inst setOrient $orient
+            $inst setLocation $x [caf_dbu $ry]
+            incr x $w
+            set ideal [expr {$ideal + $w + $gap}]
+        }
+        if {$x > $rx1} { error "place_units: row at $ry overfilled" }
+    }
+    if {$index < $count} {
+        error "place_units: [expr {$count - $index}] cells left over in box $x0 $y0 $x1 $y1"
+    }
+}
+
+proc snap {value step} {
+    return [expr {round($value / $step) * $step}]
+}
+
+set fixed {}
+set boxes {}
+
+# ------------------------------------------------------------------------------
+# Window file: sixteen bit slices
+# ------------------------------------------------------------------------------
+
+set window_path [caf_module_paths caf_window_rf]
+set window_cells [caf_instances_under $window_path]
+set slice_of {}
+foreach inst $window_cells {
+    if {[regexp {g_slice\\?\[(\d+)\\?\]\.} [$inst getName] -> bit]} {
+        dict set slice_of $inst $bit
+    }
+}
+
+# The read multiplexers and write enables take the slice of every cell that
+# they drive. A cell that drives into several slices, such as a decoded read
+# select, is shared and goes to the spine between the slice columns.
+set window {}
+foreach inst $window_cells { dict set window $inst 1 }
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $window_cells {
+        if {[dict exists $slice_of $inst] || [[$inst getMaster] isSequential]} continue
+        set bits {}
+        set open 0
+        foreach iterm [$inst getITerms] {
+            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+            foreach load [[$iterm getNet] getITerms] {
+                if {![$load isInputSignal]} continue
+                set other [$load getInst]
+                if {![dict exists $window $other]} { set open 1; continue }
+                if {![dict exists $slice_of $other]} { set open 1; continue }
+                if {[dict get $slice_of $other] ni $bits} { lappend bits [dict get $slice_of $other] }
+            }
+        }
+        if {!$open && [llength $bits] == 1} {
+            dict set slice_of $inst [lindex $bits 0]
+            set changed 1
+        }
+    }
+}
+
+set slice_cells {}
+set shared {}
+foreach inst $window_cells {
+    if {[dict exists $slice_of $inst]} {
+        dict lappend slice_cells [dict get $slice_of $inst] $inst
+    } else {
+        lappend shared $inst
+    }
+}
+
+# Slices in four rows of four, two columns each side of the spine, each at
+# the window file's density. The block is centred where global placement
+# put the file, within the middle band and west of u_list.
+set window_density $::env(CAF_WINDOW_DENSITY)
+set slice_area 0.0
+dict for {bit insts} $slice_cells { set slice_area [expr {max($slice_area, [caf_area $insts])}] }
+set slice_rows   [expr {int(ceil(sqrt($slice_area / $window_density) / $row_height))}]
+set slice_height [expr {$slice_rows * $row_height}]
+set slice_width  [expr {ceil($slice_area / $window_density / $slice_height / $site_width) * $site_width}]
+set block_height [expr {4 * $slice_height}]
+set spine_width  [expr {ceil([caf_area $shared] / $window_density / $block_height / $site_width) * $site_width + 4 * $site_width}]
+set block_width  [expr {4 * $slice_width + $spine_width}]
+
+set xs {}
+set ys {}
+foreach inst $window_cells {
+    lassign [cell_centre $inst] x y
+    lappend xs $x
+    lappend ys $y
+}
+set wx0 [expr {[median $xs] - $block_width / 2.0}]
+set wy0 [expr {[median $ys] - $block_height / 2.0}]
+set wx0 [expr {min(max($wx0, $core_x0 + 20.0), $list_x0 - $halo - 20.0 - $block_width)}]
+set wy0 [expr {min(max($wy0, $band_y0), $band_y1 - $block_height)}]
+set wx0 [expr {$core_x0 + [snap [expr {$wx0 - $core_x0}] $site_width]}]
+set wy0 [expr {$core_y0 + [snap [expr {$wy0 - $core_y0}] $row_height]}]
+
+dict for {bit insts} $slice_cells {
+    set column [expr {$bit % 4}]
+    set x0 [expr {$wx0 + $column * $slice_width + ($column >= 2 ? $spine_width : 0.0)}]
+    set y0 [expr {$wy0 + ($bit / 4) * $slice_height}]
+    pack_box $insts $x0 $y0 [expr {$x0 + $slice_width}] [expr {$y0 + $slice_height}]
+    lappend fixed {*}$insts
+}
+lappend boxes [list $wx0 $wy0 [expr {$wx0 + $block_width}] [expr {$wy0 + $block_height}]]
+set spine_x0 [expr {$wx0 + 2 * $slice_width}]
+pack_box $shared $spine_x0 $wy0 [expr {$spine_x0 + $spine_width}] [expr {$wy0 + $block_height}]
+lappend fixed {*}$shared
+
+puts [format "place_units: window file %d cells, %d in slices, %d shared, block %.1f x %.1f um at %.1f %.1f" \
+    [llength $window_cells] [expr {[llength $window_cells] - [llength $shared]}] [llength $shared] \
+    $block_width $block_height $wx0 $wy0]
+
+# ------------------------------------------------------------------------------
+# CFAR and list controller south of u_list, registers and sequencer north
+# ------------------------------------------------------------------------------
+
+# Each group keeps its global placement shape, scaled into a box as wide as
+# u_list and against its halo, at the units' own density.
+set unit_density $::env(CAF_UNIT_DENSITY)
+set search_path [caf_module_paths caf_search_ctrl]
+set south [caf_instances_under [concat [caf_module_paths caf_cfar] [caf_module_paths caf_det_list]]]
+# The database escapes the brackets of generate blocks in instance names.
+set lane_paths [lmap path [caf_module_paths caf_lane] { string map {[ \\[ ] \\]} $path }]
+set north [caf_instances_under [concat [caf_module_paths caf_regs] $search_path] \
+    [concat $window_path $lane_paths]]
+
+# The coefficient bank stays by the filter, which reads all 512 of its bits.
+# It is its registers, the logic that only feeds them, and the read-back
+# multiplexer cells that take at least half their inputs from the bank.
+set bank {}
+foreach inst $north {
+    if {[regexp {/coef\\?\[\d+\\?\]} [$inst getName]]} { dict set bank $inst 1 }
+}
+set changed 1
+while {$changed} {
+    set changed 0
+    foreach inst $north {
+        if {[dict exists $bank $inst] || [[$inst getMaster] isSequential]} continue
+        set loads 0
+        set bank_loads 0
+        set inputs 0
+        set bank_inputs 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            if {[$iterm isOutputSignal]} {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    incr loads
+                    if {[dict exists $bank [$load getInst]]} { incr bank_loads }
+                }
+            } elseif {[$iterm isInputSignal]} {
+                incr inputs
+                foreach driver [$net getITerms] {
+                    if {[$driver isOutputSignal] && [dict exists $bank [$driver getInst]]} { incr bank_inputs }
+                }
+            }
+        }
+        if {($loads && $bank_loads == $loads) || ($inputs && 2 * $bank_inputs >= $inputs)} {
+            dict set bank $inst 1
+            set changed 1
+        }
+    }
+}
+set kept {}
+foreach inst $north {
+    if {![dict exists $bank $inst]} { lappend kept $inst }
+}
+set north $kept
+puts "place_units: coefficient bank of [dict size $bank] cells left by the filter"
+
+# Buffers stay out of the groups: most were added by the timing-driven
+# placer to drive the reset, scan enable and lane nets across the die, and
+# belong where those nets run. A channel is left in front of u_list's pins.
+proc without_buffers {insts} {
+    set kept {}
+    foreach inst $insts {
+        if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} { lappend kept $inst }
+    }
+    return $kept
+}
+set south [without_buffers $south]
+set north [without_buffers $north]
+set list_channel [expr {$channel / 2.0}]
+
+foreach {name insts side} [list south $south down north $north up] {
+    set width  [expr {$list_x1 - $list_x0}]
+    set height [expr {ceil([caf_area $insts] / $unit_density / $width / $row_height) * $row_height}]
+    if {$side eq "down"} {
+        set y1 [expr {$core_y0 + floor(($list_y0 - $halo - $list_channel - $core_y0) / $row_height) * $row_height}]
+        set y0 [expr {$y1 - $height}]
+        if {$y0 < $band_y0} { error "place_units: $name group does not fit south of u_list" }
+    } else {
+        set y0 [expr {$core_y0 + ceil(($list_y1 + $halo - $core_y0) / $row_height) * $row_height}]
+        set y1 [expr {$y0 + $height}]
+        if {$y1 > $band_y1} { error "place_units: $name group does not fit north of u_list" }
+    }
+    pack_box $insts $list_x0 $y0 $list_x1 $y1
+    lappend fixed {*}$insts
+    lappend boxes [list $list_x0 $y0 $list_x1 $y1]
+    puts [format "place_units: %s group %d cells, box %.1f %.1f %.1f %.1f" \
+        $name [llength $insts] $list_x0 $y0 $list_x1 $y1]
+}
+
+# ------------------------------------------------------------------------------
+# The rest placed again around the boxes
+# ------------------------------------------------------------------------------
+
+# The rest is placed again from where it stands. The placer counts fixed
+# cells at its target density only, so a box would take other cells up to
+# well over its own density: a blockage over each box keeps them out.
+foreach inst $fixed { $inst setPlacementStatus FIRM }
+set blockages {}
+foreach box $boxes {
+    lappend blockages [odb::dbBlockage_create $block {*}[lmap value $box {caf_dbu $value}]]
+}
+
+global_placement -skip_initial_place -density [place_density_with_lb_addon] \
+    -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
+    -timing_driven -routability_driven
+
+foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
+foreach inst $fixed { $inst setPlacementStatus PLACED }
+estimate_parasitics -placement
+
+# Scan chains by location, now that the flops have their places
+source $::env(CAF_FLOW)/scan_chains.tcl
+caf_stitch_scan_chains $::env(RESULTS_DIR)/scan_chains.tsv
+
+source $::env(CAF_FLOW)/check_setup.tcl

@@ -1,0 +1,13 @@
+# ==============================================================================
+# repair_placed.tcl : setup repair on the legal placement
+# ==============================================================================
+
+# Units moved into their boxes leave long nets that global placement's
+# buffering did not see, so setup is repaired before the clock tree. Hold
+# waits for the tree.
+estimate_parasitics -placement
+repair_timing -setup -repair_tns 100 -verbose
+detailed_placement
+estimate_parasitics -placement
+
+source $::env(CAF_FLOW)/check_placement.tcl
