@@ -318,7 +318,7 @@ own-checks-fail:
 signoff:
 	$(MAKE) --no-print-directory layout
 	@failed=""; \
-	signoff run signoff/caf.toml -j 8 || failed="$$failed signoff"; \
+	signoff run signoff/caf.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
