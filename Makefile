@@ -24,6 +24,9 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # Stage inputs
 # ------------------------------------------------------------------------------
 
+# The tree's repair reads only these. Placement also checks the shift mode's.
+FLOW_SDC = constraints/caf_func.sdc constraints/caf_flow.sdc
+
 SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc constraints/caf_flow.sdc $(STAMPS)/synth.settings
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floorplan_size.tcl \
     flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
@@ -31,7 +34,7 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floo
 GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl flow/scan_chains.tcl \
     $(wildcard constraints/*.sdc)
 DPLACE_INPUTS    = flow/config.mk flow/check_placement.tcl flow/repair_placed.tcl
-CTS_INPUTS       = flow/config.mk flow/post_cts.tcl $(wildcard constraints/*.sdc)
+CTS_INPUTS       = flow/config.mk flow/post_cts.tcl $(FLOW_SDC)
 ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/global_route.tcl
 FINAL_INPUTS     = flow/config.mk
 
@@ -175,7 +178,7 @@ vectors-check:
 	diff -r -q tests/cases build/vectors --exclude README.rst
 
 function:
-	signoff run signoff/caf.toml --only lock,design,bench,mutants -j 8 --out build/signoff/function
+	signoff run signoff/caf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 early: gplace
 	signoff run signoff/caf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early

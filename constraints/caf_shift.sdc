@@ -74,9 +74,14 @@ set_output_delay {*}$ring -min 0.00 $ring_outputs
 # ------------------------------------------------------------------------------
 
 # No chain mixes the clocks, so only functional paths cross, and they carry no
-# shift data. They keep the functional bound of one core period.
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ring_clk]
-set_max_delay 7.5 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks clk]
+# shift data. Register-to-register crossings keep the functional bound of one
+# core period. The bound is not put on ports: with test_mode high, rst_n
+# reaches the ring-domain synchronizer of the core's reset state through the
+# synchronizer bypass, and that port path keeps the shift mode's 40% budget.
+set core_flops [all_registers -clock clk -clock_pins]
+set ring_flops [all_registers -clock ring_clk -clock_pins]
+set_max_delay 7.5 -ignore_clock_latency -from $core_flops -to [get_clocks ring_clk]
+set_max_delay 7.5 -ignore_clock_latency -from $ring_flops -to [get_clocks clk]
 
 # The two clocks are asynchronous, so a hold check between them has no meaning.
 set_false_path -hold -from [get_clocks clk] -to [get_clocks ring_clk]

@@ -441,8 +441,8 @@ scan flops, sums the cell and macro areas, and solves
 ``H`` with ``m`` = 17.5 um. The core edges are then put on the site grid
 (0.48 um by 3.78 um).
 
-The figures below are from the floorplan log of the current flow run, on
-the synthesized ``LANES`` = 3 netlist.
+The figures below are from the floorplan log of the flow run of commit
+d7203d3, on the synthesized ``LANES`` = 3 netlist of the frozen RTL.
 
 ===============================  ============================================
 Item                             Value
@@ -458,9 +458,10 @@ core area                        2,644,408 um2
 utilization                      53.1%, 54% after the tie cells are added
 ===============================  ============================================
 
-The outline is fixed at RTL freeze and will be derived again from the
-frozen netlist by the same hook, so these figures move with the netlist
-until then.
+The RTL was frozen at commit 637fdb1, so this outline, 2105.36 x
+1315.85 um, is the block's outline. A later RTL change needs a reason from
+a report, a review finding or a failing test, and the outline is derived
+again only if such a change moves the cell area.
 
 9.2 Macro placement
 -------------------

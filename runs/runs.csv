@@ -1,3 +1,7 @@
 run,date,commit,lanes,stage,logic_cells,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,note
 synth-lanes,2026-12-24,55ff8fe,3/4/5,synthesis,55438/59028/63152,,,,,,,"LANES choice; see synthesis_lanes.rst"
 place-l4-first,2026-12-24,f7bc3c4,4,detailed placement,59030,-0.35,-16.39,-0.69,,,985433,"flow SDC; worst paths scan_en to SCE; window read nets 660 um estimated"
+place-l3,2026-12-24,d7203d3,3,detailed placement,55439,0.013,0,,0,,1116170,"unit boxes; read paths 297 um est.; func and flow SDC"
+route-l3-first,2026-12-24,d7203d3,3,routed (flow report),55439,-0.680,-17.31,-0.152,0,0,1116170,"0 antenna; GDS; sign-off run full1: FAIL on slack clocks electrical record"
+signoff-full1,2026-12-24,ecc2c4e,3,sign-off,55438,-1.356,-68.23,-0.119,0,0,1116170,"26 checks pass; DRC LVS clean; power 98.3 mW; IR 0.09%"
+grt-l3-iter2,2026-12-24,uncommitted,3,global route,55439,-3.442,-8.60,0.061,0,,,"compact boxes, SRAM clocks on register tree; not in the flow"
