@@ -28,11 +28,12 @@ exists today.
 ==================  ==========================================  ==============
 View                Content                                     State
 ==================  ==========================================  ==============
-GDS                 full layout, SRAM layouts included          not built
+GDS                 full layout, SRAM layouts included          built, not
+                                                                signed off
 LEF                 outline, pins, supply pins on TopMetal1,    not built
                     obstructions up to TopMetal1
-Verilog netlist     routed netlist with scan chains stitched    not built
-SPEF                parasitics of the routed block              not built
+Verilog netlist     routed netlist with scan chains stitched    built
+SPEF                parasitics of the routed block              built (flow)
 Liberty, slow       1.08 V, 125 C (SRAM view at 125 C)          not built
 Liberty, fast       1.32 V, -40 C (SRAM view at -55 C)          not built
 SDC, ``func``       ``constraints/caf_func.sdc``                delivered
@@ -40,9 +41,10 @@ SDC, ``shift``      ``constraints/caf_shift.sdc``               delivered
 pin order           ``flow/caf.pins``                           delivered
 ==================  ==========================================  ==============
 
-The layout views are not yet built. The flow has been run through
-placement only, so no clock tree, routing, GDS or timing model exists yet,
-and the flow's build folder holds no GDS. The two SDC files
+``make layout`` builds the GDS, the routed netlist and the flow's SPEF
+(``6_final.gds``, ``6_final.v``, ``6_final.spef``); none is committed. The
+block's LEF abstract and its Liberty timing models are not written yet. The
+two SDC files
 read the mean clock arrival of the block's registers through a helper of
 the sign-off tool, so the port budgets in them are counted from that
 arrival and not from the clock pin.
@@ -60,7 +62,9 @@ nothing on TopMetal2.
 
 The block is allowed a static drop of 3% on each rail from its TopMetal1
 pins down to the cells. That is its share, and the drop of the chip's grid
-down to those pins adds to it. The block's drop has not been analysed yet.
+down to those pins adds to it. On the first routed layout the sign-off
+command measured 0.09% (1.07 mV) on the workload, fed at the TopMetal1 pin
+shapes (runs/first_layout.rst).
 
 4. Clocks and resets
 ====================
@@ -158,18 +162,15 @@ below TopMetal2.
 8. Open items
 =============
 
-The block is not signed off. The items below are open in the current
-state of the design, and the figures come from the runs named.
+The block is not signed off. The whole sign-off run of the first routed
+layout (runs/first_layout.rst) lists these misses, which stand in
+``signoff/pending``:
 
-* The layout views of section 2 are not built, because the flow has been
-  run through placement only.
-* The scan chains are not stitched. Every flop is already a scan flop, and
-  ``scan_out`` is driven low.
-* In the floorplan check of the current global placement (``LANES`` = 3),
-  the longest window read-port path measured 897.5 um against the 400 um
-  limit.
-* The clock tree, routing and timing with propagated clocks have not been
-  run. In the current global placement, with ideal clocks, the worst setup
-  slack is +0.31 ns, on an SRAM read path.
-* The static drop has not been analysed.
-* The outline will be derived again from the frozen netlist.
+* Setup at the slow corner: -1.356 ns in ``func`` (sequencer counter) and
+  -1.304 ns in ``shift`` (ring read-back crossing).
+* Hold: -0.119 ns at the fast corner in the list controller's stream
+  buffer, and 4 ps of removal on ``rst_n`` in ``shift``.
+* Port registers' clock arrival: 0.694 ns from the mean against 0.5 ns.
+* Capacitance and slew limits, and the scan ports, which reach their
+  chains' end flops with no buffer.
+* The LEF abstract and the Liberty timing models are not written.

@@ -2,9 +2,9 @@
 .. first_layout.rst : first routed layout and whole sign-off run
 .. ============================================================================
 
-=========================================
+==========================================
 First routed layout and whole sign-off run
-=========================================
+==========================================
 
 1. Run
 ======

@@ -2,9 +2,9 @@
 .. placement.rst : placement runs on the designed floorplan
 .. ============================================================================
 
-============================================
+========================================
 Placement runs on the designed floorplan
-============================================
+========================================
 
 1. First placement at four lanes
 ================================
