@@ -124,4 +124,20 @@ shorten the writer's paths; it is an RTL change and was not made.
 5. Whole run after the fixes
 ============================
 
-RUN2_TEXT
+The whole run on the same layout at commit b127d1f, with ``--record``
+(``runs/signoff.csv``), ended SIGNOFF FAIL with 26 checks passed. The
+``shift`` setup from ``rst_n`` is gone. It uncovered the next path in that
+mode, which the SDC bounds as a crossing::
+
+    fail setup/shift/slow_1p08V_125C: -1.3037 ns (at least 0),
+      u_ring_node/acc_addr[7] to u_regs/acc_rdata[4]; 10 of 16698
+      endpoints miss
+
+The coefficient bank's read-back multiplexer lies by the filter, across the
+die from the ring node and the registers, so the held address's path to the
+held read data exceeds the 7.5 ns bound. It was added to
+``signoff/pending``. Every other figure equals the first run's. The same
+flow, rebuilt with ``make signoff`` from a clean checkout of ecc2c4e, gave
+the same 87 figures (simulation time aside), and its own checks passed:
+read-port paths 235 um, aspect 1.6000, 257 of 257 pins in order, eight
+chains shifted, no control output unknown after reset.

@@ -5,3 +5,4 @@ place-l3,2026-12-24,d7203d3,3,detailed placement,55439,0.013,0,,0,,1116170,"unit
 route-l3-first,2026-12-24,d7203d3,3,routed (flow report),55439,-0.680,-17.31,-0.152,0,0,1116170,"0 antenna; GDS; sign-off run full1: FAIL on slack clocks electrical record"
 signoff-full1,2026-12-24,ecc2c4e,3,sign-off,55438,-1.356,-68.23,-0.119,0,0,1116170,"26 checks pass; DRC LVS clean; power 98.3 mW; IR 0.09%"
 grt-l3-iter2,2026-12-24,uncommitted,3,global route,55439,-3.442,-8.60,0.061,0,,,"compact boxes, SRAM clocks on register tree; not in the flow"
+signoff-full2,2026-12-24,b127d1f,3,sign-off,55438,-1.356,-68.23,-0.119,0,0,1116170,"recorded; shift now -1.304 ns on the ring read-back crossing; clean-checkout rebuild identical"
