@@ -56,8 +56,10 @@ The block is **not signed off**. The whole sign-off run of commit b127d1f
 ended SIGNOFF FAIL with 26 checks passed: `clocks` and `electrical` were
 open (listed in `signoff/pending`), and `slack` failed on one item, the
 `shift` mode's ring read-back crossing, which the earlier `rst_n` miss had
-hidden and which was listed after that run (commit 2cea41b). Every miss now
-stands in `signoff/pending` with its figure and cause.
+hidden and which was listed after that run (commit 2cea41b). A run of
+`slack`, `clocks` and `electrical` on the same layout with that list shows
+all three open, so every miss now stands in `signoff/pending` with its
+figure and cause.
 
 Closed:
 
