@@ -34,8 +34,10 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floo
 GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl flow/scan_chains.tcl \
     $(wildcard constraints/*.sdc)
 DPLACE_INPUTS    = flow/config.mk flow/check_placement.tcl flow/repair_placed.tcl
-CTS_INPUTS       = flow/config.mk flow/post_cts.tcl $(FLOW_SDC)
-ROUTE_INPUTS     = flow/config.mk flow/fastroute.tcl flow/global_route.tcl
+CTS_INPUTS       = flow/config.mk flow/cts_macros.tcl flow/post_cts.tcl $(FLOW_SDC)
+GRT_INPUTS       = flow/config.mk flow/fastroute.tcl flow/global_route.tcl
+ROUTE_INPUTS     = flow/config.mk
+ECO_INPUTS       = flow/config.mk flow/eco_route.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -52,7 +54,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace place cts route final layout ci-flow check-floorplan check-floorplan-fail \
+.PHONY: synth floorplan gplace place cts grt route eco final layout ci-flow check-floorplan check-floorplan-fail \
     stage-timing layout-image clean-flow
 
 # ------------------------------------------------------------------------------
@@ -98,15 +100,47 @@ cts: place
 	$(call stage,cts,place,$(CTS_INPUTS), \
 	    $(FLOW_MAKE) do-cts)
 
-route: cts
-	$(call stage,route,cts,$(ROUTE_INPUTS), \
-	    $(FLOW_MAKE) do-route)
+grt: cts
+	$(call stage,grt,cts,$(GRT_INPUTS), \
+	    $(FLOW_MAKE) do-5_1_grt)
 
-final: route
-	$(call stage,final,route,$(FINAL_INPUTS), \
-	    $(FLOW_MAKE) do-finish && $(FLOW_MAKE) do-gds)
+route: grt
+	$(call stage,route,grt,$(ROUTE_INPUTS), \
+	    $(FLOW_MAKE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+# Repair on the routed layout with extracted parasitics, and routing of what
+# it changed. Its result stands in for the density fill's copy.
+eco: route
+	$(call stage,eco,route,$(ECO_INPUTS), \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null)
+
+final: eco
+	$(call stage,final,eco,$(FINAL_INPUTS), \
+	    $(FLOW_MAKE) do-6_final.sdc do-6_report elapsed && $(FLOW_MAKE) do-gds)
 
 layout: final
+
+# ------------------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------------------
+
+# Each timing model is written in a session with only its own corner loaded:
+# with both loaded, the fast model takes the slow corner's clock-to-output.
+HANDOFF = build/handoff
+
+.PHONY: views
+views: final
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
+	for corner in slow fast; do \
+	    $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner > /dev/null || exit 1; \
+	    cp $(RESULTS)/caf_$$corner.lib $(HANDOFF)/caf_$$corner.lib || exit 1; \
+	done
+	cp $(RESULTS)/caf.lef $(HANDOFF)/caf.lef
+	cp $(RESULTS)/6_final.gds $(HANDOFF)/caf.gds
+	cp $(RESULTS)/6_final.v $(HANDOFF)/caf.v
+	cp $(RESULTS)/6_final.spef $(HANDOFF)/caf.spef
+	cp constraints/caf_func.sdc constraints/caf_shift.sdc flow/caf.pins $(HANDOFF)/
+	@ls -l $(HANDOFF)
 
 # ------------------------------------------------------------------------------
 # Checks

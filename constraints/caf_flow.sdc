@@ -18,3 +18,8 @@ set_input_delay {*}$core 0.00 [get_ports scan_en]
 # No mode checks hold from scan_en, which every sign-off mode holds constant,
 # so the flow must not delay its tree to meet the clock tree's latency.
 set_false_path -hold -from [get_ports scan_en]
+
+# The shift mode times both resets as ports with a hold check, since the
+# reset synchronizers are bypassed there. The flow repairs hold with these
+# constraints only, so the functional mode's hold exclusion is taken back.
+unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]

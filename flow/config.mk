@@ -103,12 +103,19 @@ export POST_DETAIL_PLACE_TCL  = $(CAF_FLOW)/repair_placed.tcl
 export CTS_CLUSTER_SIZE = 8
 export CTS_BUF_DISTANCE = 100
 
+# The tree builder balances the SRAMs on a macro tree of their own, which
+# clocked them up to 0.8 ns after the registers. Their clock pins are left out
+# of the tree and hung on it afterwards, at a tap that leads the registers'
+# mean arrival by about CAF_SRAM_CLOCK_LEAD ns (the plan allows up to 0.5).
+export PRE_CTS_TCL         = $(CAF_FLOW)/cts_macros.tcl
+export CAF_SRAM_CLOCK_LEAD = 0.2
+
 # Repair runs in the hook, after the constraints are read on the built tree.
 # SDC_FILE is gone by then, so the hook takes the path under its own name.
 export SKIP_CTS_REPAIR_TIMING = 1
 export CAF_FLOW_SDC           = $(CAF_CONSTRAINTS)/caf_flow.sdc
 export POST_CTS_TCL           = $(CAF_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 0.03
+export HOLD_SLACK_MARGIN      = 0.06
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

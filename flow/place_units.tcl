@@ -231,8 +231,9 @@ set north [caf_instances_under [concat [caf_module_paths caf_regs] $search_path]
     [concat $window_path $lane_paths]]
 
 # The coefficient bank stays by the filter, which reads all 512 of its bits.
-# It is its registers, the logic that only feeds them, and the read-back
-# multiplexer cells that take at least half their inputs from the bank.
+# It is its registers and the logic that only feeds them. The read-back
+# multiplexer stays with the registers: by the filter, the read-back from the
+# ring node crossed the die twice.
 set bank {}
 foreach inst $north {
     if {[regexp {/coef\\?\[\d+\\?\]} [$inst getName]]} { dict set bank $inst 1 }
@@ -244,25 +245,16 @@ while {$changed} {
         if {[dict exists $bank $inst] || [[$inst getMaster] isSequential]} continue
         set loads 0
         set bank_loads 0
-        set inputs 0
-        set bank_inputs 0
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
-            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
-            if {[$iterm isOutputSignal]} {
-                foreach load [$net getITerms] {
-                    if {![$load isInputSignal]} continue
-                    incr loads
-                    if {[dict exists $bank [$load getInst]]} { incr bank_loads }
-                }
-            } elseif {[$iterm isInputSignal]} {
-                incr inputs
-                foreach driver [$net getITerms] {
-                    if {[$driver isOutputSignal] && [dict exists $bank [$driver getInst]]} { incr bank_inputs }
-                }
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
+            foreach load [$net getITerms] {
+                if {![$load isInputSignal]} continue
+                incr loads
+                if {[dict exists $bank [$load getInst]]} { incr bank_loads }
             }
         }
-        if {($loads && $bank_loads == $loads) || ($inputs && 2 * $bank_inputs >= $inputs)} {
+        if {$loads && $bank_loads == $loads} {
             dict set bank $inst 1
             set changed 1
         }
@@ -289,24 +281,135 @@ set south [without_buffers $south]
 set north [without_buffers $north]
 set list_channel [expr {$channel / 2.0}]
 
+# Each box is near-square at the units' density, so that no net inside a unit
+# is stretched along u_list's 784 um. The south box is centred where global
+# placement put its cells, the north box sits at u_list's west end, towards
+# the ring node and the filter.
 foreach {name insts side} [list south $south down north $north up] {
-    set width  [expr {$list_x1 - $list_x0}]
-    set height [expr {ceil([caf_area $insts] / $unit_density / $width / $row_height) * $row_height}]
+    set area [expr {[caf_area $insts] / $unit_density}]
     if {$side eq "down"} {
         set y1 [expr {$core_y0 + floor(($list_y0 - $halo - $list_channel - $core_y0) / $row_height) * $row_height}]
-        set y0 [expr {$y1 - $height}]
-        if {$y0 < $band_y0} { error "place_units: $name group does not fit south of u_list" }
+        set room [expr {$y1 - $band_y0}]
     } else {
         set y0 [expr {$core_y0 + ceil(($list_y1 + $halo - $core_y0) / $row_height) * $row_height}]
-        set y1 [expr {$y0 + $height}]
-        if {$y1 > $band_y1} { error "place_units: $name group does not fit north of u_list" }
+        set room [expr {$band_y1 - $y0}]
     }
-    pack_box $insts $list_x0 $y0 $list_x1 $y1
+    set height [expr {min(sqrt($area), $room)}]
+    set height [expr {floor($height / $row_height) * $row_height}]
+    set width [expr {ceil($area / $height / $site_width) * $site_width + 4 * $site_width}]
+    if {$width > $list_x1 - $list_x0} { error "place_units: $name group wider than u_list" }
+    if {$side eq "down"} {
+        set y0 [expr {$y1 - $height}]
+        set xs [lmap inst $insts { lindex [cell_centre $inst] 0 }]
+        set x0 [expr {[median $xs] - $width / 2.0}]
+    } else {
+        set y1 [expr {$y0 + $height}]
+        set x0 $list_x0
+    }
+    set x0 [expr {min(max($x0, $list_x0), $list_x1 - $width)}]
+    set x0 [expr {$core_x0 + [snap [expr {$x0 - $core_x0}] $site_width]}]
+    set x1 [expr {$x0 + $width}]
+    pack_box $insts $x0 $y0 $x1 $y1
     lappend fixed {*}$insts
-    lappend boxes [list $list_x0 $y0 $list_x1 $y1]
+    lappend boxes [list $x0 $y0 $x1 $y1]
     puts [format "place_units: %s group %d cells, box %.1f %.1f %.1f %.1f" \
-        $name [llength $insts] $list_x0 $y0 $list_x1 $y1]
+        $name [llength $insts] $x0 $y0 $x1 $y1]
 }
+
+# ------------------------------------------------------------------------------
+# SRAM capture flops at their pins
+# ------------------------------------------------------------------------------
+
+# The read path leaves about 1.4 ns after the SRAM's clock-to-data time, so
+# each flop that takes a data output is put in the first row outside the halo,
+# under its pin. Detailed placement spreads the ones that overlap.
+set row_orient {}
+foreach row [$block getRows] {
+    dict set row_orient [format %.3f [caf_um [[$row getBBox] yMin]]] [$row getOrient]
+}
+set captured 0
+foreach wrapper [caf_module_paths caf_sram_256x64] {
+    set macro [caf_macro $wrapper]
+    lassign [caf_box $macro] mx0 my0 mx1 my1
+    if {[$macro getOrient] eq "R0"} {
+        set y [expr {$core_y0 + floor(($my0 - $halo - $core_y0) / $row_height - 1) * $row_height}]
+    } else {
+        set y [expr {$core_y0 + ceil(($my1 + $halo - $core_y0) / $row_height) * $row_height}]
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+        set pin_x [caf_um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+        # The capture enable's gate and repair buffers may stand in between
+        set flops {}
+        set nets [list [$iterm getNet]]
+        for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+            set next {}
+            foreach net $nets {
+                foreach load [$net getITerms] {
+                    if {![$load isInputSignal]} continue
+                    set inst [$load getInst]
+                    if {[[$inst getMaster] isSequential]} {
+                        if {[string first "$wrapper/" [$inst getName]] == 0 && [[$inst getMaster] getType] ne "BLOCK"
+                            && $inst ni $flops} {
+                            lappend flops $inst
+                        }
+                        continue
+                    }
+                    foreach out [$inst getITerms] {
+                        if {[$out isOutputSignal] && [$out getNet] ne "NULL"} { lappend next [$out getNet] }
+                    }
+                }
+            }
+            set nets $next
+        }
+        foreach inst $flops {
+            if {$inst in $fixed} continue
+            set w [caf_um [[$inst getMaster] getWidth]]
+            set x [expr {$core_x0 + [snap [expr {$pin_x - $w / 2.0 - $core_x0}] $site_width]}]
+            set key [format %.3f $y]
+            if {[dict exists $row_orient $key]} { $inst setOrient [dict get $row_orient $key] }
+            $inst setLocation [caf_dbu $x] [caf_dbu $y]
+            lappend fixed $inst
+            incr captured
+        }
+    }
+}
+puts "place_units: $captured capture flops at the SRAM pins"
+
+# ------------------------------------------------------------------------------
+# SRAM tie cells at their pins
+# ------------------------------------------------------------------------------
+
+# The tie cells of the idle BIST and byte-mask pins drift with the placer,
+# and a tie cell 570 um from its pin gave 1.1 ns of slew. Each goes to the
+# row behind the capture flops, under its pin.
+set tied 0
+foreach wrapper [caf_module_paths caf_sram_256x64] {
+    set macro [caf_macro $wrapper]
+    lassign [caf_box $macro] mx0 my0 mx1 my1
+    if {[$macro getOrient] eq "R0"} {
+        set y [expr {$core_y0 + floor(($my0 - $halo - $core_y0) / $row_height - 2) * $row_height}]
+    } else {
+        set y [expr {$core_y0 + ceil(($my1 + $halo - $core_y0) / $row_height + 1) * $row_height}]
+    }
+    foreach iterm [$macro getITerms] {
+        if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+        foreach driver [[$iterm getNet] getITerms] {
+            set inst [$driver getInst]
+            if {![$driver isOutputSignal] || ![string match *tie* [[$inst getMaster] getName]]} continue
+            if {$inst in $fixed} continue
+            set pin_x [caf_um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
+            set w [caf_um [[$inst getMaster] getWidth]]
+            set x [expr {$core_x0 + [snap [expr {$pin_x - $w / 2.0 - $core_x0}] $site_width]}]
+            set key [format %.3f $y]
+            if {[dict exists $row_orient $key]} { $inst setOrient [dict get $row_orient $key] }
+            $inst setLocation [caf_dbu $x] [caf_dbu $y]
+            lappend fixed $inst
+            incr tied
+        }
+    }
+}
+puts "place_units: $tied tie cells at the SRAM pins"
 
 # ------------------------------------------------------------------------------
 # The rest placed again around the boxes

@@ -385,6 +385,46 @@ proc caf_stitch_scan_chains {chain_file} {
         error "scan_chains: [llength $missing] flops on no chain, first [lindex $missing 0]"
     }
 
+    # --------------------------------------------------------------------------
+    # Port buffers
+    # --------------------------------------------------------------------------
+
+    # The flow buffered the ports before the chains existed, so each scan port
+    # gets its buffer here, at the pin.
+    set buffer [[ord::get_db] findMaster sg13g2_buf_1]
+    lassign [caf_core] core_x0 core_y0 core_x1 core_y1
+    foreach chain [lsort -integer [dict keys $chains]] {
+        foreach side {in out} {
+            set port [$block findBTerm "scan_${side}\[$chain\]"]
+            set port_net [$port getNet]
+            set inst [odb::dbInst_create $block $buffer "scan_${side}_buffer_$chain"]
+            set net [odb::dbNet_create $block "scan_${side}_buffered_$chain"]
+            if {$side eq "in"} {
+                set loads [$port_net getITerms]
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $net
+                }
+                [$inst findITerm A] connect $port_net
+                [$inst findITerm X] connect $net
+            } else {
+                $port disconnect
+                $port connect $net
+                [$inst findITerm A] connect $port_net
+                [$inst findITerm X] connect $net
+            }
+            set pin [$port getBBox]
+            set x [caf_um [expr {([$pin xMin] + [$pin xMax]) / 2}]]
+            set y [caf_um [expr {([$pin yMin] + [$pin yMax]) / 2}]]
+            set x [expr {min(max($x, $core_x0), $core_x1 - [caf_um [$buffer getWidth]])}]
+            set y [expr {min(max($y, $core_y0), $core_y1 - [caf_um [$buffer getHeight]])}]
+            $inst setLocation [caf_dbu $x] [caf_dbu $y]
+            $inst setPlacementStatus PLACED
+        }
+    }
+    global_connect
+    puts "scan_chains: [expr {2 * [dict size $chains]}] scan ports buffered"
+
     # Each chain holds the flops of one clock edge, so no lockup latch is
     # needed between neighbours. Gated branches differ only in skew, which
     # hold repair after the clock tree covers.

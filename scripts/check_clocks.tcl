@@ -141,9 +141,13 @@ foreach name $clocks {
     figure "$name sinks" "[dict size $flops] registers, [dict size $macros] macros" "reported" 1
     figure "$name insertion delay" [format "%.3f min %.3f mean %.3f max ns, late" $early $mean $late] "reported" 1
     figure "$name skew at registers" [format "%.3f ns" [expr {$late - $early}]] "reported" 1
+    # The SRAM read path leaves about 1.4 ns, so an SRAM clock may lead the
+    # registers by up to 0.5 ns, taken from its address and data slack, and
+    # never lag them.
     dict for {pin arrival} $macros {
-        figure "$name at [lindex [split $pin /] 0]" [format "%+.3f ns from the register mean" [expr {$arrival - $mean}]] \
-            "reported" 1
+        set offset [expr {$arrival - $mean}]
+        figure "$name at [lindex [split $pin /] 0]" [format "%+.3f ns from the register mean" $offset] \
+            "-0.500 to 0.000 ns" [expr {$offset >= -0.5 && $offset <= 0.0}]
     }
 
     # Slew at every pin of the tree, late

@@ -1,0 +1,130 @@
+# ==============================================================================
+# eco_route.tcl : timing repair on the routed layout
+# ==============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+
+# Extracted parasitics
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
+read_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
+
+puts "eco_route: before repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+# Cells as routed, to find what the repair resized
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getPlacementStatus]]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+remove_fillers
+global_route -start_incremental
+
+# Slew and capacitance first, as routed: detailed routing detours round the
+# SRAMs that global routing did not see.
+repair_design -verbose
+
+# Buffer removal crashes on the extracted nets (in stitchTrees), so it is
+# left out of the setup moves.
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+set changed 0
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} {
+        incr changed
+    }
+}
+puts "eco_route: $changed cells added or resized"
+
+# Only new and resized cells move: the rest is locked while legalising.
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
+
+# Every wire is taken up and the design routed again on the new guides. Kept
+# wires stopped the router on connections to the SRAM and block pins, read
+# back as diagonal wires (DRT-1010), and clashed with the guides of the whole
+# design that the incremental global route writes (172,663 markers).
+set destroyed 0
+if {$changed == 0} {
+    puts "eco_route: nothing to route"
+}
+foreach net [expr {$changed ? [$block getNets] : {}}] {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr destroyed
+    }
+}
+puts "eco_route: $destroyed wires taken up"
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+if {$changed} {
+    detailed_route {*}$route_args
+    if {[check_antennas]} {
+        repair_antennas
+        detailed_route {*}$route_args
+    }
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+    error "eco_route: design has unrouted nets"
+}
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
+read_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
+puts "eco_route: after repair"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
+
+# The finishing steps take the result in place of the density fill's copy.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
