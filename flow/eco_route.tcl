@@ -8,7 +8,9 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Extracted parasitics
+# Extracted parasitics, for the report only. Extraction drops the routed
+# wires' patches, so this database is not written again unless it is routed
+# again below.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
@@ -34,10 +36,12 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
-global_route -start_incremental
 
-# Slew and capacitance first, as routed: detailed routing detours round the
-# SRAMs that global routing did not see.
+# Repair reads the global routes, which the incremental router keeps up to
+# date for every net that it changes. On the extracted parasitics the new
+# nets had none, so a buf_1 was left driving 0.21 pF into an SRAM input.
+global_route -start_incremental
+estimate_parasitics -global_routing
 repair_design -verbose
 
 # Buffer removal crashes on the extracted nets (in stitchTrees), so it is
@@ -73,11 +77,16 @@ global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/conges
 # wires stopped the router on connections to the SRAM and block pins, read
 # back as diagonal wires (DRT-1010), and clashed with the guides of the whole
 # design that the incremental global route writes (172,663 markers).
-set destroyed 0
+# With nothing changed the routed database goes on as it is.
 if {$changed == 0} {
     puts "eco_route: nothing to route"
+    file copy -force $::env(RESULTS_DIR)/5_route.odb $::env(RESULTS_DIR)/6_1_fill.odb
+    file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+    exit
 }
-foreach net [expr {$changed ? [$block getNets] : {}}] {
+
+set destroyed 0
+foreach net [$block getNets] {
     if {[$net getSigType] ni {SIGNAL CLOCK}} continue
     set wire [$net getWire]
     if {$wire ne "NULL"} {
@@ -96,12 +105,10 @@ append_env_var route_args dbProcessNode -db_process_node 1
 append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
-if {$changed} {
+detailed_route {*}$route_args
+if {[check_antennas]} {
+    repair_antennas
     detailed_route {*}$route_args
-    if {[check_antennas]} {
-        repair_antennas
-        detailed_route {*}$route_args
-    }
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
@@ -117,6 +124,11 @@ if {![design_is_routed]} {
 # Result
 # ------------------------------------------------------------------------------
 
+# The finishing steps take the result in place of the density fill's copy.
+# It is written ahead of the extraction, which drops the wires' patches.
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
 read_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
@@ -124,7 +136,3 @@ puts "eco_route: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 report_tns -digits 3
-
-# The finishing steps take the result in place of the density fill's copy.
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
-file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
