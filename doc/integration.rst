@@ -22,32 +22,36 @@ moves with the netlist (specification section 9.1).
 2. Views
 ========
 
-The hand-off consists of the views below. The state column says what
-exists today.
+The hand-off consists of the views below. ``make views`` builds them from
+the routed layout into ``build/handoff``, and none of them is committed.
 
 ==================  ==========================================  ==============
-View                Content                                     State
+View                Content                                     File
 ==================  ==========================================  ==============
-GDS                 full layout, SRAM layouts included          built, not
-                                                                signed off
-LEF                 outline, pins, supply pins on TopMetal1,    not built
-                    obstructions up to TopMetal1
-Verilog netlist     routed netlist with scan chains stitched    built
-SPEF                parasitics of the routed block              built (flow)
-Liberty, slow       1.08 V, 125 C (SRAM view at 125 C)          not built
-Liberty, fast       1.32 V, -40 C (SRAM view at -55 C)          not built
-SDC, ``func``       ``constraints/caf_func.sdc``                delivered
-SDC, ``shift``      ``constraints/caf_shift.sdc``               delivered
-pin order           ``flow/caf.pins``                           delivered
+GDS                 full layout, SRAM layouts included          ``caf.gds``
+LEF                 outline, pins, supply pins on TopMetal1,    ``caf.lef``
+                    obstructions on Metal1 to TopMetal1
+Verilog netlist     routed netlist with scan chains stitched    ``caf.v``
+SPEF                parasitics of the routed block              ``caf.spef``
+Liberty, slow       1.08 V, 125 C (SRAM view at 125 C)          ``caf_slow.lib``
+Liberty, fast       1.32 V, -40 C (SRAM view at -55 C)          ``caf_fast.lib``
+SDC, ``func``       functional mode                             ``caf_func.sdc``
+SDC, ``shift``      scan shift mode                             ``caf_shift.sdc``
+pin order           by edge, in the order of section 7          ``caf.pins``
 ==================  ==========================================  ==============
 
-``make layout`` builds the GDS, the routed netlist and the flow's SPEF
-(``6_final.gds``, ``6_final.v``, ``6_final.spef``); none is committed. The
-block's LEF abstract and its Liberty timing models are not written yet. The
-two SDC files
-read the mean clock arrival of the block's registers through a helper of
-the sign-off tool, so the port budgets in them are counted from that
-arrival and not from the clock pin.
+Each Liberty model is written by OpenROAD's ``write_timing_model`` in a
+session that loads only its own corner, because with both corners loaded
+the fast model took the slow corner's clock-to-output. The models are read
+with the flow's constraints on the routed layout and its extracted
+parasitics. They include the ``sg13g2_buf_4`` driving cell of the
+constraints in every input arc, so a chip-level hold check from them is
+slightly optimistic. The block is not signed off (section 8), so the views
+carry its open misses.
+
+The two SDC files read the mean clock arrival of the block's registers
+through a helper of the sign-off tool, so the port budgets in them are
+counted from that arrival and not from the clock pin.
 
 3. Supplies
 ===========
@@ -162,15 +166,14 @@ below TopMetal2.
 8. Open items
 =============
 
-The block is not signed off. The whole sign-off run of the first routed
-layout (runs/first_layout.rst) lists these misses, which stand in
+The block is not signed off. The whole sign-off run of the layout of
+commit 6ef0993 (runs/second_layout.rst) lists these misses, which stand in
 ``signoff/pending``:
 
-* Setup at the slow corner: -1.356 ns in ``func`` (sequencer counter) and
-  -1.304 ns in ``shift`` (ring read-back crossing).
-* Hold: -0.119 ns at the fast corner in the list controller's stream
-  buffer, and 4 ps of removal on ``rst_n`` in ``shift``.
-* Port registers' clock arrival: 0.694 ns from the mean against 0.5 ns.
-* Capacitance and slew limits, and the scan ports, which reach their
-  chains' end flops with no buffer.
-* The LEF abstract and the Liberty timing models are not written.
+* Setup at the slow corner in ``func``: -1.635 ns, on nets between the
+  units north and south of ``u_list``.
+* Hold: -0.012 ns at the fast corner on ring write data into the SRAMs.
+* Slew and capacitance limits on long nets, one capture flop's clock slew
+  of 652 ps, and the ``ring_clk`` root buffer's fanout of 16.
+
+The views of section 2 carry these misses.

@@ -507,28 +507,36 @@ the sequencer north of it, so that the band west of ``u_list`` stays near
 the core's average density.
 
 The placer's region support failed on this block (GPL-0301 and GPL-0305), so
-the window file and the units around ``u_list`` have no placement region in
-the current run. Their placement is measured by the floorplan check script
-instead, which reports each group's placed density and the length of the
-window read-port nets. Its figures for the global placement of the current
-run (``LANES`` = 3 netlist) are listed below.
+the groups are placed by ``flow/place_units.tcl`` after global placement.
+The window file's cells are packed into 16 bit slices in a block west of
+``u_list`` at 70% density. The units south of ``u_list`` (CFAR and list
+controller) and north of it (registers and sequencer) are packed into
+near-square boxes at 65%, the south one centred where global placement put
+its cells and the north one at ``u_list``'s west end. The coefficient bank
+stays by the filter, and the read-back multiplexer stays with the
+registers. Each SRAM capture flop is put in the first row outside the halo,
+under its pin, and the tie cells of the SRAMs' idle pins in the row behind.
+The rest of the design is then placed again around the fixed groups. The
+floorplan check reports each group's placed density and the length of the
+window read-port nets. Its figures for the global placement of commit
+6ef0993 are listed below.
 
 =========================================  ===========  =====================
 Figure                                     Value        Limit
 =========================================  ===========  =====================
 utilization at floorplan                   54.1%        53% within 2 points
-utilization as placed                      56.0%        reported
-core average density                       46.6%        reference
-window file density                        57.8%        at most 80%
-density south of ``u_list``                55.2%        at most 80%
-density north of ``u_list``                57.1%        at most 80%
-density of the band west of ``u_list``     49.5%        average + 8 points
-longest window read-port path              897.5 um     at most 400 um
+utilization as placed                      56.3%        reported
+core average density                       47.0%        reference
+window file density                        69.9%        at most 80%
+density south of ``u_list``                58.3%        at most 80%
+density north of ``u_list``                47.7%        at most 80%
+density of the band west of ``u_list``     49.0%        average + 8 points
+longest window read-port path              345.5 um     at most 400 um
 =========================================  ===========  =====================
 
 The read-port length is the sum of the half-perimeter lengths of the nets
-from a storage flop to an operand register. It misses the limit, and the
-miss is open.
+from a storage flop to an operand register. The routed lengths are
+measured by ``scripts/check_layout.tcl`` on the final layout.
 
 9.4 Pin order
 -------------
@@ -589,28 +597,45 @@ Metal1 and Metal5 both run east-west, so the rails are fed by via stacks
 from the TopMetal1 straps. TopMetal2 is left to the chip. In the current
 run the grid check found every shape of VDD and VSS connected, and the
 floorplan check counted 13 Metal5 straps across ``u_list`` and 20 across
-each ring SRAM. The static
-drop (at most 3% on each rail) has not been analysed yet, because no routed
-database with a power figure exists.
+each ring SRAM. The static drop may be at most 3% on each rail. The whole
+sign-off run on the layout of commit 6ef0993 measured 0.15% on the
+workload (99.8 mW), fed at the TopMetal1 pin shapes.
 
 10. Clocking and clock tree
 ===========================
 
-``clk`` enters at the centre of the south edge and clocks about 8,090
-flops, the five SRAMs and seven clock gates. The tree is built by the
-flow's clock tree synthesis with clusters of 8 sinks and buffers at most
-100 um apart. The gated units (lanes, CFAR, replay, coefficient bank) take
-their clock through ``sg13g2_slgcp_1`` gates placed with the unit, so each
-gate drives a local subtree. The plan allows the SRAM clock pins to be
-reached up to 0.5 ns early, since the read data path is the tight one
-(section 11) and the SRAM address and data inputs have slack to spare.
-``ring_clk`` enters at the centre of the north edge and clocks only the ring
-node and its synchronizers (84 flops), which are meant to sit in the north
-gap.
+``clk`` enters at the centre of the south edge and clocks 8,078 flops, the
+five SRAMs and seven clock gates. The tree is built by the flow's clock
+tree synthesis with clusters of 8 sinks and buffers at most 100 um apart,
+because the kit's fanout limit of 8 binds clock nets too. The gated units
+(lanes, CFAR, replay, coefficient bank) take their clock through
+``sg13g2_slgcp_1`` gates placed with the unit, so each gate drives a local
+subtree. ``ring_clk`` enters at the centre of the north edge and clocks
+only the ring node and its synchronizers (84 flops).
 
-Hold must be met at both corners with 50 ps of uncertainty, and hold repair
-keeps a further 30 ps of margin. The clock tree has not been built yet,
-because the flow has not been run beyond placement.
+The SRAM read path is the tight one (section 11), and the SRAM address and
+data inputs have slack to spare, so each SRAM clock pin may lead the
+registers' mean arrival by up to 0.5 ns and must never lag it. The tree
+builder would put the SRAMs on a macro tree of their own, which clocked
+them up to 0.82 ns late on the first layout. The SRAM clock pins are
+therefore disconnected before the tree is built (``flow/cts_macros.tcl``)
+and joined afterwards to a net of the register tree whose driver leads the
+mean by a small margin (``flow/post_cts.tcl``). Routing adds about 0.25 ns
+of lead, so the margin is chosen small. ``scripts/check_clocks.tcl``
+measures each SRAM's clock against the mean on the final layout and fails
+outside 0 to 0.5 ns of lead.
+
+Two repairs follow in the same hook. A tree buffer that legalization put
+on the far side of an SRAM from its loads is moved to the near side,
+because its net would otherwise route round the SRAM's 784 um. A clock net
+that the tree builder left with more than 8 loads is split into groups of
+8 behind new buffers, so that every load gains the same stage.
+
+The port budgets count from the registers' mean arrival, which exists only
+once the tree is built, so the hook reads the constraints again before
+timing repair. Hold must be met at both corners with 50 ps of uncertainty,
+and hold repair keeps a further 60 ps of margin, because 30 ps left nothing
+after routing on the first layout.
 
 11. Timing budgets
 ==================
@@ -646,27 +671,28 @@ crossings              every path between ``clk`` and ``ring_clk`` is bounded
                        cycle after its synchronizer output changes, at
                        least 15 ns after launch in the core and 80 ns in the
                        ring node, so at least 7.5 ns of margin remains
-reset pins             ``rst_n`` and ``ring_rst_n`` are bounded to 7.5 ns to
-                       their synchronizers, with no hold check
+reset pins             in ``func``, ``rst_n`` and ``ring_rst_n`` are bounded
+                       to 7.5 ns to their synchronizers, with no hold check.
+                       In ``shift`` they reach the flops directly and take
+                       the 40% port budget with a removal check
 =====================  ======================================================
 
-The global placement of the current run (``LANES`` = 3 netlist, ideal
-clocks, slow corner) gives the figures below. Detailed placement, the clock
-tree and routing have not been run on this netlist.
+The whole sign-off run on the routed layout of commit 6ef0993 (extracted
+parasitics, 5% OCV, propagated clocks) gives the figures below. The open
+items are listed in ``signoff/pending``.
 
 =====================================  ======================================
 Path                                   Slack
 =====================================  ======================================
-worst setup path, SRAM read of         +0.31 ns (5.44 ns clock to data,
-``u_ring_b1`` into its capture         1.07 ns of load select, 0.38 ns
-register                               setup)
-ring port ``ring_in_frame`` to the     +19.66 ns
-held write data
-crossing from the held address         +0.81 ns against the 7.5 ns bound
-through the read multiplexer to the
-held read data
-worst hold path, into the data input   -0.64 ns, before hold repair
-of ``u_list``
+worst setup path in ``func``, slow     -1.635 ns, ``u_search/met_base`` to
+                                       ``u_cfar/stage_mask`` round the west
+                                       end of ``u_list``
+``shift`` mode, slow, including the    +0.925 ns
+crossings under their 7.5 ns bound
+worst hold path, fast                  -0.012 ns, ring write data into
+                                       ``u_ring_b1``
+port registers' clock arrival          0.120 ns from the mean, against
+                                       0.5 ns
 =====================================  ======================================
 
 12. Scan and test
@@ -683,7 +709,13 @@ pins reach the flops directly and must be held high while shifting. The
 clock gates are opened by ``scan_en`` through their test input. The SRAMs
 are not in the chains, and their BIST ports are tied inactive.
 
-In the current flow run every flop is replaced by a scan flop before the
-power grid is built, and each scan flop takes ``scan_en`` on its enable and
-its own output on its scan input. The chains are not stitched yet, and the
-RTL drives ``scan_out`` low until they are.
+Every flop is replaced by a scan flop before the power grid is built. After
+global placement ``flow/scan_chains.tcl`` stitches the chains by location:
+the ``clk`` flops are cut into seven bands and each chain walks its band,
+and the ``ring_clk`` flops form chain 7. The RTL drives ``scan_out`` low,
+and the stitching removes those ties. Each scan port then gets a buffer at
+its pin, because the flow buffers the ports before the chains exist. In the
+layout the seven ``clk`` chains hold 1,154 flops each and chain 7 holds 84.
+``make scan-sim`` shifts a pattern through every chain of the final netlist
+with the kit's cell models, and ``make reset-sim`` checks in a four-state
+simulation that no control output is unknown after reset.

@@ -6,3 +6,8 @@ route-l3-first,2026-12-24,d7203d3,3,routed (flow report),55439,-0.680,-17.31,-0.
 signoff-full1,2026-12-24,ecc2c4e,3,sign-off,55438,-1.356,-68.23,-0.119,0,0,1116170,"26 checks pass; DRC LVS clean; power 98.3 mW; IR 0.09%"
 grt-l3-iter2,2026-12-24,uncommitted,3,global route,55439,-3.442,-8.60,0.061,0,,,"compact boxes, SRAM clocks on register tree; not in the flow"
 signoff-full2,2026-12-24,b127d1f,3,sign-off,55438,-1.356,-68.23,-0.119,0,0,1116170,"recorded; shift now -1.304 ns on the ring read-back crossing; clean-checkout rebuild identical"
+layout-a,2026-12-24,ad9c622,3,routed + ECO 1,55438,-1.288,-5.42,0.045,0,0,1116094,"flow report after ECO; SRAM clocks on register tree"
+signoff-full3,2026-12-24,ad9c622,3,sign-off,55438,-2.081,-32.65,0.026,0,63752,1116094,"DRC min-area from patches dropped by extraction; shift hold removal port skew pass"
+grt-b,2026-12-24,uncommitted,3,global route,55438,,,,136,,,"set_max_transition 0.75 in flow SDC; GRT-0116; not kept"
+eco-a2,2026-12-24,6ef0993,3,routed + ECO 2,55438,-0.881,-3.17,-0.027,0,0,1115854,"ECO on global-route parasitics, database written before extraction"
+signoff-full4,2026-12-24,6ef0993,3,sign-off,55438,-1.635,-21.99,-0.012,0,0,1115854,"DRC routing clean; open slack clocks electrical"
