@@ -11,3 +11,4 @@ signoff-full3,2026-12-24,ad9c622,3,sign-off,55438,-2.081,-32.65,0.026,0,63752,11
 grt-b,2026-12-24,uncommitted,3,global route,55438,,,,136,,,"set_max_transition 0.75 in flow SDC; GRT-0116; not kept"
 eco-a2,2026-12-24,6ef0993,3,routed + ECO 2,55438,-0.881,-3.17,-0.027,0,0,1115854,"ECO on global-route parasitics, database written before extraction"
 signoff-full4,2026-12-24,6ef0993,3,sign-off,55438,-1.635,-21.99,-0.012,0,0,1115854,"DRC routing clean; open slack clocks electrical"
+signoff-run-c,2026-12-24,uncommitted,3,sign-off,55438,-1.349,-9.16,-0.048,0,0,1134100,"capture search 5 levels, fanout split, lead 0.1; SRAM clocks late and 1 antenna net; not in the flow"

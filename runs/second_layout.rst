@@ -139,8 +139,9 @@ removal and port skew (0.120 ns against 0.5). It leaves open, each in
 =========================
 
 A third run, from a copy of commit 6ef0993 with the fixes below, reached a
-routed layout but no whole sign-off run in this session, so its changes
-are not in the flow. Its patch is kept outside the repository.
+routed layout and a whole sign-off run, but it misses the plan's SRAM
+clock budget and one antenna rule, so its changes are not in the flow.
+Its patch is kept outside the repository.
 
 * The capture flop search goes five levels deep (320 of 320 flops placed at
   their pins, 246 before).
@@ -169,11 +170,34 @@ ECO, extracted after        WNS -0.777 ns, hold
                             -0.139 ns, TNS -1.93 ns
 ==========================  =========================
 
-The global route and the extraction after detailed routing still differ by
-more than 2 ns on the worst path, and the ECO's own view by 0.8 ns, so the
-routed layout and not the global route must judge the next change. Hold
-after the ECO is worse than in run A, because the ECO repairs hold on
-global-route parasitics.
+Its whole sign-off run passed 26 checks, among them DRC, LVS, routing,
+clock-pin slew (82 ps), capacitance and fanout, which are open on the
+layout of commit 6ef0993. It compares with that layout as follows.
+
+==========================  ==================  ==================
+Figure                      commit 6ef0993      run C
+==========================  ==================  ==================
+setup, ``func``, slow       -1.635 ns, 88       -1.349 ns, 34
+                            endpoints           endpoints
+hold, fast                  -0.012 ns           -0.048 ns
+port registers' arrival     0.120 ns            0.488 ns
+clock-pin slew, typical     652 ps              82 ps
+pins over slew, slow        77                  1
+pins over capacitance       101                 0
+antenna                     pass                1 net (ratio 272)
+SRAM clocks against the     0.22 to 0.30 ns     up to 0.24 ns late
+mean, slow                  early               (``u_list``,
+                                                ``u_ring_a1``)
+==========================  ==================  ==================
+
+Its worst setup path is the window file's entry select
+``rd_b_entry_q[10]``, whose fanout to the 16 slices the placement repair
+buffered as a chain of seven buffers, mostly ``buf_1`` (6.0 ns in all).
+The SRAM taps chosen at 0.1 ns of lead ended late once the ECO had
+resized the tree's neighbourhood, so a lead target below about 0.2 ns does
+not hold through routing. The global route and the extraction after
+detailed routing differed by more than 2 ns on the worst path, so the
+routed layout and not the global route must judge the next change.
 
 6. Own checks on the layout of commit 6ef0993
 =============================================

@@ -87,11 +87,10 @@ Open:
   `u_list`, which route round its west end; slew and capacitance limits on
   the same kind of net; hold at the typical and fast corners (-0.012 ns) on
   ring write data; one capture flop's clock slew (652 ps); the `ring_clk`
-  root buffer's fanout of 16. A flow run that cures the last two and
-  buffers long nets in the post-route repair is described in
-  runs/second_layout.rst.
-- The `record` check compares the run with `runs/signoff.csv`, which this
-  run wrote.
+  root buffer's fanout of 16. A further run (runs/second_layout.rst,
+  section 5) cured the clock slew, capacitance and fanout misses and took
+  setup to -1.349 ns, but left two SRAM clocks 0.24 ns late and one
+  antenna net, so it is not in the flow.
 
 ## Tools
 
