@@ -89,3 +89,8 @@ max    = 40000
 [[goal]]
 figure = "macro_area_um2"            # five 256x64 SRAMs
 min    = 465000
+
+[[goal]]
+figure = "die_area_um2"              # outline fixed at RTL freeze: 2105.36 x 1315.85 um
+min    = 2770000
+max    = 2770700
