@@ -124,23 +124,101 @@ layout: final
 # Hand-off views
 # ------------------------------------------------------------------------------
 
-# Each timing model is written in a session with only its own corner loaded:
-# with both loaded, the fast model takes the slow corner's clock-to-output.
-HANDOFF = build/handoff
+# make views builds the layout and writes its views. make handoff writes them
+# from a finished layout in RESULTS and runs no flow stage.
+HANDOFF         ?= build/handoff
+HANDOFF_SPOILED ?= build/handoff-spoiled
+HANDOFF_SDC_DIR ?= constraints/handoff
+HANDOFF_RUN     ?= $(shell git rev-parse --short HEAD)
+HANDOFF_ODB     ?= $(RESULTS)/6_final.odb
+HANDOFF_SPEF    ?= $(RESULTS)/6_final.spef
+HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
+HANDOFF_LOGS     = $(HANDOFF)/logs
+HANDOFF_OPENROAD = openroad -exit -no_splash -threads 1
+HANDOFF_STA      = sta -exit -no_splash
+# A read that warns has named something that is not there.
+HANDOFF_ALARM    = grep -E '^(Error|Warning)|\[(ERROR|WARNING)' 
 
-.PHONY: views
+.PHONY: views handoff views-check views-check-fail
+
 views: final
-	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF)
-	for corner in slow fast; do \
-	    $(FLOW_MAKE) do-generate_abstract CORNERS=$$corner > /dev/null || exit 1; \
-	    cp $(RESULTS)/caf_$$corner.lib $(HANDOFF)/caf_$$corner.lib || exit 1; \
+	$(MAKE) --no-print-directory handoff
+
+handoff: $(SRAM_VIEWS)
+	@rm -rf $(HANDOFF) && mkdir -p $(HANDOFF_LOGS) $(HANDOFF_SDC_DIR)
+	@for file in $(HANDOFF_ODB) $(HANDOFF_SPEF) $(HANDOFF_NETLIST) $(RESULTS)/6_final.gds; do \
+	    [ -f $$file ] || { echo "handoff: $$file is missing"; exit 1; }; \
 	done
-	cp $(RESULTS)/caf.lef $(HANDOFF)/caf.lef
+
+	@echo "handoff: mean clock arrival, each mode and corner"
+	@$(foreach mode,func shift,$(foreach corner,slow fast, \
+	CAF_HANDOFF_STEP=measure CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" \
+	    CAF_LAYOUT_ODB=$(HANDOFF_ODB) CAF_SPEF=$(HANDOFF_SPEF) CAF_MODE_SDC=constraints/caf_$(mode).sdc \
+	    CAF_ARRIVAL_FILE=$(HANDOFF_LOGS)/arrival_$(mode)_$(corner).txt \
+	    $(HANDOFF_OPENROAD) scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/measure_$(mode)_$(corner).log 2>&1 \
+	    || { echo "handoff: measure $(mode) $(corner) failed, see $(HANDOFF_LOGS)"; exit 1; }; \
+	grep '^measure:' $(HANDOFF_LOGS)/measure_$(mode)_$(corner).log;))
+
+	@echo "handoff: SDC of each mode"
+	@CAF_HANDOFF_STEP=write CAF_LAYOUT_RUN=$(HANDOFF_RUN) \
+	    CAF_LAYOUT_HASH=$$(sha256sum $(HANDOFF_ODB) | cut -c1-16) CAF_CONSTRAINTS=constraints \
+	    CAF_ARRIVALS=$(HANDOFF_LOGS) CAF_HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
+	    $(HANDOFF_OPENROAD) scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/write_sdc.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/write_sdc.log; exit 1; }
+	cp $(HANDOFF_SDC_DIR)/caf_func.sdc $(HANDOFF_SDC_DIR)/caf_shift.sdc $(HANDOFF)/
+
+	@echo "handoff: timing models, one corner a session, and the LEF"
+	@$(foreach corner,slow fast, \
+	CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" CAF_LAYOUT_ODB=$(HANDOFF_ODB) \
+	    CAF_SPEF=$(HANDOFF_SPEF) CAF_SDC=$(HANDOFF)/caf_func.sdc CAF_LIBERTY=$(HANDOFF)/caf_$(corner).lib \
+	    CAF_LEF=$(if $(filter slow,$(corner)),$(HANDOFF)/caf.lef) \
+	    $(HANDOFF_OPENROAD) scripts/write_views.tcl > $(HANDOFF_LOGS)/write_views_$(corner).log 2>&1 \
+	    || { echo "handoff: views $(corner) failed, see $(HANDOFF_LOGS)"; exit 1; }; \
+	grep '^write_views:' $(HANDOFF_LOGS)/write_views_$(corner).log;)
+
+	@echo "handoff: models and SDC read back in plain sta sessions"
+	@CAF_READ_BACK="$(HANDOFF)/caf_slow.lib $(HANDOFF)/caf_fast.lib" \
+	    $(HANDOFF_STA) scripts/write_views.tcl > $(HANDOFF_LOGS)/read_liberty.log 2>&1 \
+	    && ! $(HANDOFF_ALARM) $(HANDOFF_LOGS)/read_liberty.log \
+	    || { echo "handoff: a model does not read cleanly, see $(HANDOFF_LOGS)/read_liberty.log"; exit 1; }
+	@grep '^write_views:' $(HANDOFF_LOGS)/read_liberty.log
+	@$(foreach mode,func shift,$(foreach corner,slow fast, \
+	CAF_HANDOFF_STEP=read CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" \
+	    CAF_NETLIST=$(HANDOFF_NETLIST) CAF_SPEF=$(HANDOFF_SPEF) CAF_SDC=$(HANDOFF)/caf_$(mode).sdc \
+	    $(HANDOFF_STA) scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/read_$(mode)_$(corner).log 2>&1 \
+	    && ! $(HANDOFF_ALARM) $(HANDOFF_LOGS)/read_$(mode)_$(corner).log \
+	    || { echo "handoff: caf_$(mode).sdc does not read cleanly at $(corner)"; exit 1; }; \
+	grep '^read:' $(HANDOFF_LOGS)/read_$(mode)_$(corner).log;))
+
+	cp $(HANDOFF_NETLIST) $(HANDOFF)/caf.v
+	cp $(HANDOFF_SPEF) $(HANDOFF)/caf.spef
 	cp $(RESULTS)/6_final.gds $(HANDOFF)/caf.gds
-	cp $(RESULTS)/6_final.v $(HANDOFF)/caf.v
-	cp $(RESULTS)/6_final.spef $(HANDOFF)/caf.spef
-	cp constraints/caf_func.sdc constraints/caf_shift.sdc flow/caf.pins $(HANDOFF)/
-	@ls -l $(HANDOFF)
+	cp flow/caf.pins $(HANDOFF)/caf.pins
+	$(MAKE) --no-print-directory views-check
+
+views-check:
+	python3 scripts/check_views.py $(HANDOFF) | tee $(HANDOFF)/check_views.log
+
+# The check must reject a copy of the views with one view spoiled, and on
+# the check that the fault belongs to. Each copy is spoiled in one way.
+views-check-fail:
+	python3 scripts/spoil_views.py $(HANDOFF) $(HANDOFF_SPOILED)
+	@failed=""; \
+	for copy in $(HANDOFF_SPOILED)/*/; do \
+	    name=$$(basename $$copy); log=$$copy/check_views.log; \
+	    if python3 scripts/check_views.py $$copy > $$log 2>&1; then \
+	        echo "views-check-fail: $$name: the check passed a spoiled copy"; failed="$$failed $$name"; continue; \
+	    fi; \
+	    while read -r check; do \
+	        if grep -q "^$$check .*MISS$$" $$log; then \
+	            grep "^$$check .*MISS$$" $$log; \
+	        else \
+	            echo "views-check-fail: $$name: no MISS on '$$check', see $$log"; failed="$$failed $$name"; \
+	        fi; \
+	    done < $$copy/expected; \
+	done; \
+	if [ -n "$$failed" ]; then echo "views-check-fail: FAIL:$$failed"; exit 1; fi; \
+	echo "views-check-fail: the check rejected every spoiled copy, as expected"
 
 # ------------------------------------------------------------------------------
 # Checks

@@ -14,16 +14,23 @@ the PDK inside. It sits between the dual down-converter, which abuts its
 west edge, and the recorder and host interface, which lie east of it across
 a routing channel. The register ring enters and leaves on the north edge,
 and the core clock, the core reset and the test ports on the south edge.
-The outline is a rectangle at 1.6:1 with the long side east-west. The
-current floorplan, on the ``LANES`` = 3 netlist, gives a die of
-2105.36 x 1315.85 um. The outline is fixed at RTL freeze and until then
-moves with the netlist (specification section 9.1).
+The outline is a rectangle at 1.6:1 with the long side east-west. On the
+layout of commit 6ef0993 it is 2105.36 x 1315.85 um. The outline is fixed
+at RTL freeze and until then moves with the netlist (specification section
+9.1).
+
+Every figure below names the layout it was read from. Figures of the
+6ef0993 layout come from its views (``make handoff``) and from its whole
+sign-off run (runs/second_layout.rst, section 4).
 
 2. Views
 ========
 
-The hand-off consists of the views below. ``make views`` builds them from
-the routed layout into ``build/handoff``, and none of them is committed.
+The hand-off consists of the views below. ``make views`` builds the final
+layout and writes them into ``build/handoff``. ``make handoff`` writes them
+from a finished layout without running a flow stage. Only the two SDC files
+are committed, in ``constraints/handoff``, and each names the layout it was
+measured on.
 
 ==================  ==========================================  ==============
 View                Content                                     File
@@ -32,92 +39,275 @@ GDS                 full layout, SRAM layouts included          ``caf.gds``
 LEF                 outline, pins, supply pins on TopMetal1,    ``caf.lef``
                     obstructions on Metal1 to TopMetal1
 Verilog netlist     routed netlist with scan chains stitched    ``caf.v``
-SPEF                parasitics of the routed block              ``caf.spef``
+SPEF                parasitics of the final layout              ``caf.spef``
 Liberty, slow       1.08 V, 125 C (SRAM view at 125 C)          ``caf_slow.lib``
 Liberty, fast       1.32 V, -40 C (SRAM view at -55 C)          ``caf_fast.lib``
 SDC, ``func``       functional mode                             ``caf_func.sdc``
 SDC, ``shift``      scan shift mode                             ``caf_shift.sdc``
-pin order           by edge, in the order of section 7          ``caf.pins``
+pin order           by edge, as in section 6                    ``caf.pins``
 ==================  ==========================================  ==============
 
 Each Liberty model is written by OpenROAD's ``write_timing_model`` in a
-session that loads only its own corner, because with both corners loaded
-the fast model took the slow corner's clock-to-output. The models are read
-with the flow's constraints on the routed layout and its extracted
-parasitics. They include the ``sg13g2_buf_4`` driving cell of the
-constraints in every input arc, so a chip-level hold check from them is
-slightly optimistic. The block is not signed off (section 8), so the views
-carry its open misses.
+session that loads only its own corner (standard cells and the SRAM view),
+because with both corners loaded the fast model took the slow corner's
+clock-to-output. The session reads the routed database, the hand-off
+``func`` SDC and ``6_final.spef``. The hand-off SDC sets no driving cell,
+so every input arc of the models starts at the block's pin. The supply
+ports are written as ``pg_pin`` groups.
 
-The two SDC files read the mean clock arrival of the block's registers
-through a helper of the sign-off tool, so the port budgets in them are
-counted from that arrival and not from the clock pin.
+The views are checked by ``make views-check`` after they are written. The
+check compares the ports of the LEF, the netlist, both models and the pin
+order file (names, directions and bus widths), the edge and layer of every
+pin, the LEF's supply pins and obstructions, and the models' setup, hold and
+clock-to-output against the budgets of the ``func`` SDC at each corner.
+``make views-check-fail`` plants one fault in a copy of each view and
+expects the check to reject it.
 
-3. Supplies
-===========
+3. Clocks
+=========
 
-The block has one supply domain with the nets ``VDD`` and ``VSS``. The
-SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them inside.
-The supply pins are the block's vertical TopMetal1 straps, 4.0 um wide at a
-pitch of 75.60 um, and the core ring on Metal5 and TopMetal1 around the
-core. TopMetal2 belongs to the chip. The chip's TopMetal2 grid crosses the
-block and connects to the TopMetal1 straps by vias, and the block puts
-nothing on TopMetal2.
+The two clocks enter as listed below.
 
-The block is allowed a static drop of 3% on each rail from its TopMetal1
-pins down to the cells. That is its share, and the drop of the chip's grid
-down to those pins adds to it. On the first routed layout the sign-off
-command measured 0.09% (1.07 mV) on the workload, fed at the TopMetal1 pin
-shapes (runs/first_layout.rst).
+===============  ==========  ========================  ======================
+Port             Period      Pin                       Uncertainty
+===============  ==========  ========================  ======================
+``clk``          7.5 ns,     south edge, x = 1064.16   setup 225 ps,
+                 40 ns in                              hold 50 ps
+                 ``shift``
+``ring_clk``     40 ns       north edge, x = 1064.16   setup 1 ns,
+                                                       hold 50 ps
+===============  ==========  ========================  ======================
 
-4. Clocks and resets
-====================
+``ring_clk`` is asynchronous to ``clk``. Register accesses cross between
+them through two-stage synchronizers, and the SDC bounds the crossing paths
+to 7.5 ns without a hold check.
 
-The clocks and resets must be delivered as listed below.
+3.1 Insertion delay
+-------------------
+
+The port budgets of section 5 count from the mean clock arrival at the
+block's registers, which is the insertion delay of the block's tree. The
+SRAM clock pins are not counted. The hand-off SDC holds the values measured
+on the 6ef0993 layout with ``6_final.spef``, and the sign-off run measured
+them on its own extraction at each corner. Both are given below in ns.
+
+============  ================  ================  ================  ================
+Clock         hand-off, slow    hand-off, fast    sign-off, slow    sign-off, fast
+============  ================  ================  ================  ================
+``clk``       2.175             0.996             2.234             0.970
+``ring_clk``  0.461             0.205             0.471             0.200
+============  ================  ================  ================  ================
+
+The models time every arc from the block's clock pins, so the block's tree
+is inside their setup, hold and clock-to-output values, and a chip STA with
+the models needs no latency of its own on the block pins. The models give
+the spread of the tree as ``min_clock_tree_path`` and
+``max_clock_tree_path`` on ``clk`` (1.606 to 2.455 ns slow, 0.764 to
+1.338 ns fast) and on ``ring_clk`` (0.323 to 0.357 ns slow, 0.140 to
+0.179 ns fast).
+
+The chip's tree must reach ``clk`` at the block pin earlier, by the mean
+arrival above, than it reaches the chip registers that exchange data with
+the block, so that both sides are clocked together. The block pin is then
+a sink whose insertion delay is the mean arrival at each corner. A tree
+builder that takes a macro's insertion delay from its Liberty reads it from
+the two arcs above, and any other must be given it by hand. Every 100 ps by
+which the chip's registers are clocked later than the block's mean comes
+off the input setup and output hold margins of section 5, and every 100 ps
+earlier off the input hold and output setup margins. The same holds for
+``ring_clk`` and the ring neighbours.
+
+4. Resets
+=========
+
+The resets must be driven as listed below (interface section 8).
 
 ===============  ===========================================================
 Port             Requirement
 ===============  ===========================================================
-``clk``          133 MHz (7.5 ns), 40 ns in the ``shift`` mode, entering at
-                 the centre of the south edge
-``ring_clk``     25 MHz (40 ns) in both modes, asynchronous to ``clk``,
-                 entering at the centre of the north edge
 ``rst_n``        active low, asserted and released at any time (the block
-                 synchronizes the release), at least 320 ns long with both
-                 clocks running, at most 7.5 ns from the pin to its
-                 synchronizer
-``ring_rst_n``   as ``rst_n``, and independent of it
+                 synchronizes the release on ``clk``), at least 320 ns long
+                 (8 ``ring_clk`` periods) with both clocks running, at most
+                 7.5 ns from the pin to its synchronizer. South edge,
+                 x = 1041.12.
+``ring_rst_n``   as ``rst_n``, synchronized on ``ring_clk`` and independent
+                 of ``rst_n``. North edge, x = 833.76.
 ===============  ===========================================================
 
 Each reset acts alone on its own domain, and the core reset does not stop
-the ring from forwarding frames (interface section 8). In the ``shift``
-mode both resets must be held high, because they then reach the flops
-directly.
+the ring from forwarding frames. In the ``shift`` mode both resets must be
+held high, because they then reach the flops directly.
 
-5. Register ring
-================
-
-Every node of the chip's ring, this one included, forwards a frame one
-``ring_clk`` cycle after it receives it and decrements byte 0 (the hop
-count). The node that receives a hop count of 0 is addressed and forwards
-0xFF, so no later node answers. To reach the node ``k`` places downstream
-of the master (the first node being place 0), the master sends a hop count
-of ``k``. The block adds one cycle of latency to the ring and takes one
-place.
-
-``ring_in_*`` have a 16 ns input budget and ``ring_out_*`` a 16 ns output
-budget on ``ring_clk``, and the outputs come straight from registers. The
-chip must route from one node to the next so that the data arrives within
-the next node's 16 ns input budget, with the ``ring_clk`` skew between
-neighbours kept below the data's own delay for hold.
-
-The master must keep the frame rules (at least 12 bytes, at least 4 idle
-cycles between frames), start the first frame after ``ring_rst_n`` with byte 0 at
-the fifth ``ring_clk`` edge after the pin rises or later, and repeat an access
-answered ``busy`` or ``core in reset`` (interface sections 2 and 8).
-
-6. Ports to tie
+5. Port budgets
 ===============
+
+The budgets below are the external delays of the SDC, counted from the mean
+clock arrival of section 3.1. The minimum external delay of every port is
+0. In the hand-off SDC each delay is written as the budget plus the mean
+arrival (inputs) or minus it (outputs), and the corner is chosen by the Tcl
+variable ``caf_corner`` (``slow`` or ``fast``), which must be set before the
+file is read. The SDC sources no file and sets no driving cell. Outputs on
+the east edge are loaded with 20 fF and every other port with 10 fF.
+
+=================================  ==========  ===============  ===============
+Ports                              Clock       ``func``, max    ``shift``, max
+=================================  ==========  ===============  ===============
+``smp_*``                          clk         3.40 ns in       16.0 ns in
+``det_ready``, ``rpl_ready``       clk         3.75 ns in       16.0 ns in
+``chn_*``, ``det_valid``,          clk         3.75 ns out      16.0 ns out
+``det_data``, ``rpl_valid``,
+``rpl_last``, ``rpl_path``,
+``rpl_data``
+``scan_en``, ``test_mode``,        clk         3.00 ns in       16.0 ns in
+``scan_in[6:0]``
+``scan_out[6:0]``                  clk         3.00 ns out      16.0 ns out
+``rst_n``                          clk         0.00 ns in,      16.0 ns in
+                                               7.5 ns bound
+``ring_in_*``, ``scan_in[7]``      ring_clk    16.0 ns in       16.0 ns in
+``ring_out_*``, ``scan_out[7]``    ring_clk    16.0 ns out      16.0 ns out
+``ring_rst_n``                     ring_clk    0.00 ns in,      16.0 ns in
+                                               7.5 ns bound
+=================================  ==========  ===============  ===============
+
+In the ``func`` mode both resets are bounded like a crossing (7.5 ns from
+the pin, clock latency ignored) and have no hold check. In the ``shift``
+mode they are timed as ports with the 40% budget.
+
+The models leave the margins below against the ``func`` budgets on the
+6ef0993 layout, as ``make views-check`` reads them (ns).
+
+==============================  =========  =========  =========  =========
+Ports                           setup,     hold,      setup,     hold,
+                                slow       slow       fast       fast
+==============================  =========  =========  =========  =========
+west inputs (``smp_*``)         +2.354     +0.785     +3.269     +0.268
+east outputs                    +2.626     +0.110     +3.118     +0.009
+east inputs (ready)             -0.110     +1.274     +2.039     +0.485
+==============================  =========  =========  =========  =========
+
+The output setup margins are optimistic by the output nets' own wire
+(section 12), and the models carry no derate. The sign-off run, with both,
+found +1.938 ns of output setup at the slow corner (``det_data[1]``). The
+setup miss of ``det_ready`` at the slow corner is among the open misses of
+section 13.
+
+6. Pins and neighbours
+======================
+
+Pins on the west and east edges are 1.2 x 0.2 um on Metal3, pins on the
+north and south edges 0.2 x 1.2 um on Metal2, each touching its edge. The
+order below is that of ``caf.pins`` (specification section 9.4), north to
+south on the west and east edges and west to east on the north and south
+edges, with the centres of the first and last pin on the 6ef0993 layout.
+
+======  ============  =====  ===========================================  ==================
+Edge    Stretch       Pins   Order                                        First to last (um)
+======  ============  =====  ===========================================  ==================
+west    middle        43     ``smp_b_valid``, ``smp_b_i[9:0]``,           y 1146.18 to
+                             ``smp_b_q[9:0]``, ``smp_sync``,              169.26
+                             ``smp_a_valid``, ``smp_a_i[9:0]``,
+                             ``smp_a_q[9:0]``
+east    above         56     ``chn_b_valid``, ``chn_b_index[2:0]``,       y 1154.58 to
+        ``u_list``           ``chn_b_i[11:0]``, ``chn_b_q[11:0]``,        803.46
+                             ``chn_a_valid``, ``chn_a_index[2:0]``,
+                             ``chn_a_i[11:0]``, ``chn_a_q[11:0]``
+east    below         118    ``det_ready``, ``det_valid``,                y 639.24 to
+        ``u_list``           ``det_data[63:0]``, ``rpl_ready``,           159.60
+                             ``rpl_valid``, ``rpl_last``, ``rpl_path``,
+                             ``rpl_data[47:0]``
+north   SRAM gap      20     ``ring_rst_n``, ``ring_in_frame``,           x 833.76 to
+                             ``ring_in_data[7:0]``, ``ring_clk``,         1271.52
+                             ``ring_out_frame``, ``ring_out_data[7:0]``
+south   SRAM gap      20     ``scan_in[7:0]``, ``scan_en``, ``rst_n``,    x 833.76 to
+                             ``clk``, ``test_mode``, ``scan_out[7:0]``    1271.52
+======  ============  =====  ===========================================  ==================
+
+The edges face the neighbours below.
+
+=====  ======================  ==============================================
+Edge   Neighbour               Ports
+=====  ======================  ==============================================
+west   dual down-converter,    path B north of ``smp_sync`` and path A south
+       abutting                of it. The down-converter retimes the station
+                               sync to ``clk``.
+east   recorder and host       channelized streams above ``u_list``,
+       interface, across a     detection and replay below it
+       channel
+north  register ring           ring ports and ``ring_clk``
+south  clock, reset and test   ``clk``, ``rst_n`` and the scan ports
+=====  ======================  ==============================================
+
+The channelized ports have no back-pressure, so the recorder must take a
+channel in every cycle in which a valid is high. The detection and replay
+ports use valid and ready (interface sections 6 and 7).
+
+7. Supplies
+===========
+
+The block has one supply domain with the nets ``VDD`` and ``VSS``. The
+SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them inside.
+The supply pins are on TopMetal1 only, as listed below for the 6ef0993
+layout (LEF and ``flow/pdn.tcl``).
+
+=========  ==============================  ========================================
+Net        Shapes                          Position (um)
+=========  ==============================  ========================================
+``VDD``    27 straps 4.0 um wide           x 72.46 to 2038.06 at a pitch of 75.60,
+                                           y 2.40 to 1313.04
+``VDD``    2 outer ring sides 5.0 um wide  x 1.26 and 2099.02, y 2.40 to 1313.04
+``VSS``    28 straps 4.0 um wide           x 34.66 to 2075.86 at a pitch of 75.60,
+                                           y 2.40 to 1313.04
+``VSS``    2 inner ring sides 5.0 um wide  x 8.26 and 2092.02, y 9.40 to 1306.04
+=========  ==============================  ========================================
+
+All shapes are upright, and each x is a left edge. The ring sides are those
+of the core ring (Metal5 and TopMetal1) between the core and the outline.
+The chip's TopMetal2 grid crosses the block and connects to the TopMetal1
+straps by vias.
+
+The block is allowed a static drop of 3% on each rail from its TopMetal1
+pins down to the cells, and the drop of the chip's grid down to those pins
+adds to it. The whole sign-off run of the 6ef0993 layout measured the drop
+below on the workload, with ideal supplies on the pin shapes (29 for VDD,
+30 for VSS).
+
+=======  ==================  ===================
+Rail     Drop                Share of the 3%
+=======  ==================  ===================
+VDD      0.151% (1.81 mV)    5.0%
+VSS      0.117% (1.40 mV)    3.9%
+=======  ==================  ===================
+
+8. Power
+========
+
+The same sign-off run gives the power below on the workload
+(``test=workload``, seed 4, 307.6 us) in the ``func`` mode at the typical
+corner (1.20 V, 25 C).
+
+=======================  ==========
+Part                     Power (mW)
+=======================  ==========
+total                    99.81
+internal                 70.40
+switching                29.39
+leakage                  0.016
+of which clock network   36.09
+of which SRAMs           4.83
+=======================  ==========
+
+9. Obstructions and TopMetal2
+=============================
+
+The LEF obstructs Metal1 to TopMetal1 over the whole outline, and the pins
+are its only other shapes. TopMetal2 and TopVia2 hold nothing and belong to
+the chip. The chip must not route over the block below TopMetal2. The LEF
+carries no halo. The 4 um halos around the SRAMs and the core ring lie inside
+the outline. Any placement halo around the block is the chip's
+choice.
+
+10. Test
+========
 
 In functional use the chip must drive the test ports as follows.
 
@@ -131,49 +321,88 @@ Port               Functional use
 =================  =========================================================
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run
-at 40 ns, and chains 0 to 6 shift on ``clk`` and chain 7 on ``ring_clk``.
-The SRAMs' BIST ports are tied inactive inside the block and are not
-brought out.
+at 40 ns, and both resets are held high. The chains of the 6ef0993 layout
+(``scan_chains.tsv`` of the flow) are listed below.
 
-7. Edges and neighbours
-=======================
+======  ============  =================  ==================  ============
+Chain   Clock         Input              Output              Flops
+======  ============  =================  ==================  ============
+0 to 6  ``clk``       ``scan_in[0..6]``  ``scan_out[0..6]``  1,154 each
+7       ``ring_clk``  ``scan_in[7]``     ``scan_out[7]``     84
+======  ============  =================  ==================  ============
 
-The edges face the neighbours below. Pins on the west and east edges are on
-Metal3, pins on the north and south edges on Metal2, and the order of each
-edge is that of the pin order file (specification section 9.4).
+The SRAMs are not in the chains. Their BIST ports (``A_BIST_EN``,
+``A_BIST_CLK``, ``A_BIST_REN``, ``A_BIST_WEN``, ``A_BIST_MEN``,
+``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``) are tied low by tie cells
+inside the block and ``A_DLY`` is tied high, in all five SRAMs of the
+6ef0993 netlist. None of them is brought out, so the SRAMs cannot be tested
+by their BIST from the chip.
 
-=====  ======================  ==============================================
-Edge   Neighbour               Ports and budget
-=====  ======================  ==============================================
-west   dual down-converter,    43 sample pins over the middle band, path B
-       abutting                north of ``smp_sync`` and path A south of it.
-                               Input budget 3.4 ns. The down-converter
-                               retimes the station sync to ``clk``.
-east   recorder and host       56 channelized pins above ``u_list``, 118
-       interface, across a     detection and replay pins below it. Output
-       channel                 and ready budget 3.75 ns, 20 fF load.
-north  register ring           20 ring pins in the gap of the north SRAM
-                               strip, 16 ns budget on ``ring_clk``
-south  clock, reset and test   20 pins in the gap of the south SRAM strip
-=====  ======================  ==============================================
+11. Register ring
+=================
 
-The channelized ports have no back-pressure, so the recorder must take a
-channel in every cycle in which a valid is high. The detection and replay
-ports use valid and ready (interface sections 6 and 7). Signals inside the
-block use Metal1 to Metal5, and the chip must not route over the block
-below TopMetal2.
+Every node of the chip's ring, this one included, forwards a frame one
+``ring_clk`` cycle after it receives it and decrements byte 0 (the hop
+count). The node that receives a hop count of 0 is addressed and forwards
+0xFF, so no later node answers. To reach the node ``k`` places downstream
+of the master (the first node being place 0), the master sends a hop count
+of ``k``. The block adds one cycle of latency to the ring and takes one
+place. The ring outputs come straight from registers. The chip must route
+from one node to the next within the next node's 16 ns input budget, with
+the ``ring_clk`` skew between neighbours kept below the data's own delay
+for hold.
 
-8. Open items
-=============
+The master must keep the frame rules (at least 12 bytes, at least 4 idle
+cycles between frames), start the first frame after ``ring_rst_n`` with
+byte 0 at the fifth ``ring_clk`` edge after the pin rises or later, and
+repeat an access answered ``busy`` or ``core in reset`` (interface sections
+2 and 8).
 
-The block is not signed off. The whole sign-off run of the layout of
-commit 6ef0993 (runs/second_layout.rst) lists these misses, which stand in
-``signoff/pending``:
+12. What the views leave out
+============================
+
+The views do not contain the following.
+
+* On-chip variation. ``write_timing_model`` leaves out the SDC's 5% derates
+  (on the 6ef0993 layout a model written without them was identical), so
+  the chip must derate the block's arcs as it derates its own cells.
+* A model of the ``shift`` mode. Both models are of the ``func`` mode, in
+  which ``scan_en`` and ``test_mode`` are held at 0 and the resets have
+  setup arcs only.
+* Part of the output nets' own wire, it appears. At 20 fF the slow model
+  gives ``det_data[1]`` 3.07 ns of clock-to-output, where OpenSTA on the
+  routed block without derates gives 3.31 ns. The model's table reaches
+  3.31 ns only at 72 fF, the 20 fF load plus the 52 fF of the net's wire
+  inside the block.
+* A typical corner model, and power data in the models.
+* The antenna diodes, fill and tap cells in the netlist. They are in the
+  GDS, and the SPEF still names the 215 antenna diodes, so a read of
+  ``caf.v`` with ``caf.spef`` warns on them (1,297 warnings on the 6ef0993
+  layout, and no other).
+* Corner parasitics. ``caf.spef`` is the flow's single extraction, which
+  the models and the SDC's arrivals were measured on. The sign-off run uses
+  its own extraction at each corner, hence the differences in section 3.1.
+
+13. Open items
+==============
+
+The block is not signed off. The whole sign-off run of the 6ef0993 layout
+(runs/second_layout.rst, section 4) lists these misses, which stand in
+``signoff/pending``, and the views carry them:
 
 * Setup at the slow corner in ``func``: -1.635 ns, on nets between the
-  units north and south of ``u_list``.
+  units north and south of ``u_list``. ``det_ready`` misses its setup there
+  too (-0.485 ns in the sign-off run, -0.110 ns in the slow model).
 * Hold: -0.012 ns at the fast corner on ring write data into the SRAMs.
 * Slew and capacitance limits on long nets, one capture flop's clock slew
   of 652 ps, and the ``ring_clk`` root buffer's fanout of 16.
 
-The views of section 2 carry these misses.
+Output hold at the east edge has almost no margin at the fast corner:
++0.009 ns in the fast model, at ``rpl_data``. The project's constraints
+count each budget from one reference register's arrival, early for the
+minimum delays and late for the maximum, about 5% of the arrival either
+side of the mean. That gives the sign-off run 0.05 ns more output hold
+margin at the fast corner than a count from the mean, and it found
++0.108 ns on the same ports with its own extraction. The chip must not
+clock its capture registers of ``rpl_data`` and ``det_data`` later than
+the block's mean arrival.
