@@ -88,3 +88,18 @@ reason = "Held by the ring node from the request until the acknowledge. The core
 scheme = "qualified"
 from   = ["u_regs/acc_rdata*"]
 reason = "Held by the core from the access until the next one. The ring node copies it in the cycle that the synchronized acknowledge completes the access."
+
+# ------------------------------------------------------------------------------
+# Bench
+# ------------------------------------------------------------------------------
+
+# Two runs of the same testbench beyond the twelve of design.json. A random
+# start needs Verilator's own plusargs, and LIST_DROPS saturation takes 130
+# dwells (about 20 s), too long for the gate-level repeats of the bench.
+[[extra_bench]]
+top      = "caf_tb"
+files    = ["tb/caf_tb_pkg.sv", "tb/caf_tb.sv"]
+plusargs = [
+  "+test=random_start +seed=15 +verilator+rand+reset+2 +verilator+seed+15",
+  "+test=drops +seed=18",
+]

@@ -324,10 +324,12 @@ module caf_tb;
   typedef logic [7:0] byte_queue_t [$];
 
   typedef struct {
-    int         length;
-    bit         answered;
-    logic [7:0] status;
+    int          length;
+    bit          answered;
+    logic [7:0]  status;
     logic [15:0] rdata;
+    logic [7:0]  sent [16];
+    logic [7:0]  seen [16];
   } reply_t;
 
   bit     byte4_flag = 1'b0;
@@ -341,6 +343,17 @@ module caf_tb;
       byte4_cycle = cycle;
       byte4_frames = (frame_count[0] > frame_count[1]) ? frame_count[0] : frame_count[1];
       byte4_flag = 1'b0;
+      if (coef_pending) begin
+        coef_edge = cycle;
+        coef_pending = 1'b0;
+        ref_coefs[coef_tap] = coef_value;
+        foreach (frames_a[i])
+          if (frames_a[i].last_edge >= coef_edge - COEF_BEFORE)
+            frames_a[i].loose = 1'b1;
+        foreach (frames_b[i])
+          if (frames_b[i].last_edge >= coef_edge - COEF_BEFORE)
+            frames_b[i].loose = 1'b1;
+      end
     end
 
   // The node drives zero data between frames and in reset
@@ -392,6 +405,10 @@ module caf_tb;
 
     reply.length = rx.size();
     reply.answered = (rx.size() == length);
+    foreach (reply.sent[i]) begin
+      reply.sent[i] = (i < length) ? tx[i] : 8'h00;
+      reply.seen[i] = (i < rx.size()) ? rx[i] : 8'h00;
+    end
     reply.status = 8'h00;
     reply.rdata = 16'h0000;
     if (!reply.answered) begin
@@ -558,6 +575,7 @@ module caf_tb;
     longint       last_edge;
     int           number;
     int           vec_line;
+    bit           loose;
   } frame_t;
 
   bit          drv_on = 1'b0;
@@ -594,6 +612,26 @@ module caf_tb;
   int          overrun_sent = 0;
   frame_t      frames_a [$];
   frame_t      frames_b [$];
+
+  // Coefficient write while frames stream. The filter reads a tap as each
+  // sample enters, so a frame whose samples span the write may mix both
+  // values and only its timing is judged. The write reaches the bank 2 to 7
+  // cycles after the ring edge that samples byte 4 (coef_edge), and the
+  // window below holds that with a few cycles of margin.
+  localparam int COEF_BEFORE = 4;
+  localparam int COEF_AFTER  = 10;
+  bit          coef_pending = 1'b0;
+  longint      coef_edge = -1;
+  int          coef_tap;
+  int          coef_value;
+  int          loose_frames = 0;
+  longint      frame_first [2];
+
+  // The core leaves reset at the second clk edge after rst_n rises
+  longint      core_release_edge = -10;
+
+  always @(posedge rst_n)
+    core_release_edge = cycle + 2;
 
   function automatic void ingress_reset();
     for (int p = 0; p < 2; p++) begin
@@ -637,13 +675,16 @@ module caf_tb;
     hist_len[p]++;
     if (p == 0)
       a_count++;
+    if (frame_pos[p] == 0)
+      frame_first[p] = edge_number;
     frame_pos[p]++;
 
     if (frame_pos[p] == 8) begin
-      frame.channels = channelize(hist[p], ref_coefs);
       frame.last_edge = edge_number;
       frame.number = frame_count[p];
       frame.vec_line = -1;
+      frame.loose = coef_edge >= 0 && frame_first[p] < coef_edge + COEF_AFTER;
+      frame.channels = channelize(hist[p], ref_coefs);
       if (have_chn && coef_match && stream_vector[p] && (stream_clean[p] || frame_count[p] >= 3)
           && 2 * frame_count[p] + p < chn_count)
         frame.vec_line = 2 * frame_count[p] + p;
@@ -672,7 +713,7 @@ module caf_tb;
     logic [19:0] db;
 
     edge_number = cycle + 1;
-    if (!rst_n)
+    if (!rst_n || edge_number <= core_release_edge)
       ingress_reset();
 
     for (int p = 0; p < 2; p++)
@@ -710,6 +751,10 @@ module caf_tb;
       end
       miss_until = (sync_kind == 3) ? edge_number + 1 : -10;
       miss_a_until = (sync_kind == 4) ? edge_number + 1 : -10;
+      if (edge_number <= core_release_edge) begin
+        sync_pend[0] = 1'b0;
+        sync_pend[1] = 1'b0;
+      end
     end
     in_window = edge_number <= sync_edge + 1;
 
@@ -881,11 +926,13 @@ module caf_tb;
 
     got = {vi, vq};
     want = chn_cur[p].channels[24 * channel +: 24];
+    if (chn_cur[p].loose)
+      want = got;
     if (got != want)
       fail($sformatf("chn %s frame %0d channel %0d: expected I %0d Q %0d, got I %0d Q %0d",
                      path, chn_cur[p].number, channel, $signed(want[23:12]), $signed(want[11:0]),
                      $signed(vi), $signed(vq)));
-    if (chn_cur[p].vec_line >= 0) begin
+    if (chn_cur[p].vec_line >= 0 && !chn_cur[p].loose) begin
       vec = chn_mem[chn_cur[p].vec_line][24 * channel +: 24];
       if (got != vec)
         fail($sformatf("chn %s frame %0d channel %0d: chn.hex line %0d has I %0d Q %0d, got I %0d Q %0d",
@@ -903,6 +950,8 @@ module caf_tb;
     if (channel == 7) begin
       chn_next[p] = 0;
       chn_frames[p]++;
+      if (chn_cur[p].loose)
+        loose_frames++;
       if (chn_cur[p].vec_line >= 0)
         chn_vec_frames[p]++;
     end else begin
@@ -2210,6 +2259,686 @@ module caf_tb;
     group_close("refused");
   endtask
 
+  // ---- helpers of the reset edge, crossing and late runs ----
+
+  // These runs may follow another in the same simulation, so they begin
+  // from a known driver and monitor state and set their watchdog from now.
+  task automatic bench_clean(input real budget_ns);
+    watchdog_ns = $realtime + budget_ns;
+    drv_on = 1'b0;
+    drv_noise = 1'b0;
+    drv_loop = 1'b0;
+    drv_gap_pct = 0;
+    drv_lag = 0;
+    drv_hold = 0;
+    drv_b_late = 1'b0;
+    drv_sync_b = 1'b0;
+    drv_a_odd = seed[0];
+    det_mode = 1;
+    rpl_mode = 1;
+    rpl_hold = -1;
+    coef_pending = 1'b0;
+    coef_edge = -1;
+    loose_frames = 0;
+    repeat (100)
+      @(negedge clk);
+    chn_drain();
+    det_q.delete();
+    det_edge_q.delete();
+    rpl_q.delete();
+  endtask
+
+  // Pulses of RESET_NS on rst_n and ring_rst_n, each starting the given
+  // time from now; a negative time leaves that reset alone.
+  task automatic reset_pulses(input real core_at, input real ring_at);
+    fork
+      if (core_at >= 0.0) begin
+        #(core_at);
+        reset_time = $realtime;
+        rst_n = 1'b0;
+        #(RESET_NS);
+        rst_n = 1'b1;
+      end
+      if (ring_at >= 0.0) begin
+        #(ring_at);
+        reset_time = $realtime;
+        ring_rst_n = 1'b0;
+        #(RESET_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+  endtask
+
+  // Reset pulses that start a little after ring edge P, rst_n core_lead and
+  // ring_rst_n ring_lead ring periods later, and one access to this node
+  // whose byte 0 is sampled at edge P + byte0. The resets are then released
+  // at P + lead + 8 plus the offset.
+  task automatic edge_trial(input int core_lead, input int ring_lead, input int byte0, input bit write,
+                            input logic [7:0] address, input logic [15:0] wdata, output reply_t reply);
+    real delta;
+    @(posedge ring_clk);
+    delta = 2.0 + real'($urandom % 1600) / 100.0;
+    #(delta);
+    fork
+      reset_pulses((core_lead >= 0) ? real'(core_lead) * RING_PERIOD : -1.0,
+                   (ring_lead >= 0) ? real'(ring_lead) * RING_PERIOD : -1.0);
+      begin
+        repeat (byte0 - 1)
+          @(posedge ring_clk);
+        ring_access(write, address, wdata, 8'h00, 1'b0, 1'b0, reply);
+      end
+    join
+  endtask
+
+  // Bytes forwarded before a cut must be those of a whole frame
+  function automatic void prefix_check(string label, bit write, reply_t reply);
+    logic [7:0] want;
+    for (int i = 0; i < reply.length && i < 16; i++) begin
+      if (i == 11 || (!write && (i == 8 || i == 9)))
+        continue;
+      want = (i == 0) ? 8'hFF : reply.sent[i];
+      if (reply.seen[i] != want)
+        fail($sformatf("%s: byte %0d forwarded as 0x%02h, expected 0x%02h", label, i, reply.seen[i], want));
+    end
+  endfunction
+
+  function automatic byte_queue_t frame_bytes(input bit write, input logic [7:0] address,
+                                              input logic [15:0] wdata, input int length);
+    byte_queue_t tx;
+    for (int i = 0; i < length; i++)
+      tx.push_back(8'($urandom));
+    tx[0] = 8'h00;
+    if (length > 1)
+      tx[1] = {7'b0, write};
+    if (length > 2)
+      tx[2] = address;
+    if (length > 3)
+      tx[3] = wdata[15:8];
+    if (length > 4)
+      tx[4] = wdata[7:0];
+    return tx;
+  endfunction
+
+  // A frame cut short upstream, gap idle cycles, then a whole frame. The
+  // bytes of each outgoing frame are returned apart.
+  task automatic ring_pair(input byte_queue_t first, input int gap, input byte_queue_t second,
+                           output byte_queue_t rx_first, output byte_queue_t rx_second);
+    int total;
+    int part;
+    bit previous;
+    rx_first = {};
+    rx_second = {};
+    part = 0;
+    previous = 1'b0;
+    wait (!access_go);
+    ring_busy = 1'b1;
+    total = first.size() + gap + second.size() + 6;
+    for (int i = 0; i < total; i++) begin
+      @(negedge ring_clk);
+      if (ring_out_frame === 1'b1) begin
+        if (!previous)
+          part++;
+        if (part == 1)
+          rx_first.push_back(ring_out_data);
+        else
+          rx_second.push_back(ring_out_data);
+      end
+      previous = (ring_out_frame === 1'b1);
+      if (i < first.size()) begin
+        ring_in_frame = 1'b1;
+        ring_in_data = first[i];
+      end else if (i >= first.size() + gap && i < first.size() + gap + second.size()) begin
+        ring_in_frame = 1'b1;
+        ring_in_data = second[i - first.size() - gap];
+      end else begin
+        ring_in_frame = 1'b0;
+        ring_in_data = 8'($urandom);
+      end
+    end
+    ring_busy = 1'b0;
+  endtask
+
+  // Answer of a whole frame that follows another access: done, busy or
+  // core in reset alone, with the read data that the answer implies
+  function automatic logic [7:0] pair_answer(string label, bit write, byte_queue_t tx, byte_queue_t rx,
+                                             logic [15:0] value);
+    logic [7:0]  status;
+    logic [15:0] data;
+    if (rx.size() != tx.size()) begin
+      fail($sformatf("%s: %0d bytes out for %0d in", label, rx.size(), tx.size()));
+      return 8'hFF;
+    end
+    for (int i = 0; i < tx.size(); i++) begin
+      if (i == 11 || (!write && (i == 8 || i == 9)))
+        continue;
+      if (rx[i] != ((i == 0) ? 8'hFF : tx[i]))
+        fail($sformatf("%s: byte %0d out 0x%02h, expected 0x%02h", label, i, rx[i], (i == 0) ? 8'hFF : tx[i]));
+    end
+    status = rx[11];
+    data = {rx[8], rx[9]};
+    if (status != RS_DONE && status != RS_BUSY && status != RS_RESET)
+      fail($sformatf("%s: status 0x%02h, expected done, busy or core in reset alone", label, status));
+    if (!write && status == RS_DONE && data != value)
+      fail($sformatf("%s: answered done with 0x%04h, expected 0x%04h", label, data, value));
+    if (!write && status != RS_DONE && data != 16'h0000)
+      fail($sformatf("%s: status 0x%02h with read data 0x%04h, expected 0", label, status, data));
+    return status;
+  endfunction
+
+  // ---- reset_edges: the first accesses after each reset, edge by edge ----
+  task automatic run_reset_edges();
+    reply_t      reply;
+    logic [15:0] value;
+    logic [15:0] sent;
+    int          leads [3][2];
+    int          first_served;
+    int          byte0;
+    int          ring_index;
+    int          core_index;
+    int          start;
+    longint      rise_cycle;
+    bit          accepted;
+    int          counts [2];
+    int          first_edge;
+    int          last_edge;
+    bench_clean(600.0e3);
+    start_run("");
+
+    // Byte 0 at ring edge j after ring_rst_n rises. The release meets the
+    // first edge in simulation, so edges 1 to 3 are ignored and 4 on served.
+    group_open("ring_rst_n: frame at edges 1 to 6");
+    for (int j = 1; j <= 6; j++) begin
+      for (int write = 0; write < 2; write++) begin
+        reg_read(REG_COEF + 8'd9, value);
+        sent = ~value;
+        edge_trial(-1, 0, 8 + j, write[0], write ? REG_COEF + 8'd9 : REG_ID, sent, reply);
+        if (j <= 3 && reply.length != 0)
+          fail($sformatf("frame at ring edge %0d after ring_rst_n: %0d bytes forwarded, expected none", j,
+                         reply.length));
+        if (j >= 4 && (!reply.answered || reply.status != RS_DONE))
+          fail($sformatf("frame at ring edge %0d after ring_rst_n: %0d bytes, status 0x%02h, expected done", j,
+                         reply.length, reply.status));
+        if (j >= 4 && !write && reply.answered && reply.rdata != ID_VALUE)
+          fail($sformatf("read at ring edge %0d after ring_rst_n: 0x%04h", j, reply.rdata));
+        reg_expect(REG_COEF + 8'd9, (write && j >= 4) ? sent : value,
+                   $sformatf("COEF9 after a write at ring edge %0d", j));
+      end
+    end
+    group_close("ignored at edges 1 to 3, served from edge 4");
+
+    // Start byte (byte 2 of a read, 4 of a write) at ring edge k after
+    // rst_n rises: done or core in reset up to edge 4, done from edge 5
+    group_open("rst_n: start byte at edges 1 to 7");
+    first_served = 99;
+    for (int k = 1; k <= 7; k++) begin
+      for (int write = 0; write < 2; write++) begin
+        start = write ? 4 : 2;
+        sent = 16'($urandom) | 16'h8000;
+        edge_trial(0, -1, 8 + k - start, write[0], write ? REG_COEF + 8'd9 : REG_ID, sent, reply);
+        if (!reply.answered) begin
+          fail($sformatf("access at edge %0d after rst_n: %0d bytes out", k, reply.length));
+          continue;
+        end
+        if (reply.status != RS_DONE && reply.status != RS_RESET)
+          fail($sformatf("access at edge %0d after rst_n: status 0x%02h", k, reply.status));
+        if (k >= 5 && reply.status != RS_DONE)
+          fail($sformatf("access at edge %0d after rst_n: status 0x%02h, expected done", k, reply.status));
+        if (!write && reply.rdata != ((reply.status == RS_DONE) ? ID_VALUE : 16'h0000))
+          fail($sformatf("read at edge %0d after rst_n: status 0x%02h data 0x%04h", k, reply.status, reply.rdata));
+        if (reply.status == RS_DONE && k < first_served)
+          first_served = k;
+        reg_expect(REG_COEF + 8'd9, (write && reply.status == RS_DONE) ? sent : 16'(DEFAULT_COEFS[9]),
+                   $sformatf("COEF9 after a write at edge %0d answered 0x%02h", k, reply.status));
+      end
+    end
+    group_close($sformatf("first served at edge %0d", first_served));
+
+    // Both resets at the minimum length: released together, the core two
+    // ring periods first, and the ring node two ring periods first
+    leads = '{'{0, 0}, '{0, 2}, '{2, 0}};
+    group_open("both resets: first access");
+    for (int n = 0; n < 3; n++) begin
+      for (int step = 1; step <= 7; step++) begin
+        for (int write = 0; write < 2; write++) begin
+          start = write ? 4 : 2;
+          byte0 = leads[n][1] + 8 + step;
+          ring_index = byte0 - leads[n][1] - 8;
+          core_index = byte0 + start - leads[n][0] - 8;
+          sent = 16'($urandom) | 16'h8000;
+          edge_trial(leads[n][0], leads[n][1], byte0, write[0], write ? REG_COEF + 8'd9 : REG_ID, sent, reply);
+          if (ring_index <= 3) begin
+            if (reply.length != 0)
+              fail($sformatf("both resets, leads %0d/%0d: frame at ring edge %0d forwarded %0d bytes",
+                             leads[n][0], leads[n][1], ring_index, reply.length));
+            reg_expect(REG_COEF + 8'd9, 16'(DEFAULT_COEFS[9]), "COEF9 after an ignored write");
+            continue;
+          end
+          if (!reply.answered || (reply.status != RS_DONE && reply.status != RS_RESET))
+            fail($sformatf("both resets, leads %0d/%0d: %0d bytes, status 0x%02h at core edge %0d",
+                           leads[n][0], leads[n][1], reply.length, reply.status, core_index));
+          if (core_index >= 5 && reply.status != RS_DONE)
+            fail($sformatf("both resets, leads %0d/%0d: status 0x%02h at core edge %0d, expected done",
+                           leads[n][0], leads[n][1], reply.status, core_index));
+          if (!write && reply.answered && reply.rdata != ((reply.status == RS_DONE) ? ID_VALUE : 16'h0000))
+            fail($sformatf("both resets: read answered 0x%02h with 0x%04h", reply.status, reply.rdata));
+          reg_expect(REG_COEF + 8'd9, (write && reply.status == RS_DONE) ? sent : 16'(DEFAULT_COEFS[9]),
+                     "COEF9 after a write after both resets");
+        end
+      end
+    end
+    group_close("released together, core first and ring node first");
+
+    // A sync sampled at clk edge m after rst_n rises: ignored up to edge 2,
+    // taken from edge 3, the first edge with the core out of reset
+    group_open("rst_n: sync after the release");
+    drv_noise = 1'b1;
+    drv_gap_pct = 0;
+    drv_b_late = 1'b0;
+    drv_sync_b = 1'b0;
+    counts = '{0, 0};
+    first_edge = 99;
+    last_edge = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      drv_a_odd = trial[0];
+      pulse_reset(0, RESET_NS);
+      rise_cycle = cycle;
+      repeat (trial / 2) begin
+        @(posedge clk);
+        #1.0;
+      end
+      drv_req = 2;
+      wait (drv_req == 0);
+      accepted = sync_edge > core_release_edge;
+      counts[accepted]++;
+      if (int'(sync_edge - rise_cycle) < first_edge)
+        first_edge = int'(sync_edge - rise_cycle);
+      if (int'(sync_edge - rise_cycle) > last_edge)
+        last_edge = int'(sync_edge - rise_cycle);
+      repeat (300)
+        @(negedge clk);
+      status_expect(accepted ? 16'h0001 : 16'h0000, 16'hFFFF,
+                    $sformatf("after a sync at clk edge %0d after rst_n", sync_edge - rise_cycle));
+    end
+    drv_noise = 1'b0;
+    drv_a_odd = seed[0];
+    chn_drain();
+    group_close($sformatf("sync at edges %0d to %0d: %0d ignored, %0d taken", first_edge, last_edge, counts[0],
+                          counts[1]));
+  endtask
+
+  // ---- reset_cross: each reset at every clk cycle of a register handshake ----
+  task automatic run_reset_cross();
+    reply_t      reply;
+    logic [15:0] value;
+    logic [15:0] old;
+    logic [15:0] sent;
+    logic [15:0] status;
+    int          start;
+    int          counts [4];
+    real         after;
+    bench_clean(1.6e6);
+    start_run("");
+
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int write = 0; write < 2; write++) begin
+        group_open($sformatf("%s over a %s handshake", reset_name(kind), write ? "write" : "read"));
+        counts = '{0, 0, 0, 0};
+        start = write ? 4 : 2;
+        for (int offset = 0; offset < 48; offset++) begin
+          reg_read(REG_COEF + 8'd12, old);
+          sent = ~old;
+          after = real'(offset) * clk_period + real'($urandom % 1000) / 1000.0 * clk_period;
+          fork
+            ring_access(write[0], write ? REG_COEF + 8'd12 : REG_ID, sent, 8'h00, 1'b0, 1'b0, reply);
+            begin
+              wait (ring_in_frame == 1'b1);
+              repeat (start + 1)
+                @(posedge ring_clk);
+              #(after);
+              pulse_reset(kind, RESET_NS);
+            end
+          join
+          wait_ring_ready();
+          if (kind != 1)
+            repeat (4)
+              @(posedge ring_clk);
+
+          if (kind == 0) begin
+            if (!reply.answered || (reply.status != RS_DONE && reply.status != RS_RESET))
+              fail($sformatf("rst_n %0.1f ns after the start byte: %0d bytes, status 0x%02h", after,
+                             reply.length, reply.status));
+          end else if (reply.answered) begin
+            if (reply.status != RS_DONE && !(kind == 2 && reply.status == RS_RESET))
+              fail($sformatf("%s %0.1f ns after the start byte, frame whole: status 0x%02h", reset_name(kind),
+                             after, reply.status));
+          end else begin
+            prefix_check($sformatf("%s %0.1f ns after the start byte", reset_name(kind), after), write[0], reply);
+          end
+          if (reply.answered && !write && reply.rdata != ((reply.status == RS_DONE) ? ID_VALUE : 16'h0000))
+            fail($sformatf("%s %0.1f ns after the start byte: status 0x%02h with 0x%04h", reset_name(kind), after,
+                           reply.status, reply.rdata));
+          if (reply.answered)
+            counts[(reply.status == RS_DONE) ? 0 : 1]++;
+          else
+            counts[2]++;
+
+          reg_read(REG_COEF + 8'd12, value);
+          if (kind != 1 && value != 16'(DEFAULT_COEFS[12]))
+            fail($sformatf("COEF12 0x%04h after %s %0.1f ns after the start byte, expected the reset value",
+                           value, reset_name(kind), after));
+          if (kind == 1 && write && value != old && value != sent)
+            fail($sformatf("COEF12 0x%04h after a write of 0x%04h cut %0.1f ns after byte 4 (was 0x%04h)",
+                           value, sent, after, old));
+          if (kind == 1 && write && reply.answered && reply.status == RS_DONE && value != sent)
+            fail($sformatf("write answered done, COEF12 0x%04h, sent 0x%04h", value, sent));
+          if (kind == 1 && value == sent)
+            counts[3]++;
+          reg_read(REG_STATUS, status);
+          if (status != 16'h0000)
+            fail($sformatf("STATUS 0x%04h after %s", status, reset_name(kind)));
+        end
+        group_close($sformatf("48 clk cycles from the start byte: %0d done, %0d core in reset, %0d cut%s",
+                              counts[0], counts[1], counts[2],
+                              (kind == 1 && write) ? $sformatf(", %0d performed", counts[3]) : ""));
+      end
+    end
+  endtask
+
+  // ---- random_start: resets at the minimum length from a random state ----
+  task automatic run_random_start();
+    reply_t      reply;
+    logic [15:0] delay;
+    logic [15:0] scale;
+    logic [15:0] replay;
+    real         gap;
+
+    // Every flop and memory starts at random (+verilator+rand+reset+2). The
+    // design's assertions carry no reset term, so they are held off until
+    // both resets have acted.
+    $assertoff;
+    bench_clean(600.0e3);
+    case_settings("");
+    ingress_reset();
+    group_open("both resets from a random start");
+    #(4 * RING_PERIOD);
+    gap = real'($urandom % 2000) / 10.0;
+    armed = 1'b1;
+    if (seed[0])
+      reset_pulses(0.0, gap);
+    else
+      reset_pulses(gap, 0.0);
+    $asserton;
+    wait_ring_ready();
+    repeat (4)
+      @(posedge ring_clk);
+    check_defaults("after a random start");
+    ring_access(1'b0, REG_ID, 16'h0000, 8'h03, 1'b0, 1'b1, reply);
+    group_close($sformatf("%s first, the other %0.1f ns later", seed[0] ? "rst_n" : "ring_rst_n", gap));
+
+    group_open("channelizer after a random start");
+    drv_noise = 1'b1;
+    stream_sync(2);
+    wait_a_frames(12);
+    drv_noise = 1'b0;
+    chn_drain();
+    group_close("");
+
+    group_open("rst_n alone from a random state");
+    random_state(delay, scale, replay);
+    drv_noise = 1'b1;
+    stream_sync(2);
+    wait_a_frames(6);
+    reg_write(REG_CONTROL, 16'h0001);
+    repeat ($urandom % 400)
+      @(negedge clk);
+    pulse_reset(0, RESET_NS);
+    wait_after_reset();
+    first_access(0, "from a random state", 1'b0);
+    check_defaults("after rst_n from a random state");
+    group_close("");
+
+    group_open("ring_rst_n alone from a random state");
+    random_state(delay, scale, replay);
+    stream_sync(2);
+    wait_a_frames(6);
+    reg_write(REG_CONTROL, 16'h0001);
+    fork
+      ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+      begin
+        wait (ring_in_frame == 1'b1);
+        #(real'($urandom % 500));
+        pulse_reset(1, RESET_NS);
+      end
+    join
+    wait_after_reset();
+    first_access(1, "from a random state", 1'b0);
+    reg_expect(REG_DELAY, delay, "DELAY kept by ring_rst_n");
+    reg_expect(REG_SCALE, scale, "SCALE kept by ring_rst_n");
+    reg_expect(REG_REPLAY, replay, "REPLAY kept by ring_rst_n");
+    for (int j = 0; j < 32; j++)
+      reg_expect(REG_COEF + 8'(j), 16'(ref_coefs[j]), $sformatf("COEF%0d kept by ring_rst_n", j));
+    status_expect(16'h0003, 16'hFF3F, "dwell still running after ring_rst_n");
+    drv_noise = 1'b0;
+    pulse_reset(2, RESET_NS);
+    wait_ring_ready();
+    repeat (4)
+      @(posedge ring_clk);
+    check_defaults("after both resets");
+    group_close("");
+  endtask
+
+  // ---- ring_late: late and busy answers with a slow core clock, and frames cut upstream ----
+  task automatic set_core_period(input real period);
+    clk_period = period;
+    repeat (4)
+      @(posedge clk);
+  endtask
+
+  task automatic run_ring_late();
+    reply_t      reply;
+    byte_queue_t tx_first;
+    byte_queue_t tx_second;
+    byte_queue_t rx_first;
+    byte_queue_t rx_second;
+    logic [15:0] sent;
+    logic [7:0]  answer;
+    int          answers [3];
+    real         after;
+    real         nominal;
+    bench_clean(800.0e3);
+    nominal = clk_period;
+    start_run("");
+
+    // At a 60 ns core clock an access cannot complete by byte 8
+    group_open("late read and write");
+    set_core_period(60.0);
+    ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+    if (!reply.answered || (reply.status & ~RS_DONE) != RS_LATE || reply.rdata != 16'h0000)
+      fail($sformatf("late read: %0d bytes, status 0x%02h data 0x%04h, expected late and 0", reply.length,
+                     reply.status, reply.rdata));
+    repeat (40)
+      @(posedge ring_clk);
+    sent = 16'h5A3C;
+    ring_access(1'b1, REG_COEF + 8'd5, sent, 8'h00, 1'b0, 1'b0, reply);
+    if (!reply.answered || (reply.status & ~RS_DONE) != RS_LATE)
+      fail($sformatf("late write: %0d bytes, status 0x%02h, expected late", reply.length, reply.status));
+    repeat (40)
+      @(posedge ring_clk);
+    set_core_period(nominal);
+    reg_expect(REG_COEF + 8'd5, sent, "COEF5 after a late write");
+    group_close($sformatf("write answered 0x%02h", reply.status));
+
+    // At 300 ns the access of one frame is still open at the next two
+    group_open("busy write and read");
+    set_core_period(300.0);
+    sent = 16'h1234;
+    ring_access(1'b1, REG_COEF + 8'd6, sent, 8'h00, 1'b0, 1'b0, reply);
+    if (!reply.answered || (reply.status & ~RS_DONE) != RS_LATE)
+      fail($sformatf("first write: %0d bytes, status 0x%02h, expected late", reply.length, reply.status));
+    ring_access(1'b1, REG_COEF + 8'd7, 16'h4321, 8'h00, 1'b0, 1'b0, reply);
+    if (!reply.answered || reply.status != RS_BUSY)
+      fail($sformatf("write behind an open access: %0d bytes, status 0x%02h, expected busy alone", reply.length,
+                     reply.status));
+    ring_access(1'b0, REG_ID, 16'h0000, 8'h00, 1'b0, 1'b0, reply);
+    if (!reply.answered || reply.status != RS_BUSY || reply.rdata != 16'h0000)
+      fail($sformatf("read behind an open access: %0d bytes, status 0x%02h data 0x%04h, expected busy and 0",
+                     reply.length, reply.status, reply.rdata));
+    repeat (150)
+      @(posedge ring_clk);
+    set_core_period(nominal);
+    reg_expect(REG_COEF + 8'd6, sent, "COEF6 after a late write");
+    reg_expect(REG_COEF + 8'd7, 16'(DEFAULT_COEFS[7]), "COEF7 after a busy write");
+    reg_expect(REG_ID, ID_VALUE, "ID after the slow clock");
+    group_close("");
+
+    // A frame that ends at its start byte, 4 idle cycles, then a whole frame
+    group_open("frames cut upstream");
+    answers = '{0, 0, 0};
+    for (int trial = 0; trial < 8; trial++) begin
+      bit cut_write;
+      cut_write = trial[0];
+      sent = 16'($urandom) | 16'h0001;
+      tx_first = frame_bytes(cut_write, cut_write ? REG_COEF + 8'd8 : REG_ID, sent, cut_write ? 5 : 3);
+      tx_second = frame_bytes(!cut_write, cut_write ? REG_ID : REG_COEF + 8'd10, ~sent, 12);
+      ring_pair(tx_first, 4 + trial / 4, tx_second, rx_first, rx_second);
+      if (rx_first.size() != tx_first.size())
+        fail($sformatf("cut frame: %0d bytes out for %0d in", rx_first.size(), tx_first.size()));
+      for (int i = 0; i < rx_first.size() && i < tx_first.size(); i++)
+        if (rx_first[i] != ((i == 0) ? 8'hFF : tx_first[i]))
+          fail($sformatf("cut frame: byte %0d out 0x%02h", i, rx_first[i]));
+      answer = pair_answer("frame after a cut frame", !cut_write, tx_second, rx_second, ID_VALUE);
+      answers[(answer == RS_DONE) ? 0 : (answer == RS_BUSY) ? 1 : 2]++;
+      repeat (10)
+        @(posedge ring_clk);
+      if (cut_write)
+        reg_expect(REG_COEF + 8'd8, sent, "COEF8 after a write in a cut frame");
+      else
+        reg_expect(REG_COEF + 8'd10, (answer == RS_DONE) ? ~sent : 16'(DEFAULT_COEFS[10]),
+                   "COEF10 written after a cut read");
+      reg_write(REG_COEF + 8'd10, 16'(DEFAULT_COEFS[10]));
+    end
+    group_close($sformatf("next frame %0d done, %0d busy", answers[0], answers[1]));
+
+    // The same with rst_n at each clk cycle after the cut frame's byte 4
+    group_open("rst_n after a cut write");
+    answers = '{0, 0, 0};
+    for (int offset = 0; offset < 24; offset++) begin
+      sent = 16'($urandom) | 16'h0001;
+      tx_first = frame_bytes(1'b1, REG_COEF + 8'd8, sent, 5);
+      tx_second = frame_bytes(1'b0, REG_ID, 16'h0000, 12);
+      after = real'(offset) * clk_period + real'($urandom % 1000) / 1000.0 * clk_period;
+      fork
+        ring_pair(tx_first, 4, tx_second, rx_first, rx_second);
+        begin
+          wait (ring_in_frame == 1'b1);
+          repeat (5)
+            @(posedge ring_clk);
+          #(after);
+          pulse_reset(0, RESET_NS);
+        end
+      join
+      wait_after_reset();
+      repeat (4)
+        @(posedge ring_clk);
+      answer = pair_answer($sformatf("read after a cut write, rst_n %0.1f ns after byte 4", after), 1'b0,
+                           tx_second, rx_second, ID_VALUE);
+      answers[(answer == RS_DONE) ? 0 : (answer == RS_BUSY) ? 1 : 2]++;
+      reg_expect(REG_COEF + 8'd8, 16'(DEFAULT_COEFS[8]), "COEF8 after rst_n");
+      status_expect(16'h0000, 16'hFFFF, "after rst_n");
+    end
+    group_close($sformatf("24 clk cycles; next frame %0d done, %0d busy, %0d core in reset", answers[0], answers[1],
+                          answers[2]));
+  endtask
+
+  // ---- coef_stream: coefficient writes while frames stream ----
+  task automatic run_coef_stream();
+    longint      start;
+    logic [15:0] value;
+    int          writes;
+    int          checked;
+    int          frames_before;
+    bench_clean(400.0e3);
+    start_run("chan");
+    frames_before = chn_frames[0] + chn_frames[1];
+
+    group_open("coefficient writes while frames stream");
+    drv_loop = 1'b1;
+    stream_start(seed[1], 0);
+    wait_a_frames(6);
+    writes = 16;
+    for (int n = 0; n < writes; n++) begin
+      value = 16'($urandom);
+      if (n == 0)
+        value = 16'h8000;
+      coef_tap = (n < 2) ? 31 * n : int'($urandom % 32);
+      coef_value = int'($signed(value));
+      coef_match = 1'b0;
+      coef_pending = 1'b1;
+      reg_write_marked(REG_COEF + 8'(coef_tap), value, start);
+      repeat (40 + $urandom % 40)
+        @(negedge clk);
+    end
+    drv_loop = 1'b0;
+    drv_on = 1'b0;
+    chn_drain();
+    checked = chn_frames[0] + chn_frames[1] - frames_before - loose_frames;
+    if (loose_frames > 4 * writes)
+      fail($sformatf("%0d frames in the write windows, at most %0d expected", loose_frames, 4 * writes));
+    for (int j = 0; j < 32; j++)
+      reg_expect(REG_COEF + 8'(j), 16'(ref_coefs[j]), $sformatf("COEF%0d after the writes", j));
+    group_close($sformatf("%0d writes, %0d frames checked, %0d in the write windows", writes, checked,
+                          loose_frames));
+  endtask
+
+  // ---- drops: LIST_DROPS counts every dropped record and holds at 0xFFFF ----
+  task automatic run_drops();
+    logic [15:0] value;
+    int          want;
+    int          dwells;
+    bench_clean(45.0e6);
+    start_run("");
+
+    // With SCALE 0 every cell of a noise dwell is a record. The first dwell
+    // fills the list and drops 256, and each later one drops all 512. The
+    // samples stop during each search, which keeps the run short, and the
+    // block stays synchronized meanwhile.
+    group_open("LIST_DROPS to saturation");
+    reg_write(REG_SCALE, 16'h0000);
+    det_mode = 0;
+    drv_noise = 1'b1;
+    stream_sync(2);
+    wait_a_frames(4);
+    dwells = 130;
+    for (int n = 1; n <= dwells; n++) begin
+      drv_noise = 1'b1;
+      reg_write(REG_CONTROL, 16'h0001);
+      status_wait(ST_RINGS_VALID, 1'b1, 20000, "capture end");
+      drv_noise = 1'b0;
+      status_wait(ST_DWELL_BUSY, 1'b0, 60000, "dwell end");
+      reg_read(REG_LIST_DROPS, value);
+      want = 512 * n - 256;
+      if (want > 16'hFFFF)
+        want = 16'hFFFF;
+      expect_equal($sformatf("LIST_DROPS after dwell %0d", n), value, want);
+    end
+    reg_expect(REG_LIST_COUNT, 16'(LIST_DEPTH), "LIST_COUNT with the list full");
+    status_expect(16'h0821, 16'hFFFF, "after the dwells");
+    group_close($sformatf("%0d dwells, %0d records dropped", dwells, 512 * dwells - 256));
+
+    group_open("LIST_DROPS cleared and the list drained");
+    reg_write(REG_LIST_DROPS, 16'hFFFF);
+    reg_expect(REG_LIST_DROPS, 16'h0000, "LIST_DROPS after a write");
+    drv_noise = 1'b0;
+    det_q.delete();
+    det_mode = 2;
+    repeat (3000)
+      @(negedge clk);
+    expect_equal("records drained", det_q.size(), LIST_DEPTH);
+    reg_expect(REG_LIST_COUNT, 16'h0000, "LIST_COUNT after draining");
+    det_q.delete();
+    group_close("");
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -2242,17 +2971,35 @@ module caf_tb;
 
     case (test_name)
       "chan":      run_chan();
-      "chan_coef": run_chan_coef();
+      "chan_coef": begin
+        run_chan_coef();
+        run_coef_stream();
+      end
       "dwell":     run_dwell();
       "workload":  run_workload();
       "delays":    run_delays();
       "scale0":    run_scale0();
       "frac":      run_single("frac");
-      "resets":    run_resets();
-      "regreset":  run_regreset();
+      "resets": begin
+        run_resets();
+        run_reset_cross();
+      end
+      "regreset": begin
+        run_regreset();
+        run_reset_edges();
+      end
       "replay":    run_replay();
-      "arbiter":   run_arbiter();
+      "arbiter": begin
+        run_arbiter();
+        run_ring_late();
+      end
       "sat":       run_single("sat");
+      "reset_edges":  run_reset_edges();
+      "reset_cross":  run_reset_cross();
+      "random_start": run_random_start();
+      "ring_late":    run_ring_late();
+      "coef_stream":  run_coef_stream();
+      "drops":        run_drops();
       default:     fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();
