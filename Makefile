@@ -226,8 +226,12 @@ views-check-fail:
 
 CHECK_ODB ?= $(RESULTS)/3_3_place_gp.odb
 
+# Nets across u_list: 469 on the 6ef0993 placement, 267 on the floorplan of
+# review R15 (ring writer and replay to u_ring_b1), held there as a bar.
+LIST_CROSSINGS ?= 280
+
 check-floorplan:
-	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl \
+	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/check_floorplan.tcl CAF_LIST_CROSSINGS=$(LIST_CROSSINGS) \
 	    RUN_LOG_NAME_STEM=check_floorplan CAF_CHECK_ODB=$(abspath $(CHECK_ODB))
 
 # The check must fail on a database with a macro moved and a pin on the wrong

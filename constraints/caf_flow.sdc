@@ -23,3 +23,8 @@ set_false_path -hold -from [get_ports scan_en]
 # reset synchronizers are bypassed there. The flow repairs hold with these
 # constraints only, so the functional mode's hold exclusion is taken back.
 unset_path_exceptions -hold -from [get_ports {rst_n ring_rst_n}]
+
+# The resizer repairs only a design-wide transition limit, not the per-clock
+# data limit of the sign-off modes, so the flow repeats it for every pin.
+# Clock nets are left to the tree builder.
+set_max_transition 0.75 [current_design]

@@ -32,6 +32,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [get_ports {chn_* det_* rpl_*}]
 set_load 0.010 [get_ports {clk rst_n scan_* test_mode smp_* ring_*}]
 
+# Data slew is held to a tenth of the core period, below the cells' 2.5 ns
+# at the slow corner (specification section 11). Clock pins have sign-off's
+# own, tighter bar.
+set_max_transition 0.75 -data_path [all_clocks]
+
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late  1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay

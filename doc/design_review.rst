@@ -106,7 +106,7 @@ covers it. R12 to R14 came from a second review of the plan.
        sit.
      - minor
      - The CFAR and list controller are placed south of ``u_list``, the
-       registers and sequencer north of it.
+       registers at the north gap just west of it (revised by R15).
      - Floorplan check in CI reports each region's density.
    * - R10
      - The core was sized at 1.6:1, so the die, which is the outline handed
@@ -151,3 +151,134 @@ covers it. R12 to R14 came from a second review of the plan.
        frame captured, latched at the capture start and unchanged by a
        later sync.
      - Bench runs ``dwell`` and ``arbiter``.
+
+2. Findings from the routed layouts
+===================================
+
+These two were found by reading the routed layouts and their sign-off runs,
+not in a review round. Their fixes changed the floorplan and the window
+file after RTL freeze.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R15
+     - R9's fix put the sequencer and registers north of ``u_list`` and the
+       CFAR south of it. ``u_list`` blocks Metal1 to Metal4, so 469 nets
+       routed round its west end (357 mm of half-perimeter, 448 mm routed).
+       The worst routed setup path (-1.635 ns, ``u_search`` to ``u_cfar``,
+       3.5 ns of slew) and run B's 136 global-route overflows lie there.
+     - serious
+     - ``u_list`` faces south with only a 160 um strip north of it, the
+       list controller and CFAR sit on its pin side, the registers at the
+       north gap west of it (specification sections 9.2 and 9.3).
+     - Crossing count per SRAM in the placement log and the floorplan
+       check, and the whole sign-off run on the new floorplan.
+   * - R16
+     - The window file's read select register drove all 16 bit slices, and
+       the placement repair built one bit's fanout as a chain of seven
+       ``buf_1`` (6.0 ns, run C).
+     - serious
+     - One copy of the read address registers per quadrant of four slices
+       (specification section 5.3).
+     - Bench, ``gatesim`` and equivalence on the changed RTL, and the
+       routed worst paths.
+
+3. Review of the floorplan, clocking and slew changes
+=====================================================
+
+The changed sections of the specification (5.3, 9.2 to 9.4, 10 and 11)
+were reviewed against the requirements by a reviewer who had no part in
+them, working concrete cases on the first placement of the new floorplan
+and on the 6ef0993 layout. The findings and their fixes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 38 9 26 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R17
+     - With ``set_max_transition 0.75 -data_path`` on every clock, the
+       resizer reports an inverter driving 0.12 pF at 0.809 ns and repairs
+       nothing. On the 6ef0993 layout 5,190 pins are over 0.75 ns at slow.
+     - serious
+     - The flow's constraints also set 0.75 ns on the whole design, which
+       the resizer repairs. The sign-off modes keep the per-clock form.
+     - Sign-off ``electrical`` on the next layout.
+   * - R18
+     - With the sequencer and registers in the box south of ``u_list``, 602
+       nets still crossed it: the ring read data of all four rings into the
+       sequencer's read pipeline, the registers against the coefficient
+       bank and the ring node, which the placer pulled into the north
+       strip.
+     - serious
+     - Only the list controller and CFAR go south of ``u_list``. The
+       registers get a box at the north gap west of ``u_list``, and the
+       sequencer is placed freely.
+     - Crossing count in the placement log, with a limit in the floorplan
+       check.
+   * - R19
+     - Packing the east units row by row in placement order tripled their
+       net length (0.46 m placed, 1.43 m packed), and the placer's overflow
+       rose from about 250 to 700.
+     - serious
+     - The list and register boxes scale each cell's placed position into
+       the box and leave legalization to detailed placement.
+     - Net length before and after in the placement log.
+   * - R20
+     - The lead of the SRAM clocks drifted by up to 0.34 ns either way
+       through routing and the repair, wider than the 0.5 ns allowed, and
+       the tap choice weighed 0.1 ns of lead as only 50 um of wire.
+     - serious
+     - The target stays at the middle of the range, the choice weighs
+       0.1 ns as 300 um, and the hook reports the lead at each SRAM pin.
+       The final check decides. A re-tap in the post-route stage is not
+       built.
+     - ``scripts/check_clocks.tcl`` at slow and fast on the final layout.
+   * - R21
+     - The spread budget assumed an early capture flop loses half the
+       spread. It can lose nearly all of it (78 registers at -0.5 ns
+       barely move the mean).
+     - minor
+     - Reasoning corrected: 1.0 ns of the 1.5 ns remains at a 0.5 ns
+       spread with no lead.
+     - Sign-off setup on the SRAM read paths.
+   * - R22
+     - The pin order table was of the old floorplan, and the text said the
+       stretches clear the pin channels, where the code clears the SRAM
+       edge (pitch 2.8 um, not 2.6 um).
+     - minor
+     - Table and text regenerated from the new floorplan.
+     - Floorplan check of pin sides and order.
+   * - R23
+     - Flop counts, the density table and the outline text were of the
+       frozen netlist. The added copies give 3,180 um2, and the netlist
+       alone would give a 2107.68 x 1315.85 um die, over the locked area.
+     - minor
+     - The flow keeps the frozen outline (``CAF_DIE_SIZE``) and reports
+       the netlist's own die. Figures refreshed from the new runs.
+     - Sign-off ``goals`` (die area).
+   * - R24
+     - Nothing measures the nets from the copied read address registers to
+       their multiplexers, which R16 was about, and nothing checks that
+       synthesis keeps the four copies.
+     - minor
+     - Not built yet. Listed as open.
+     - Open.
+   * - R25
+     - The SRAM pins' 0.595 ns limit holds at slow only: typical is
+       0.476 ns and fast 0.38 ns, and sign-off checks every corner.
+     - minor
+     - Per-corner limits stated. Repair to 85% at slow scales to about
+       0.33 ns at fast.
+     - Sign-off ``electrical`` at typical and fast.

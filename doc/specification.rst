@@ -362,7 +362,13 @@ is readable in the next cycle, and a read goes from the address register to
 the lane's operand register in one cycle. The file is built in 16 bit
 slices, each holding the 24 storage flops of one bit, its read multiplexers
 and the operand register of every port for that bit, with one A operand
-register shared by all lanes.
+register shared by all lanes. The slices are laid out four by four (bit
+``b`` in column ``b mod 4`` and row ``b / 4``), and each quadrant of four
+slices has its own copy of the read address registers (the A entry and
+every lane's B entry). A copy therefore drives 4 slices instead of 16. With
+one shared copy the placement repair built the fanout of a B entry bit as a
+chain of seven buffers, 6.0 ns long (review finding R16). The copies load
+the same address in the same cycle, so the function is unchanged.
 
 6. CFAR and detection list
 ==========================
@@ -484,9 +490,21 @@ Macro          Place                       Origin (um)  Orient.    Pins face
 ``u_ring_a1``  south-east corner, flush    1303.04,     MX         north
                                            18.90
 ``u_list``     middle band, 80 um from     1223.04,     R0         south
-               the east core edge, one     661.50
-               row above the centre line
+               the east core edge, its     861.84
+               top 160 um below the
+               north strip's pin channel
 =============  ==========================  ===========  =========  ==========
+
+``u_list`` blocks Metal1 to Metal4, and only Metal5, which runs
+east-west, crosses it, so a net with pins on both sides of it must route
+round one of its ends. No unit may therefore sit on the far side of an
+SRAM from the logic that it talks to (review finding R15). The ring SRAMs
+lie against the core edge with nothing behind them. ``u_list`` faces south,
+towards every unit that it serves, and north of it only a 160 um strip is
+left, which carries the channelized outputs to their pins and the logic in
+front of ``u_ring_b1``. Neither talks to the units south of ``u_list``. The
+east pin stretch beside the strip is 157 um long, so the 56 channelized pins
+have a pitch of 2.8 um.
 
 The gap between the two SRAMs of a strip is 500.8 um wide and lies at the
 centre of the edge. The north gap holds the ring pins and the ring node,
@@ -501,18 +519,27 @@ its halo, keeps other logic out of the channel that holds the SRAM's
 capture flops and channel selects (``flow/regions.tcl``). From west to east
 the middle band holds the ingress and channelizer, the ring writer and
 replay engine, the window register file with the lanes beside it, and the
-east output registers at their pins. The CFAR and the detection list
-controller sit south of ``u_list``, facing its pins, and the registers and
-the sequencer north of it, so that the band west of ``u_list`` stays near
-the core's average density.
+east output registers at their pins. The detection list controller and the
+CFAR that feeds it sit south of ``u_list``, facing its pins, so that the
+band west of ``u_list`` stays near the core's average density (review
+finding R9) and no net between them routes round ``u_list`` (R15). The
+registers sit at the top of the band, just west of ``u_list``'s west end
+and under the north gap with the ring node, between the ring node and the
+units that they configure. The sequencer holds the search's read pipeline
+(ring read addresses, channel selects, window entries and lane controls),
+so it is left where global placement puts it, between the rings, the
+window file and the CFAR.
 
 The placer's region support failed on this block (GPL-0301 and GPL-0305), so
 the groups are placed by ``flow/place_units.tcl`` after global placement.
 The window file's cells are packed into 16 bit slices in a block west of
-``u_list`` at 70% density. The units south of ``u_list`` (CFAR and list
-controller) and north of it (registers and sequencer) are packed into
-near-square boxes at 65%, the south one centred where global placement put
-its cells and the north one at ``u_list``'s west end. The coefficient bank
+``u_list`` at 70% density. The list controller and the CFAR are moved into one
+near-square box at 65% against ``u_list``'s pin channel, centred where
+global placement put their cells, and the registers into a second box at
+the top of the band, 20 um west of ``u_list``. In these two boxes each
+cell's position is scaled from its group's extent in the global placement
+to the box, so that neighbours stay neighbours. The window block is
+centred on the lanes' x, which its operand registers feed. The coefficient bank
 stays by the filter, and the read-back multiplexer stays with the
 registers. Each SRAM capture flop is put in the first row outside the halo,
 under its pin, and the tie cells of the SRAMs' idle pins in the row behind.
@@ -537,6 +564,19 @@ longest window read-port path              345.5 um     at most 400 um
 The read-port length is the sum of the half-perimeter lengths of the nets
 from a storage flop to an operand register. The routed lengths are
 measured by ``scripts/check_layout.tcl`` on the final layout.
+
+A window slice keeps its cells in their global placement order, row by
+row. Packing the east units that way tripled their net length on the first
+placement of this floorplan (0.46 m placed, 1.43 m packed), which is why
+the other two boxes scale positions instead. A box is kept only
+where a target needs it: the window file for the 400 um read-port nets,
+the list box for the densities of R9 and the side rule of R15, and the
+register box to hold the ring node at the north gap. The
+placement log gives each box's net length as global placement had it and
+packed, and the number of nets that cross each SRAM (pins on both sides of
+it within its span), with their half-perimeter and, on the routed layout,
+their routed length. On the 6ef0993 layout 469 nets crossed ``u_list``,
+with 357 mm of half-perimeter and 448 mm routed.
 
 9.4 Pin order
 -------------
@@ -620,10 +660,25 @@ builder would put the SRAMs on a macro tree of their own, which clocked
 them up to 0.82 ns late on the first layout. The SRAM clock pins are
 therefore disconnected before the tree is built (``flow/cts_macros.tcl``)
 and joined afterwards to a net of the register tree whose driver leads the
-mean by a small margin (``flow/post_cts.tcl``). Routing adds about 0.25 ns
-of lead, so the margin is chosen small. ``scripts/check_clocks.tcl``
-measures each SRAM's clock against the mean on the final layout and fails
-outside 0 to 0.5 ns of lead.
+mean by 0.10 to 0.40 ns (``flow/post_cts.tcl``). The choice weighs 0.1 ns
+off the 0.25 ns target as much as 300 um of wire, and the hook reports the
+lead at each SRAM pin. Routing and the post-route repair moved the lead by
+up to 0.34 ns in either direction on earlier layouts, so the target lies in
+the middle of the allowed range. That drift is wider than the range, so
+the final check decides. ``scripts/check_clocks.tcl`` measures each SRAM's clock
+against the mean on the final layout and fails outside 0 to 0.5 ns of
+lead.
+
+The arrivals at the registers of ``clk`` may spread by at most 0.5 ns at
+the slow corner (latest minus earliest register clock pin). The budget
+follows from the SRAM read path, which has about 1.5 ns (section 11). The
+SRAM clock is placed against the mean, so a capture flop clocked at the
+early end of the spread loses up to the whole spread on that path, which
+leaves at least 1.0 ns of the 1.5 ns even with no lead. The spread of 0.746 ns on the 6ef0993 layout came
+from a few late registers behind long branches. ``scripts/check_clocks.tcl``
+measures it on the final layout at each corner and fails above 0.5 ns at
+the slow corner. ``ring_clk`` has 84 flops and no such path, so its
+spread is reported only.
 
 Two repairs follow in the same hook. A tree buffer that legalization put
 on the far side of an SRAM from its loads is moved to the near side,
@@ -676,6 +731,21 @@ reset pins             in ``func``, ``rst_n`` and ``ring_rst_n`` are bounded
                        In ``shift`` they reach the flops directly and take
                        the 40% port budget with a removal check
 =====================  ======================================================
+
+Data slew is limited to 0.75 ns in both modes (``set_max_transition
+-data_path`` on every clock), a tenth of the core period. The flow's own
+constraints set the same value on the whole design, because the resizer
+repairs only that form. The cells'
+own limit at the slow corner is 2.507 ns, and the first layouts had stages
+of up to 3.9 ns and loads of up to 488 fF, where a stage's delay grows by
+about half its input slew. The SRAM data and address pins keep their
+library limits of 0.595 ns at slow, 0.476 ns at typical and 0.38 ns at
+fast, the ends of their setup tables, over which the setup time grows by
+0.54 ns at slow. A pin repaired to 85% at slow (0.506 ns) scales to about
+0.33 ns at fast. The flow repairs slew and load to 85% of the
+limits at placement, after the tree and at global routing, so that the
+growth of long nets when routed stays within the limit. Clock pins are
+held to sign-off's 150 ps at typical.
 
 The whole sign-off run on the routed layout of commit 6ef0993 (extracted
 parasitics, 5% OCV, propagated clocks) gives the figures below. The open

@@ -59,6 +59,8 @@ export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
 export CAF_UTILIZATION = 0.53
 export CAF_ASPECT      = 1.6
 export CAF_RING_MARGIN = 17.5
+# Outline fixed at RTL freeze (commit 637fdb1)
+export CAF_DIE_SIZE    = 2105.36 1315.85
 
 export PRE_FLOORPLAN_TCL  = $(CAF_FLOW)/floorplan_size.tcl
 export MAKE_TRACKS        = $(CAF_FLOW)/make_tracks.tcl
@@ -74,6 +76,7 @@ export POST_PDN_TCL       = $(CAF_FLOW)/check_grid.tcl
 # Keep-outs and regions, in um and as fractions
 export CAF_MACRO_HALO     = 4.0
 export CAF_PIN_CHANNEL    = 30.0
+export CAF_LIST_STRIP     = 160.0
 export CAF_WINDOW_DENSITY = 0.70
 export CAF_UNIT_DENSITY   = 0.65
 
@@ -83,6 +86,9 @@ export CAF_READ_NET_LIMIT = 400
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
+
+# Wire parasitics of every estimate, fitted to the extraction
+export LAYER_PARASITICS_FILE = $(CAF_FLOW)/set_rc.tcl
 
 # ------------------------------------------------------------------------------
 # Placement
@@ -108,7 +114,7 @@ export CTS_BUF_DISTANCE = 100
 # of the tree and hung on it afterwards, at a tap that leads the registers'
 # mean arrival by about CAF_SRAM_CLOCK_LEAD ns (the plan allows up to 0.5).
 export PRE_CTS_TCL         = $(CAF_FLOW)/cts_macros.tcl
-export CAF_SRAM_CLOCK_LEAD = 0.2
+export CAF_SRAM_CLOCK_LEAD = 0.25
 
 # Repair runs in the hook, after the constraints are read on the built tree.
 # SDC_FILE is gone by then, so the hook takes the path under its own name.
@@ -116,6 +122,17 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export CAF_FLOW_SDC           = $(CAF_CONSTRAINTS)/caf_flow.sdc
 export POST_CTS_TCL           = $(CAF_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 0.06
+
+# Global-route estimates read 0.14 ns (median) to 0.37 ns (p90) better than
+# the extraction on the paths that failed (runs/estimates.rst), so every
+# setup repair works to 0.3 ns.
+export CAF_SETUP_MARGIN       = 0.3
+export SETUP_SLACK_MARGIN     = $(CAF_SETUP_MARGIN)
+
+# Slew and load are repaired to 85% of their limits before routing, since
+# long nets still grow when routed.
+export SLEW_MARGIN = 15
+export CAP_MARGIN  = 15
 
 # ------------------------------------------------------------------------------
 # Routing and finishing

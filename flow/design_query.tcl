@@ -117,3 +117,86 @@ proc caf_area {insts} {
     }
     return $area
 }
+
+# Half-perimeter of a net's pins in microns
+proc caf_net_hpwl {net} {
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        set box [$iterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    foreach bterm [$net getBTerms] {
+        set box [$bterm getBBox]
+        lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+        lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+    }
+    if {[llength $xs] < 2} { return 0.0 }
+    return [caf_um [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]]
+}
+
+# Summed half-perimeter of the signal nets that touch a set of instances
+proc caf_net_length {insts} {
+    set nets {}
+    foreach inst $insts {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            dict set nets $net 1
+        }
+    }
+    set length 0.0
+    foreach net [dict keys $nets] { set length [expr {$length + [caf_net_hpwl $net]}] }
+    return $length
+}
+
+# Signal nets with pins on both sides of an SRAM and within its span on both
+# sides, which must route round one of its ends. Returns count, summed
+# half-perimeter and summed routed length (0 where not routed) in microns.
+proc caf_sram_crossings {macro} {
+    lassign [caf_box $macro] x0 y0 x1 y1
+    set count 0
+    set hpwl 0.0
+    set routed 0.0
+    set wired {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net getSigType] ne "SIGNAL"} continue
+        set above 0
+        set below 0
+        foreach iterm [$net getITerms] {
+            set box [$iterm getBBox]
+            set x [caf_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+            set y [caf_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+            if {$x <= $x0 || $x >= $x1} continue
+            if {$y >= $y1} { set above 1 } elseif {$y <= $y0} { set below 1 }
+        }
+        if {!($above && $below)} continue
+        incr count
+        set hpwl [expr {$hpwl + [caf_net_hpwl $net]}]
+        if {[$net getWire] ne "NULL"} { lappend wired [$net getName] }
+    }
+
+    # Routed lengths as the router reports them
+    if {[llength $wired]} {
+        set file [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] caf_crossings_[pid].csv]
+        report_wire_length -net $wired -detailed_route -file $file
+        set handle [open $file]
+        foreach line [split [read $handle] "\n"] {
+            if {[regexp {^drt: \S+ ([0-9.]+)} $line -> length]} { set routed [expr {$routed + $length}] }
+        }
+        close $handle
+        file delete $file
+    }
+    return [list $count $hpwl $routed]
+}
+
+proc caf_report_sram_crossings {tag} {
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getType] ne "BLOCK"} continue
+        lassign [caf_sram_crossings $inst] count hpwl routed
+        puts [format "%s: %d nets cross %s, %.0f um half-perimeter, %.0f um routed" \
+            $tag $count [lindex [split [$inst getName] /] 0] $hpwl $routed]
+    }
+}

@@ -8,13 +8,31 @@ set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 
-# Extracted parasitics, for the report only. Extraction drops the routed
-# wires' patches, so this database is not written again unless it is routed
-# again below.
+# Extracted parasitics at each corner. Sign-off scales the nominal
+# extraction's capacitance by 1.12 at the slow corner and by 0.88 at the
+# fast one, and the same is done here. Extraction drops the routed wires'
+# patches, so this database is not written again unless it is routed again
+# below.
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
-read_spef $::env(RESULTS_DIR)/5_5_eco_before.spef
+
+proc read_extracted {name} {
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $::env(RESULTS_DIR)/$name.spef
+    set file [open $::env(RESULTS_DIR)/$name.spef]
+    set text [read $file]
+    close $file
+    foreach {corner unit} {slow 1.12 fast 0.88} {
+        set scaled $::env(RESULTS_DIR)/${name}_$corner.spef
+        if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" corner_text] != 1} {
+            error "eco_route: no capacitance unit line in $name.spef"
+        }
+        set file [open $scaled w]
+        puts -nonewline $file $corner_text
+        close $file
+        read_spef -corner $corner $scaled
+    }
+}
+read_extracted 5_5_eco_before
 
 puts "eco_route: before repair"
 report_worst_slack -max -digits 3
@@ -36,17 +54,24 @@ source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
 remove_fillers
-
-# Repair reads the global routes, which the incremental router keeps up to
-# date for every net that it changes. On the extracted parasitics the new
-# nets had none, so a buf_1 was left driving 0.21 pF into an SRAM input.
 global_route -start_incremental
+
+# Hold first, on the extracted parasitics, where the SRAM clocks' lead over
+# the registers is read as routed. The new nets have no parasitics here,
+# which can only understate the delay that a hold buffer adds.
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Slew, load and setup on the global routes, which the incremental router
+# keeps up to date for every net that it changes. On the extracted
+# parasitics the new nets had none, so a buf_1 was left driving 0.21 pF
+# into an SRAM input. The wire values of these estimates are fitted to the
+# extraction, and the setup margin covers what they still read better.
 estimate_parasitics -global_routing
-repair_design -verbose
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
 # Buffer removal crashes on the extracted nets (in stitchTrees), so it is
 # left out of the setup moves.
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal -verbose
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set changed 0
@@ -106,7 +131,9 @@ append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
 append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
 append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
 detailed_route {*}$route_args
-if {[check_antennas]} {
+
+# New long nets can break the antenna rule again: a few rounds of diodes
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
     repair_antennas
     detailed_route {*}$route_args
 }
@@ -129,9 +156,7 @@ if {![design_is_routed]} {
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
 file copy -force $::env(RESULTS_DIR)/5_route.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
 
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
-read_spef $::env(RESULTS_DIR)/5_5_eco_after.spef
+read_extracted 5_5_eco_after
 puts "eco_route: after repair"
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3

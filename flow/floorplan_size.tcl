@@ -63,6 +63,13 @@ set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {($b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
 set die_height [expr {round($die_height / 0.05) * 0.05}]
 set die_width  [expr {$aspect * $die_height}]
+puts [format "floorplan_size: the netlist alone gives a die of %.2f x %.2f um" $die_width $die_height]
+
+# The outline was fixed at RTL freeze. A later RTL change keeps it, and its
+# utilization is reported below.
+if {[info exists ::env(CAF_DIE_SIZE)] && $::env(CAF_DIE_SIZE) ne ""} {
+    lassign $::env(CAF_DIE_SIZE) die_width die_height
+}
 
 # Core edges sit on the site grid, which is also the routing grid.
 set site_width 0.48

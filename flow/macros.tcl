@@ -28,8 +28,13 @@ foreach wrapper [caf_module_paths caf_sram_256x64] {
         *u_ring_a0 { set place [list $core_x0 $core_y0 MX] }
         *u_ring_a1 { set place [list $east    $core_y0 MX] }
         *u_list {
+            # Its pins face south, towards every unit that it serves. North of
+            # it only a strip for the channelized outputs is left, so that
+            # little can be placed on its far side.
+            set band_top [expr {$north - $::env(CAF_MACRO_HALO) - $::env(CAF_PIN_CHANNEL)}]
             set x [expr {$core_x1 - $list_from_east - $width}]
-            set y [expr {ceil((($core_y0 + $core_y1) / 2.0 - $core_y0) / 3.78) * 3.78 + $core_y0}]
+            set y [expr {$band_top - $::env(CAF_LIST_STRIP) - $height}]
+            set y [expr {floor(($y - $core_y0) / 3.78) * 3.78 + $core_y0}]
             set place [list $x $y R0]
         }
         default { error "macros: no place for $wrapper" }

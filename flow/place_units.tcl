@@ -9,6 +9,9 @@
 
 source $::env(CAF_FLOW)/design_query.tcl
 
+# Global placement as the placer left it, to compare the boxes against
+write_db $::env(RESULTS_DIR)/3_3_place_gp_unpacked.odb
+
 set block [ord::get_db_block]
 set site_width [caf_um [[[lindex [$block getRows] 0] getSite] getWidth]]
 set row_height [caf_um [[[lindex [$block getRows] 0] getSite] getHeight]]
@@ -127,6 +130,7 @@ set boxes {}
 
 set window_path [caf_module_paths caf_window_rf]
 set window_cells [caf_instances_under $window_path]
+set window_length [caf_net_length $window_cells]
 set slice_of {}
 foreach inst $window_cells {
     if {[regexp {g_slice\\?\[(\d+)\\?\]\.} [$inst getName] -> bit]} {
@@ -186,13 +190,11 @@ set block_height [expr {4 * $slice_height}]
 set spine_width  [expr {ceil([caf_area $shared] / $window_density / $block_height / $site_width) * $site_width + 4 * $site_width}]
 set block_width  [expr {4 * $slice_width + $spine_width}]
 
-set xs {}
-set ys {}
-foreach inst $window_cells {
-    lassign [cell_centre $inst] x y
-    lappend xs $x
-    lappend ys $y
-}
+# The lanes are fed from the operand registers, so the block is centred on
+# the lanes' x, and on the file's own y.
+set lane_paths [lmap path [caf_module_paths caf_lane] { string map {[ \\[ ] \\]} $path }]
+set xs [lmap inst [caf_instances_under $lane_paths] { lindex [cell_centre $inst] 0 }]
+set ys [lmap inst $window_cells { lindex [cell_centre $inst] 1 }]
 set wx0 [expr {[median $xs] - $block_width / 2.0}]
 set wy0 [expr {[median $ys] - $block_height / 2.0}]
 set wx0 [expr {min(max($wx0, $core_x0 + 20.0), $list_x0 - $halo - 20.0 - $block_width)}]
@@ -217,31 +219,94 @@ puts [format "place_units: window file %d cells, %d in slices, %d shared, block 
     $block_width $block_height $wx0 $wy0]
 
 # ------------------------------------------------------------------------------
-# CFAR and list controller south of u_list, registers and sequencer north
+# List controller and CFAR on u_list's pin side, registers at the north gap
 # ------------------------------------------------------------------------------
 
-# Each group keeps its global placement shape, scaled into a box as wide as
-# u_list and against its halo, at the units' own density.
-set unit_density $::env(CAF_UNIT_DENSITY)
-set search_path [caf_module_paths caf_search_ctrl]
-set south [caf_instances_under [concat [caf_module_paths caf_cfar] [caf_module_paths caf_det_list]]]
-# The database escapes the brackets of generate blocks in instance names.
-set lane_paths [lmap path [caf_module_paths caf_lane] { string map {[ \\[ ] \\]} $path }]
-set north [caf_instances_under [concat [caf_module_paths caf_regs] $search_path] \
-    [concat $window_path $lane_paths]]
+# Moves cells into a box keeping their global placement shape: each cell's
+# position is scaled from the group's own extent (5% to 95% of its cells) to
+# the box, so that neighbours stay neighbours. Detailed placement legalizes
+# them later. Packing row by row in placement order had tripled the units'
+# net length.
+proc scale_into_box {insts x0 y0 x1 y1} {
+    set block [ord::get_db_block]
+    set site [caf_um [[[lindex [$block getRows] 0] getSite] getWidth]]
+    set row [caf_um [[[lindex [$block getRows] 0] getSite] getHeight]]
+    lassign [caf_core] core_x0 core_y0
+    set xs [lsort -real [lmap inst $insts { lindex [cell_centre $inst] 0 }]]
+    set ys [lsort -real [lmap inst $insts { lindex [cell_centre $inst] 1 }]]
+    set count [llength $insts]
+    set gx0 [lindex $xs [expr {$count / 20}]]
+    set gx1 [lindex $xs [expr {$count - 1 - $count / 20}]]
+    set gy0 [lindex $ys [expr {$count / 20}]]
+    set gy1 [lindex $ys [expr {$count - 1 - $count / 20}]]
+    set gx1 [expr {max($gx1, $gx0 + 1.0)}]
+    set gy1 [expr {max($gy1, $gy0 + 1.0)}]
+    foreach inst $insts {
+        lassign [cell_centre $inst] cx cy
+        set w [caf_um [[$inst getMaster] getWidth]]
+        set x [expr {$x0 + ($cx - $gx0) / ($gx1 - $gx0) * ($x1 - $x0) - $w / 2.0}]
+        set y [expr {$y0 + ($cy - $gy0) / ($gy1 - $gy0) * ($y1 - $y0) - $row / 2.0}]
+        set x [expr {min(max($x, $x0), $x1 - $w)}]
+        set y [expr {min(max($y, $y0), $y1 - $row)}]
+        set x [expr {$core_x0 + floor(($x - $core_x0) / $site) * $site}]
+        set y [expr {$core_y0 + round(($y - $core_y0) / $row) * $row}]
+        $inst setLocation [caf_dbu $x] [caf_dbu $y]
+    }
+}
 
-# The coefficient bank stays by the filter, which reads all 512 of its bits.
-# It is its registers and the logic that only feeds them. The read-back
-# multiplexer stays with the registers: by the filter, the read-back from the
-# ring node crossed the die twice.
+# Buffers stay out of the boxes: most were added by the timing-driven placer
+# to drive the reset, scan enable and lane nets across the die, and belong
+# where those nets run.
+proc without_buffers {insts} {
+    set kept {}
+    foreach inst $insts {
+        if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} { lappend kept $inst }
+    }
+    return $kept
+}
+
+# Box of a group at the units' density, near-square within the height given
+proc box_size {insts room} {
+    set site [[lindex [[ord::get_db_block] getRows] 0] getSite]
+    set site_width [caf_um [$site getWidth]]
+    set row_height [caf_um [$site getHeight]]
+    set area [expr {[caf_area $insts] / $::env(CAF_UNIT_DENSITY)}]
+    set height [expr {min(sqrt($area), $room)}]
+    set height [expr {floor($height / $row_height) * $row_height}]
+    set width [expr {ceil($area / $height / $site_width) * $site_width + 4 * $site_width}]
+    return [list $width $height]
+}
+
+# u_list blocks Metal1 to Metal4, so nets between its two sides route round
+# one of its ends. The list controller and the CFAR that feeds it sit south
+# of it, facing its pins, centred where global placement put them.
+set list_units [without_buffers [caf_instances_under [concat [caf_module_paths caf_cfar] \
+    [caf_module_paths caf_det_list]]]]
+set list_channel [expr {$channel / 2.0}]
+set y1 [expr {$core_y0 + floor(($list_y0 - $halo - $list_channel - $core_y0) / $row_height) * $row_height}]
+lassign [box_size $list_units [expr {$y1 - $band_y0}]] width height
+if {$width > $list_x1 - $list_x0} { error "place_units: list box wider than u_list" }
+set y0 [expr {$y1 - $height}]
+set x0 [expr {[median [lmap inst $list_units { lindex [cell_centre $inst] 0 }]] - $width / 2.0}]
+set x0 [expr {min(max($x0, $list_x0), $list_x1 - $width)}]
+set x0 [expr {$core_x0 + [snap [expr {$x0 - $core_x0}] $site_width]}]
+set list_box [list $x0 $y0 [expr {$x0 + $width}] $y1]
+
+# The registers talk to the ring node in the north gap and configure units
+# on every side, so they sit at the top of the band, just west of u_list's
+# west end and under the gap. The coefficient bank stays by the filter, which
+# reads all 512 of its bits: it is its registers and the logic that only
+# feeds them. The read-back multiplexer stays with the registers: by the
+# filter, the read-back from the ring node crossed the die twice.
+set registers [caf_instances_under [caf_module_paths caf_regs]]
 set bank {}
-foreach inst $north {
+foreach inst $registers {
     if {[regexp {/coef\\?\[\d+\\?\]} [$inst getName]]} { dict set bank $inst 1 }
 }
 set changed 1
 while {$changed} {
     set changed 0
-    foreach inst $north {
+    foreach inst $registers {
         if {[dict exists $bank $inst] || [[$inst getMaster] isSequential]} continue
         set loads 0
         set bank_loads 0
@@ -261,60 +326,30 @@ while {$changed} {
     }
 }
 set kept {}
-foreach inst $north {
+foreach inst $registers {
     if {![dict exists $bank $inst]} { lappend kept $inst }
 }
-set north $kept
+set registers [without_buffers $kept]
 puts "place_units: coefficient bank of [dict size $bank] cells left by the filter"
 
-# Buffers stay out of the groups: most were added by the timing-driven
-# placer to drive the reset, scan enable and lane nets across the die, and
-# belong where those nets run. A channel is left in front of u_list's pins.
-proc without_buffers {insts} {
-    set kept {}
-    foreach inst $insts {
-        if {![regexp {^sg13g2_(buf|tie)} [[$inst getMaster] getName]]} { lappend kept $inst }
-    }
-    return $kept
-}
-set south [without_buffers $south]
-set north [without_buffers $north]
-set list_channel [expr {$channel / 2.0}]
+lassign [box_size $registers [expr {$band_y1 - $band_y0}]] width height
+set x1 [expr {$list_x0 - $halo - 20.0}]
+set x0 [expr {$core_x0 + [snap [expr {$x1 - $width - $core_x0}] $site_width]}]
+set y1 [expr {$core_y0 + floor(($band_y1 - $core_y0) / $row_height) * $row_height}]
+set register_box [list $x0 [expr {$y1 - $height}] [expr {$x0 + $width}] $y1]
 
-# Each box is near-square at the units' density, so that no net inside a unit
-# is stretched along u_list's 784 um. The south box is centred where global
-# placement put its cells, the north box sits at u_list's west end, towards
-# the ring node and the filter.
-foreach {name insts side} [list south $south down north $north up] {
-    set area [expr {[caf_area $insts] / $unit_density}]
-    if {$side eq "down"} {
-        set y1 [expr {$core_y0 + floor(($list_y0 - $halo - $list_channel - $core_y0) / $row_height) * $row_height}]
-        set room [expr {$y1 - $band_y0}]
-    } else {
-        set y0 [expr {$core_y0 + ceil(($list_y1 + $halo - $core_y0) / $row_height) * $row_height}]
-        set room [expr {$band_y1 - $y0}]
-    }
-    set height [expr {min(sqrt($area), $room)}]
-    set height [expr {floor($height / $row_height) * $row_height}]
-    set width [expr {ceil($area / $height / $site_width) * $site_width + 4 * $site_width}]
-    if {$width > $list_x1 - $list_x0} { error "place_units: $name group wider than u_list" }
-    if {$side eq "down"} {
-        set y0 [expr {$y1 - $height}]
-        set xs [lmap inst $insts { lindex [cell_centre $inst] 0 }]
-        set x0 [expr {[median $xs] - $width / 2.0}]
-    } else {
-        set y1 [expr {$y0 + $height}]
-        set x0 $list_x0
-    }
-    set x0 [expr {min(max($x0, $list_x0), $list_x1 - $width)}]
-    set x0 [expr {$core_x0 + [snap [expr {$x0 - $core_x0}] $site_width]}]
-    set x1 [expr {$x0 + $width}]
-    pack_box $insts $x0 $y0 $x1 $y1
+set list_length [caf_net_length $list_units]
+set register_length [caf_net_length $registers]
+foreach {name insts box} [list list $list_units $list_box registers $registers $register_box] {
+    scale_into_box $insts {*}$box
     lappend fixed {*}$insts
-    lappend boxes [list $x0 $y0 $x1 $y1]
-    puts [format "place_units: %s group %d cells, box %.1f %.1f %.1f %.1f" \
-        $name [llength $insts] $x0 $y0 $x1 $y1]
+    lappend boxes $box
+    puts [format "place_units: %s box %d cells, %.1f %.1f %.1f %.1f" $name [llength $insts] {*}$box]
 }
+
+# Scaled cells overlap, and the timing-driven placer's buffering stops on a
+# net whose pins coincide (RSZ-2008), so the design is legalized first.
+detailed_placement
 
 # ------------------------------------------------------------------------------
 # SRAM capture flops at their pins
@@ -339,10 +374,12 @@ foreach wrapper [caf_module_paths caf_sram_256x64] {
     foreach iterm [$macro getITerms] {
         if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
         set pin_x [caf_um [expr {([[$iterm getBBox] xMin] + [[$iterm getBBox] xMax]) / 2}]]
-        # The capture enable's gate and repair buffers may stand in between
+        # The capture enable's gates and repair buffers may stand in between.
+        # In the B rings synthesis built the load select from two nand2 and
+        # further gates, and three levels missed most of their flops.
         set flops {}
         set nets [list [$iterm getNet]]
-        for {set depth 0} {$depth < 3 && [llength $nets]} {incr depth} {
+        for {set depth 0} {$depth < 5 && [llength $nets]} {incr depth} {
             set next {}
             foreach net $nets {
                 foreach load [$net getITerms] {
@@ -432,6 +469,15 @@ global_placement -skip_initial_place -density [place_density_with_lb_addon] \
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $fixed { $inst setPlacementStatus PLACED }
 estimate_parasitics -placement
+
+# Net length of each box's cells, as global placement had them and packed
+puts [format "place_units: window file nets %.0f um placed, %.0f um in the box" \
+    $window_length [caf_net_length $window_cells]]
+puts [format "place_units: list units nets %.0f um placed, %.0f um in the box" \
+    $list_length [caf_net_length $list_units]]
+puts [format "place_units: registers nets %.0f um placed, %.0f um in the box" \
+    $register_length [caf_net_length $registers]]
+caf_report_sram_crossings place_units
 
 # Scan chains by location, now that the flops have their places
 source $::env(CAF_FLOW)/scan_chains.tcl

@@ -16,8 +16,10 @@ estimate_parasitics -placement
 
 # Each pin goes to the nearest net of its clock's free tree, which stops at
 # the clock gates, that has room under the fanout limit of 8 and whose driver
-# leads the registers' mean arrival by 0.05 to 0.45 ns at the slow corner, the
-# one nearest CAF_SRAM_CLOCK_LEAD first within reach.
+# leads the registers' mean arrival by 0.10 to 0.40 ns at the slow corner, the
+# one nearest CAF_SRAM_CLOCK_LEAD first within reach. Routing and the ECO
+# moved the lead by up to 0.34 ns either way, so the target sits in the middle
+# of the 0 to 0.5 ns that the budget allows.
 set mean [mean_clock_arrival clk slow]
 set target [expr {$mean - $::env(CAF_SRAM_CLOCK_LEAD)}]
 set block [ord::get_db_block]
@@ -36,7 +38,7 @@ while {[llength $pending]} {
             lappend pending $out
             if {[llength [$out getITerms]] > 8} continue
             set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-            if {$arrival < $mean - 0.45 || $arrival > $mean - 0.05} continue
+            if {$arrival < $mean - 0.40 || $arrival > $mean - 0.10} continue
             lassign [$inst getLocation] x y
             lappend taps [list $out [caf_um $x] [caf_um $y] $arrival]
         }
@@ -54,8 +56,8 @@ foreach entry $::caf_sram_clock_pins {
     foreach tap $taps {
         lassign $tap net x y arrival
         if {[llength [$net getITerms]] > 8} continue
-        # 0.1 ns off the target weighs as much as 50 um of wire
-        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y) + 500.0 * abs($arrival - $target)}]
+        # 0.1 ns off the target weighs as much as 300 um of wire
+        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y) + 3000.0 * abs($arrival - $target)}]
         if {$cost < $best_cost} {
             set best_cost $cost
             set best $tap
@@ -66,6 +68,15 @@ foreach entry $::caf_sram_clock_pins {
     $iterm connect $net
     puts [format "post_cts: %s on %s, driver at %.3f ns, %.0f um away" [[$iterm getInst] getName] \
         [$net getName] $arrival [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
+}
+
+# The lead as the SRAM pin sees it, with the tap's wire
+estimate_parasitics -placement
+foreach entry $::caf_sram_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins [[$iterm getInst] getName]/A_CLK]
+    puts [format "post_cts: %s clock leads the register mean by %.3f ns" [[$iterm getInst] getName] \
+        [expr {$mean - [get_property $pin arrival_max_rise]}]]
 }
 
 # ------------------------------------------------------------------------------
@@ -114,8 +125,8 @@ foreach inst [$block getInsts] {
     foreach box $macros {
         lassign $box x0 y0 x1 y1
         if {$x < $x0 || $x > $x1} continue
-        if {abs($y - $y1) < 12.0} { lappend candidates [list $x [expr {$y0 - ($y - $y1)}]] }
-        if {abs($y - $y0) < 12.0} { lappend candidates [list $x [expr {$y1 + ($y0 - $y)}]] }
+        if {abs($y - $y1) < 40.0} { lappend candidates [list $x [expr {$y0 - ($y - $y1)}]] }
+        if {abs($y - $y0) < 40.0} { lappend candidates [list $x [expr {$y1 + ($y0 - $y)}]] }
     }
     if {![llength $candidates]} continue
     set ends {}
@@ -147,10 +158,63 @@ foreach inst [$block getInsts] {
     }
 }
 puts "post_cts: $flipped tree buffers moved to their loads' side"
-if {$flipped} { detailed_placement }
+
+# ------------------------------------------------------------------------------
+# Clock nets over the fanout limit
+# ------------------------------------------------------------------------------
+
+# The tree builder gave the ring_clk root 16 loads against the kit's limit of
+# 8. The loads of such a net are split west to east into groups of at most 8,
+# each behind a new buffer of the driver's kind at the group's centre, so
+# every load gains the same stage.
+set split 0
+foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} continue
+    set output [$inst findITerm X]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set net [$output getNet]
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    set count [llength $loads]
+    if {$count <= 8} continue
+    set groups [expr {int(ceil($count / 8.0))}]
+    set size [expr {int(ceil(double($count) / $groups))}]
+    set sorted [lsort -real -index 0 [lmap iterm $loads {
+        set box [[$iterm getInst] getBBox]
+        list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}] $iterm
+    }]]
+    for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $sorted [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set name "[$inst getName]_split_$group"
+        set buffer [odb::dbInst_create $block [$inst getMaster] $name]
+        set branch [odb::dbNet_create $block "[$net getName]_split_$group"]
+        $branch setSigType CLOCK
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $members {
+            lassign $member x y iterm
+            $iterm disconnect
+            $iterm connect $branch
+            set sum_x [expr {$sum_x + $x}]
+            set sum_y [expr {$sum_y + $y}]
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [expr {int($sum_x / [llength $members])}] [expr {int($sum_y / [llength $members])}]
+        $buffer setPlacementStatus PLACED
+    }
+    incr split
+    puts "post_cts: [$net getName] had $count loads, now $groups buffers"
+}
+if {$split} { global_connect }
+
+if {$flipped || $split} { detailed_placement }
 
 # The mean counts registers only, so the port delays stand.
 estimate_parasitics -placement
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

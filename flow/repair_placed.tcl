@@ -5,8 +5,10 @@
 # Units moved into their boxes leave long nets that global placement's
 # buffering did not see, so setup is repaired before the clock tree. Hold
 # waits for the tree.
+# The stage sources the platform's wire values after its first hook
+source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
-repair_timing -setup -repair_tns 100 -verbose
+repair_timing -setup -setup_margin $::env(CAF_SETUP_MARGIN) -repair_tns 100 -verbose
 detailed_placement
 estimate_parasitics -placement
 

@@ -32,23 +32,33 @@ module caf_window_rf #(
   // Read address registers
   // ==========================================================================
 
-  logic [2:0] rd_a_entry_q;
-  logic [3:0] rd_b_entry_q [LANES];
+  // Each group of four slices has its own copy of the read addresses, so that
+  // a copy drives only the multiplexers next to it. One shared copy had to
+  // reach all sixteen slices and was buffered as a chain of 6 ns. The copies
+  // carry keep so that synthesis does not merge them back into one.
+  localparam int GROUPS = 4;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      rd_a_entry_q <= '0;
-    end else begin
-      rd_a_entry_q <= rd_a_entry;
-    end
-  end
+  logic [2:0] rd_a_entry_q [GROUPS];
+  logic [3:0] rd_b_entry_q [GROUPS][LANES];
 
-  for (genvar j = 0; j < LANES; j++) begin : g_address
+  for (genvar g = 0; g < GROUPS; g++) begin : g_group
+    (* keep *)
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        rd_b_entry_q[j] <= '0;
+        rd_a_entry_q[g] <= '0;
       end else begin
-        rd_b_entry_q[j] <= rd_b_entry[4*j+3:4*j];
+        rd_a_entry_q[g] <= rd_a_entry;
+      end
+    end
+
+    for (genvar j = 0; j < LANES; j++) begin : g_address
+      (* keep *)
+      always_ff @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+          rd_b_entry_q[g][j] <= '0;
+        end else begin
+          rd_b_entry_q[g][j] <= rd_b_entry[4*j+3:4*j];
+        end
       end
     end
   end
@@ -74,7 +84,11 @@ module caf_window_rf #(
 
   // Storage and operand registers have no reset. An operand is used only after
   // its entry has been written in the same search.
+  // Slices are laid out four by four, bit b in column b % 4 and row b / 4, and
+  // a group is one quadrant of that array.
   for (genvar b = 0; b < 16; b++) begin : g_slice
+    localparam int GROUP = (b / 8) * 2 + (b % 4) / 2;
+
     logic [ENTRIES-1:0] entry_q;
     logic               op_a_q;
 
@@ -89,7 +103,7 @@ module caf_window_rf #(
 
     // A broadcast port
     always_ff @(posedge clk) begin
-      op_a_q <= entry_q[5'(rd_a_entry_q)];
+      op_a_q <= entry_q[5'(rd_a_entry_q[GROUP])];
     end
 
     assign op_a[b] = op_a_q;
@@ -99,7 +113,7 @@ module caf_window_rf #(
       logic op_b_q;
 
       always_ff @(posedge clk) begin
-        op_b_q <= entry_q[A_ENTRIES+int'(rd_b_entry_q[j])];
+        op_b_q <= entry_q[A_ENTRIES+int'(rd_b_entry_q[GROUP][j])];
       end
 
       assign op_b[16*j+b] = op_b_q;

@@ -71,7 +71,10 @@ foreach line [split [string map {"\\\n" " "} $text] "\n"] {
     foreach name $targets { dict set slew_limit $name $value }
 }
 
-# Latency and skew have no limit in the specification, so they are reported.
+# The register arrivals of clk may spread by 0.5 ns at the slow corner, the
+# budget that the SRAM read path leaves. Other spreads are reported.
+set spread_limit [expr {$corner eq "slow" ? {clk 0.5} : {}}]
+
 if {[dict size $slew_limit]} {
     puts "limits: clock-path transition from the SDC ([join [lmap {name value} $slew_limit {string cat "$name $value ns"}] ", "])"
 } else {
@@ -140,7 +143,14 @@ foreach name $clocks {
     lassign [stats [dict values $flops]] early mean late
     figure "$name sinks" "[dict size $flops] registers, [dict size $macros] macros" "reported" 1
     figure "$name insertion delay" [format "%.3f min %.3f mean %.3f max ns, late" $early $mean $late] "reported" 1
-    figure "$name skew at registers" [format "%.3f ns" [expr {$late - $early}]] "reported" 1
+    set spread [expr {$late - $early}]
+    if {[dict exists $spread_limit $name]} {
+        set limit [dict get $spread_limit $name]
+        figure "$name skew at registers" [format "%.3f ns" $spread] [format "<= %.3f ns" $limit] \
+            [expr {$spread <= $limit}]
+    } else {
+        figure "$name skew at registers" [format "%.3f ns" $spread] "reported" 1
+    }
     # The SRAM read path leaves about 1.4 ns, so an SRAM clock may lead the
     # registers by up to 0.5 ns, taken from its address and data slack, and
     # never lag them.

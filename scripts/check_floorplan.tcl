@@ -114,11 +114,13 @@ foreach wrapper $wrappers {
         u_ring_a1 { set pass [expr {[near $x1 $core_x1 $tolerance] && [near $y0 $core_y0 $tolerance] && $orientation eq "MX" && $edge eq "north"}]
                     set limit "south-east, MX, north" }
         u_list    { set from_east [expr {$core_x1 - $x1}]
-                    set where [format "%.0f um from east, %.0f above centre, %s, pins %s" \
-                        $from_east [expr {$y0 - $centre_y}] $orientation $edge]
-                    set pass [expr {$from_east >= 60.0 && $from_east <= 100.0 && $y0 >= $centre_y &&
-                        $y0 - $centre_y < 100.0 && $orientation eq "R0" && $edge eq "south"}]
-                    set limit "60-100 east, north of centre, R0" }
+                    set band_top [expr {$core_y1 - 118.78 - $::env(CAF_MACRO_HALO) - $::env(CAF_PIN_CHANNEL)}]
+                    set strip [expr {$band_top - $y1}]
+                    set where [format "%.0f um from east, %.0f um below the band top, %s, pins %s" \
+                        $from_east $strip $orientation $edge]
+                    set pass [expr {$from_east >= 60.0 && $from_east <= 100.0 &&
+                        abs($strip - $::env(CAF_LIST_STRIP)) < 3.78 && $orientation eq "R0" && $edge eq "south"}]
+                    set limit [format "60-100 east, %.0f below, R0" $::env(CAF_LIST_STRIP)] }
         default   { set pass 0
                     set limit "not in the plan" }
     }
@@ -370,9 +372,9 @@ figure "window file extent (90% of cells)" [format "%.0f x %.0f um" [expr {$wx1 
 figure "window file density" [format "%.1f%%" [expr {100.0 * $window_density}]] \
     [format "<= %.0f%%" [expr {100.0 * $density_limit}]] [expr {$window_density <= $density_limit}]
 
-# The CFAR and list controller belong south of u_list, the registers and the
-# sequencer north of it, so that the band west of u_list, between the SRAM
-# pin channels, stays near the core's average.
+# The CFAR and list controller belong south of u_list, facing its pins, so
+# that the band west of u_list, between the SRAM pin channels, stays near the
+# core's average.
 lassign $macro_box(u_list) list_x0 list_y0 list_x1 list_y1
 set band_y0 [expr {[lindex $macro_box(u_ring_a0) 3] + $halo + $::env(CAF_PIN_CHANNEL)}]
 set band_y1 [expr {[lindex $macro_box(u_ring_b0) 1] - $halo - $::env(CAF_PIN_CHANNEL)}]
@@ -385,6 +387,16 @@ figure "north of u_list density" [format "%.1f%%" [expr {100.0 * $north}]] \
     [format "<= %.0f%%" [expr {100.0 * $density_limit}]] [expr {$north <= $density_limit}]
 figure "band west of u_list density" [format "%.1f%%" [expr {100.0 * $band}]] \
     "<= average + 8 points" [expr {$band <= $average + 0.08}]
+
+# Nets with pins on both sides of an SRAM, within its span, route round one
+# of its ends. The ring SRAMs have nothing behind them.
+foreach wrapper $wrappers {
+    set name [lindex [split $wrapper /] end]
+    lassign [caf_sram_crossings [caf_macro $wrapper]] count hpwl routed
+    set limit [expr {$name eq "u_list" ? $::env(CAF_LIST_CROSSINGS) : 0}]
+    figure "nets across $name" [format "%d nets, %.0f um half-perimeter" $count $hpwl] "<= $limit" \
+        [expr {$count <= $limit}]
+}
 
 # ------------------------------------------------------------------------------
 # Window read-port nets

@@ -190,6 +190,34 @@ if {[dict size $storage] == 0 || [dict size $operands] == 0} {
     }
 }
 
+# Read address copies, one for each quadrant of four slices: each is held
+# to the read-port limit from its register to the operand registers.
+set lanes [llength [lsort -unique [lmap {inst where} $operands {
+    expr {[lindex $where 1] eq "a" ? [continue] : [lindex $where 1]}
+}]]]
+set addresses {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isSequential] && [regexp {u_window/.*rd_[ab]_entry_q} [$inst getName]]} {
+        dict set addresses $inst 1
+    }
+}
+set select_longest 0.0
+set select_paths 0
+dict for {operand _} $operands {
+    set data [$operand findITerm D]
+    if {$data eq "NULL" || [$data getNet] eq "NULL"} continue
+    dict for {start path} [cone [$data getNet]] {
+        if {![dict exists $addresses $start]} continue
+        incr select_paths
+        set select_longest [expr {max($select_longest, [lindex $path 0])}]
+    }
+}
+set copies [expr {4 * (3 + 4 * $lanes)}]
+figure "read address registers" "[dict size $addresses] flops, $lanes lanes" "$copies, 4 copies" \
+    [expr {[dict size $addresses] == $copies}]
+figure "read address length" [format "%.1f um longest of %d paths, %s" $select_longest $select_paths $kind] \
+    [format "<= %.0f um" $read_net_limit] [expr {$select_paths > 0 && $select_longest <= $read_net_limit}]
+
 # ------------------------------------------------------------------------------
 # Outline and utilization
 # ------------------------------------------------------------------------------
