@@ -211,6 +211,40 @@ dict for {bit insts} $slice_cells {
 }
 lappend boxes [list $wx0 $wy0 [expr {$wx0 + $block_width}] [expr {$wy0 + $block_height}]]
 set spine_x0 [expr {$wx0 + 2 * $slice_width}]
+
+# A shared cell, such as a read address copy or its buffers, goes to the
+# height of the slices that it reaches. In global placement order it could
+# land anywhere along the spine, and a quadrant's select nets spanned 500 um.
+proc slices_reached {net depth} {
+    set reached {}
+    if {$depth > 8} { return $reached }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[dict exists $::caf_slice_of $inst]} {
+            dict set reached [dict get $::caf_slice_of $inst] 1
+            continue
+        }
+        if {[[$inst getMaster] isSequential]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                foreach bit [dict keys [slices_reached [$output getNet] [expr {$depth + 1}]]] { dict set reached $bit 1 }
+            }
+        }
+    }
+    return $reached
+}
+set ::caf_slice_of $slice_of
+foreach inst $shared {
+    set rows {}
+    foreach iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL" || [[$iterm getNet] getSigType] ne "SIGNAL"} continue
+        foreach bit [dict keys [slices_reached [$iterm getNet] 0]] { lappend rows [expr {$bit / 4}] }
+    }
+    if {![llength $rows]} continue
+    set row [expr {[tcl::mathop::+ {*}$rows] / double([llength $rows])}]
+    $inst setLocation [caf_dbu [expr {$spine_x0 + $spine_width / 2.0}]] [caf_dbu [expr {$wy0 + ($row + 0.5) * $slice_height}]]
+}
 pack_box $shared $spine_x0 $wy0 [expr {$spine_x0 + $spine_width}] [expr {$wy0 + $block_height}]
 lappend fixed {*}$shared
 
@@ -224,9 +258,11 @@ puts [format "place_units: window file %d cells, %d in slices, %d shared, block 
 
 # Moves cells into a box keeping their global placement shape: each cell's
 # position is scaled from the group's own extent (5% to 95% of its cells) to
-# the box, so that neighbours stay neighbours. Detailed placement legalizes
-# them later. Packing row by row in placement order had tripled the units'
-# net length.
+# the box, so that neighbours stay neighbours, and the box is then packed in
+# that order. Packing row by row straight from global placement had tripled
+# the units' net length, where the group's extent and the box differed in
+# shape. Scaled cells overlap, and legalizing the whole design here pushed
+# window cells out of their slices.
 proc scale_into_box {insts x0 y0 x1 y1} {
     set block [ord::get_db_block]
     set site [caf_um [[[lindex [$block getRows] 0] getSite] getWidth]]
@@ -342,14 +378,11 @@ set list_length [caf_net_length $list_units]
 set register_length [caf_net_length $registers]
 foreach {name insts box} [list list $list_units $list_box registers $registers $register_box] {
     scale_into_box $insts {*}$box
+    pack_box $insts {*}$box
     lappend fixed {*}$insts
     lappend boxes $box
     puts [format "place_units: %s box %d cells, %.1f %.1f %.1f %.1f" $name [llength $insts] {*}$box]
 }
-
-# Scaled cells overlap, and the timing-driven placer's buffering stops on a
-# net whose pins coincide (RSZ-2008), so the design is legalized first.
-detailed_placement
 
 # ------------------------------------------------------------------------------
 # SRAM capture flops at their pins
@@ -449,6 +482,44 @@ foreach wrapper [caf_module_paths caf_sram_256x64] {
 puts "place_units: $tied tie cells at the SRAM pins"
 
 # ------------------------------------------------------------------------------
+# Buffers after the cells that they serve
+# ------------------------------------------------------------------------------
+
+# The timing-driven placer's buffers carry no unit's name, so they stayed
+# where the placer left them, and a read-port path through one was 2.3 mm
+# long. A buffer or inverter on a net of a moved cell goes to the mean of
+# the other pins on its nets, in two passes for chains.
+set moved {}
+foreach inst $fixed { dict set moved $inst 1 }
+set followed {}
+for {set pass 0} {$pass < 2} {incr pass} {
+    foreach inst [$block getInsts] {
+        if {[dict exists $moved $inst] || ![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} continue
+        set touches 0
+        set sum_x 0.0
+        set sum_y 0.0
+        set count 0
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+            foreach other [$net getITerms] {
+                set other_inst [$other getInst]
+                if {$other_inst eq $inst} continue
+                if {[dict exists $moved $other_inst] || [dict exists $followed $other_inst]} { incr touches }
+                lassign [cell_centre $other_inst] x y
+                set sum_x [expr {$sum_x + $x}]
+                set sum_y [expr {$sum_y + $y}]
+                incr count
+            }
+        }
+        if {!$touches || !$count} continue
+        $inst setLocation [caf_dbu [expr {$sum_x / $count}]] [caf_dbu [expr {$sum_y / $count}]]
+        dict set followed $inst 1
+    }
+}
+puts "place_units: [dict size $followed] buffers moved after their cells"
+
+# ------------------------------------------------------------------------------
 # The rest placed again around the boxes
 # ------------------------------------------------------------------------------
 
@@ -461,10 +532,13 @@ foreach box $boxes {
     lappend blockages [odb::dbBlockage_create $block {*}[lmap value $box {caf_dbu $value}]]
 }
 
+# Not timing-driven: its buffering placed new buffers of the window's select
+# nets outside the window block, 500 um from their loads. Repair follows in
+# the resize and detailed placement stages.
 global_placement -skip_initial_place -density [place_density_with_lb_addon] \
     -pad_left $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
     -pad_right $::env(CELL_PAD_IN_SITES_GLOBAL_PLACEMENT) \
-    -timing_driven -routability_driven
+    -routability_driven
 
 foreach blockage $blockages { odb::dbBlockage_destroy $blockage }
 foreach inst $fixed { $inst setPlacementStatus PLACED }

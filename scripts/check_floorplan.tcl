@@ -506,9 +506,8 @@ dict for {inst _} $window {
     }
 }
 
-# Paths into each operand register's data pin. Storage flops feed one bit of
-# each port, so they reach fewer operand registers than a word has bits;
-# the read address registers reach a whole word and are left out.
+# Paths into each operand register's data pin from the storage flops. The
+# read address registers and their copies are not on a read-port net.
 set pairs {}
 set reach {}
 foreach operand $operands {
@@ -525,7 +524,7 @@ set worst_pair {}
 set count 0
 set storage 0
 dict for {start ends} $reach {
-    if {[llength $ends] >= 16} continue
+    if {![regexp {g_slice\\?\[\d+\\?\]\.entry_q} [$start getName]]} continue
     incr storage
     foreach end $ends {
         set length [dict get $pairs [list $start $end]]

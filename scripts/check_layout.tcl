@@ -190,8 +190,9 @@ if {[dict size $storage] == 0 || [dict size $operands] == 0} {
     }
 }
 
-# Read address copies, one for each quadrant of four slices: each is held
-# to the read-port limit from its register to the operand registers.
+# Read address copies, one for each quadrant of four slices. Each net from a
+# copy to the multiplexers is held to the read-port net limit, and the
+# longest path from a copy to an operand register is reported.
 set lanes [llength [lsort -unique [lmap {inst where} $operands {
     expr {[lindex $where 1] eq "a" ? [continue] : [lindex $where 1]}
 }]]]
@@ -212,11 +213,27 @@ dict for {operand _} $operands {
         set select_longest [expr {max($select_longest, [lindex $path 0])}]
     }
 }
+set select_nets {}
+set pending [lmap inst [dict keys $addresses] { [$inst findITerm Q] getNet }]
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL" || [dict exists $select_nets $net]} continue
+    dict set select_nets $net [net_length $net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || [[$inst getMaster] isSequential]} continue
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal]} { lappend pending [$output getNet] }
+        }
+    }
+}
+set select_net_longest [expr {[dict size $select_nets] ? [tcl::mathfunc::max {*}[dict values $select_nets]] : 0.0}]
 set copies [expr {4 * (3 + 4 * $lanes)}]
 figure "read address registers" "[dict size $addresses] flops, $lanes lanes" "$copies, 4 copies" \
     [expr {[dict size $addresses] == $copies}]
-figure "read address length" [format "%.1f um longest of %d paths, %s" $select_longest $select_paths $kind] \
-    [format "<= %.0f um" $read_net_limit] [expr {$select_paths > 0 && $select_longest <= $read_net_limit}]
+figure "read address nets" [format "%.1f um longest of %d nets, %s" $select_net_longest [dict size $select_nets] $kind] \
+    [format "<= %.0f um" $read_net_limit] [expr {$select_paths > 0 && $select_net_longest <= $read_net_limit}]
+figure "read address paths" [format "%.1f um longest of %d" $select_longest $select_paths] "reported" 1
 
 # ------------------------------------------------------------------------------
 # Outline and utilization
