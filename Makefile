@@ -5,7 +5,7 @@
 SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
-NUM_CORES ?= 6
+NUM_CORES ?= 8
 WORK      ?= build/flow
 RTL       ?= rtl
 VARIANT   ?= base
@@ -31,13 +31,13 @@ SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc cons
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floorplan_size.tcl \
     flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/regions.tcl flow/pdn.tcl flow/check_grid.tcl flow/design_query.tcl
-GPLACE_INPUTS    = flow/config.mk flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl flow/scan_chains.tcl \
-    $(wildcard constraints/*.sdc)
-DPLACE_INPUTS    = flow/config.mk flow/check_placement.tcl flow/repair_placed.tcl
-CTS_INPUTS       = flow/config.mk flow/cts_macros.tcl flow/post_cts.tcl $(FLOW_SDC)
-GRT_INPUTS       = flow/config.mk flow/fastroute.tcl flow/global_route.tcl
+GPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl \
+    flow/scan_chains.tcl $(wildcard constraints/*.sdc)
+DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/repair_placed.tcl
+CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl $(FLOW_SDC)
+GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
-ECO_INPUTS       = flow/config.mk flow/eco_route.tcl $(FLOW_SDC)
+ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage

@@ -61,6 +61,11 @@ global_route -start_incremental
 # which can only understate the delay that a hold buffer adds.
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
+# The hold buffers' nets are routed before the estimates read them, which
+# otherwise stopped on a net with one pin more than its route (RSZ-0074).
+global_route -end_incremental
+global_route -start_incremental
+
 # Slew, load and setup on the global routes, which the incremental router
 # keeps up to date for every net that it changes. On the extracted
 # parasitics the new nets had none, so a buf_1 was left driving 0.21 pF
