@@ -327,7 +327,7 @@ at 40 ns, and both resets are held high. The chains of the 6ef0993 layout
 ======  ============  =================  ==================  ============
 Chain   Clock         Input              Output              Flops
 ======  ============  =================  ==================  ============
-0 to 6  ``clk``       ``scan_in[0..6]``  ``scan_out[0..6]``  1,154 each
+0 to 6  ``clk``       ``scan_in[0..6]``  ``scan_out[0..6]``  1,160 or 1,161
 7       ``ring_clk``  ``scan_in[7]``     ``scan_out[7]``     84
 ======  ============  =================  ==================  ============
 

@@ -465,9 +465,12 @@ utilization                      53.1%, 54% after the tie cells are added
 ===============================  ============================================
 
 The RTL was frozen at commit 637fdb1, so this outline, 2105.36 x
-1315.85 um, is the block's outline. A later RTL change needs a reason from
-a report, a review finding or a failing test, and the outline is derived
-again only if such a change moves the cell area.
+1315.85 um, is the block's outline. The flow keeps it (``CAF_DIE_SIZE``)
+and reports the die that the netlist alone would give. After the window
+file's address copies (section 5.3) the netlist has 8,221 scan flops and
+942,753 um2 of cells, which alone would give 2107.68 x 1317.30 um, and the
+frozen outline holds it at 53.3%. A later RTL change needs a reason from
+a report, a review finding or a failing test, and the outline stays.
 
 9.2 Macro placement
 -------------------
@@ -545,20 +548,22 @@ registers. Each SRAM capture flop is put in the first row outside the halo,
 under its pin, and the tie cells of the SRAMs' idle pins in the row behind.
 The rest of the design is then placed again around the fixed groups. The
 floorplan check reports each group's placed density and the length of the
-window read-port nets. Its figures for the global placement of commit
-6ef0993 are listed below.
+window read-port nets. Its figures for the global placement of the flow
+of commit d05f849 are listed below.
 
 =========================================  ===========  =====================
 Figure                                     Value        Limit
 =========================================  ===========  =====================
-utilization at floorplan                   54.1%        53% within 2 points
-utilization as placed                      56.3%        reported
-core average density                       47.0%        reference
-window file density                        69.9%        at most 80%
-density south of ``u_list``                58.3%        at most 80%
-density north of ``u_list``                47.7%        at most 80%
-density of the band west of ``u_list``     49.0%        average + 8 points
-longest window read-port path              345.5 um     at most 400 um
+utilization at floorplan                   54.2%        53% within 2 points
+utilization as placed                      56.9%        reported
+core average density                       47.7%        reference
+window file density                        70.2%        at most 80%
+density south of ``u_list``                54.6%        at most 80%
+density north of ``u_list``                44.3%        at most 80%
+density of the band west of ``u_list``     51.2%        average + 8 points
+nets across ``u_list``                     252          at most 280
+nets across a ring SRAM                    0            0
+longest window read-port path              290.5 um     at most 400 um
 =========================================  ===========  =====================
 
 The read-port length is the sum of the half-perimeter lengths of the nets
@@ -576,14 +581,17 @@ placement log gives each box's net length as global placement had it and
 packed, and the number of nets that cross each SRAM (pins on both sides of
 it within its span), with their half-perimeter and, on the routed layout,
 their routed length. On the 6ef0993 layout 469 nets crossed ``u_list``,
-with 357 mm of half-perimeter and 448 mm routed.
+with 357 mm of half-perimeter and 448 mm routed. The 252 that remain belong
+to the ring writer and the replay engine, which serve ``u_ring_b1`` north of
+``u_list`` as well as the SRAMs south of it, and carry ring data with a
+whole cycle. The limit of 280 holds them at that figure.
 
 9.4 Pin order
 -------------
 
 Pins are placed by ``flow/pins.tcl`` from the pin order file
 ``flow/caf.pins``, which is delivered with the hand-off. Each edge stretch
-keeps 20 um clear of the SRAM pin channels at its ends, and its pins are
+keeps 20 um clear of the SRAM edges at its ends, and its pins are
 spread evenly, north to south on the west and east edges and west to east
 on the north and south edges. West and east pins are on Metal3, north and
 south pins on Metal2. The order is listed below.
@@ -596,11 +604,11 @@ west   middle band,           ``smp_b_valid``, ``smp_b_i[9:0]``,
                               ``smp_a_valid``, ``smp_a_i[9:0]``,
                               ``smp_a_q[9:0]``
 east   above ``u_list``,      ``chn_b_valid``, ``chn_b_index[2:0]``,
-       800.28 to 1157.76      ``chn_b_i[11:0]``, ``chn_b_q[11:0]``,
+       1000.62 to 1157.76     ``chn_b_i[11:0]``, ``chn_b_q[11:0]``,
                               ``chn_a_valid``, ``chn_a_index[2:0]``,
                               ``chn_a_i[11:0]``, ``chn_a_q[11:0]``
 east   below ``u_list``,      ``det_ready``, ``det_valid``,
-       157.68 to 641.50       ``det_data[63:0]``, ``rpl_ready``,
+       157.68 to 841.84       ``det_data[63:0]``, ``rpl_ready``,
                               ``rpl_valid``, ``rpl_last``, ``rpl_path``,
                               ``rpl_data[47:0]``
 north  strip gap,             ``ring_rst_n``, ``ring_in_frame``,
@@ -644,7 +652,7 @@ workload (99.8 mW), fed at the TopMetal1 pin shapes.
 10. Clocking and clock tree
 ===========================
 
-``clk`` enters at the centre of the south edge and clocks 8,078 flops, the
+``clk`` enters at the centre of the south edge and clocks 8,123 flops, the
 five SRAMs and seven clock gates. The tree is built by the flow's clock
 tree synthesis with clusters of 8 sinks and buffers at most 100 um apart,
 because the kit's fanout limit of 8 binds clock nets too. The gated units
@@ -785,7 +793,7 @@ the ``clk`` flops are cut into seven bands and each chain walks its band,
 and the ``ring_clk`` flops form chain 7. The RTL drives ``scan_out`` low,
 and the stitching removes those ties. Each scan port then gets a buffer at
 its pin, because the flow buffers the ports before the chains exist. In the
-layout the seven ``clk`` chains hold 1,154 flops each and chain 7 holds 84.
+layout the seven ``clk`` chains hold 1,160 or 1,161 flops each and chain 7 holds 84.
 ``make scan-sim`` shifts a pattern through every chain of the final netlist
 with the kit's cell models, and ``make reset-sim`` checks in a four-state
 simulation that no control output is unknown after reset.

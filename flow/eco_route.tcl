@@ -66,17 +66,24 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 global_route -end_incremental
 global_route -start_incremental
 
-# Slew, load and setup on the global routes, which the incremental router
-# keeps up to date for every net that it changes. On the extracted
-# parasitics the new nets had none, so a buf_1 was left driving 0.21 pF
-# into an SRAM input. The wire values of these estimates are fitted to the
-# extraction, and the setup margin covers what they still read better.
-estimate_parasitics -global_routing
+# Slew, load and setup on the extraction as well. The placement estimates
+# are made first, so that every net that the repair changes is estimated
+# again with the fitted wire values: read alone, the extraction left new
+# nets with no parasitics, and a buf_1 drove 0.21 pF into an SRAM input.
+# The global-route estimates stopped on a four-pin net inside one routing
+# cell (RSZ-0074).
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_before_$corner.spef
+}
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 
-# Buffer removal crashes on the extracted nets (in stitchTrees), so it is
-# left out of the setup moves.
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal -verbose
+# Setup is repaired by sizing and pin swaps only. With buffering allowed
+# the repair strung 35 buf_1 on one CFAR multiplier path, which it read as
+# met and which extracted at -2.267 ns. Buffer removal crashes on the
+# extracted nets (in stitchTrees).
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffering \
+    -skip_buffer_removal -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
 
 set changed 0
