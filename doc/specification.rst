@@ -755,21 +755,21 @@ limits at placement, after the tree and at global routing, so that the
 growth of long nets when routed stays within the limit. Clock pins are
 held to sign-off's 150 ps at typical.
 
-The whole sign-off run on the routed layout of commit 6ef0993 (extracted
-parasitics, 5% OCV, propagated clocks) gives the figures below. The open
-items are listed in ``signoff/pending``.
+The whole sign-off run on the routed layout of the flow of commit 9c48141
+(extracted parasitics, 5% OCV, propagated clocks) gives the figures below.
+The open items are listed in ``signoff/pending``.
 
 =====================================  ======================================
 Path                                   Slack
 =====================================  ======================================
-worst setup path in ``func``, slow     -1.635 ns, ``u_search/met_base`` to
-                                       ``u_cfar/stage_mask`` round the west
-                                       end of ``u_list``
-``shift`` mode, slow, including the    +0.925 ns
+worst setup path in ``func``, slow     -0.394 ns, ``u_cfar/sum`` to
+                                       ``u_cfar/product_high``, the CFAR
+                                       threshold multiplier
+``det_ready`` to the list count        -0.277 ns
+``shift`` mode, slow, including the    +1.919 ns
 crossings under their 7.5 ns bound
-worst hold path, fast                  -0.012 ns, ring write data into
-                                       ``u_ring_b1``
-port registers' clock arrival          0.120 ns from the mean, against
+worst hold path, fast                  +0.038 ns
+port registers' clock arrival          0.764 ns from the mean, against
                                        0.5 ns
 =====================================  ======================================
 

@@ -12,3 +12,8 @@ grt-b,2026-12-24,uncommitted,3,global route,55438,,,,136,,,"set_max_transition 0
 eco-a2,2026-12-24,6ef0993,3,routed + ECO 2,55438,-0.881,-3.17,-0.027,0,0,1115854,"ECO on global-route parasitics, database written before extraction"
 signoff-full4,2026-12-24,6ef0993,3,sign-off,55438,-1.635,-21.99,-0.012,0,0,1115854,"DRC routing clean; open slack clocks electrical"
 signoff-run-c,2026-12-24,uncommitted,3,sign-off,55438,-1.349,-9.16,-0.048,0,0,1134100,"capture search 5 levels, fanout split, lead 0.1; SRAM clocks late and 1 antenna net; not in the flow"
+place-r15,2026-12-24,d05f849,3,detailed placement,55510,0.067,0,,,,,"floorplan of R15, fitted RC, sign-off SDC; nets across u_list 252"
+grt-r15,2026-12-24,d05f849,3,global route,55510,-0.242,-0.484,,0,,,"fitted RC, sign-off SDC; flow repair to -0.095 with 0.3 margin"
+route-r15,2026-12-24,d05f849,3,routed (extracted),55510,-0.528,-2.733,-0.007,0,0,,"before the post-route stage, sign-off capacitance scale"
+eco-r15-a,2026-12-24,d05f849,3,routed + ECO,55510,-2.267,-10.852,0.017,0,0,,"setup repair with buffering strung 35 buf_1 on a CFAR path; not kept"
+signoff-r15,2026-12-24,9c48141,3,sign-off,55510,-0.394,-1.203,0.038,0,0,1168352,"setup by sizing only; open setup, port skew, 23 slew pins"

@@ -122,3 +122,70 @@ the CFAR threshold multiplier (``u_cfar/sum[2]`` to
 ``u_cfar/product_high[9]``), which the repair read as met and which
 extracted at -2.267 ns after routing. The setup repair of the post-route
 stage now sizes and swaps pins only.
+
+After the second routing the post-route stage's own extraction read
+-0.394 ns of setup (TNS -1.435 ns) and +0.038 ns of hold. Detailed routing
+and each repair left no DRC marker and no antenna violation.
+
+5. Sign-off
+===========
+
+The whole ``signoff run signoff/caf.toml`` on this layout (flow of commit
+9c48141) is recorded in ``runs/signoff.csv``. A ``--release`` run on the
+same layout is in runs/release.rst. The figures below compare it with the
+6ef0993 layout.
+
+===============================  ===================  ===================
+Figure                           6ef0993              9c48141
+===============================  ===================  ===================
+setup, ``func``, slow            -1.635 ns, 88 endp.  -0.394 ns, 8 endp.
+setup, ``shift``, slow           +0.925 ns            +1.919 ns
+hold, fast                       -0.012 ns            +0.038 ns
+port registers' arrival          0.120 ns             0.764 ns
+clock-pin slew, typical          652 ps               76 ps
+data slew over the limit         77 pins (2.507 ns)   23 pins (0.75 ns)
+capacitance over the limit       101 pins             0
+fanout over 8                    1                    0
+register arrival spread, slow    0.746 ns             1.004 ns
+SRAM clock lead, slow            0.22 to 0.30 ns      0.163 to 0.390 ns
+SRAM clock lead, fast            0.09 to 0.12 ns      0.049 to 0.187 ns
+window read-port nets, routed    274.7 um             232.9 um
+cell area                        1,115,854 um2        1,168,352 um2
+IR drop                          0.15%                0.11%
+workload power                   99.8 mW             99.1 mW
+DRC, LVS, antenna                clean                clean
+===============================  ===================  ===================
+
+The remaining setup misses are two paths inside units, no longer wires
+round ``u_list``::
+
+    -0.394 ns  u_cfar/sum[2] -> u_cfar/product_high[27]   threshold multiplier
+    -0.277 ns  det_ready -> u_list_ctrl/list_count[6]       count update
+
+The CFAR multiplies the scale by the reference sum in one cycle, and its
+worst path has 23 stages. Yosys (``opt -full``) shares one adder for the
+list count's +1 and -1 and puts ``det_ready`` in front of it, which a small
+test of the same always block reproduces. Both need an RTL change: a
+pipeline stage in the threshold product, and separate increment and
+decrement results selected after the adders.
+
+The port registers of the channelized outputs, in the strip north of
+``u_list``, are clocked 0.76 ns after the register mean, and the register
+arrivals spread by 1.004 ns. The tree was built by the stock builder with
+the SRAM taps and the fanout split, and not to the 0.5 ns budget. The 23
+slew misses sit on hold buffers and ring writer nets that the post-route
+stage repaired on the extraction before the second routing, which then
+lengthened them.
+
+6. What was not done
+====================
+
+* The clock tree was not built to the 0.5 ns spread budget (no own trunk or
+  balancing of the gated branches), so port skew regressed.
+* The post-route stage has no second slew repair after its routing.
+* The SRAM clocks are not tapped again after routing (review R20); the
+  final check passed without it.
+* The two RTL fixes above were not made; the RTL stays as frozen except for
+  the read address copies.
+* The global-route estimate's crash (RSZ-0074) on a four-pin net inside one
+  routing cell was worked round, not reported upstream.

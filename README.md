@@ -12,85 +12,95 @@ north edge, in its own clock domain, configures the block.
 ![Routed layout of caf](runs/pictures/layout_small.jpg)
 
 The routed layout (2,105 x 1,316 um): the four sample rings in the corners,
-the detection list in the middle band at the east end, the power grid's
-vertical TopMetal1 straps, west sample pins and east stream pins.
+the detection list in the middle band at the east end with its pins facing
+south, the power grid's vertical TopMetal1 straps, west sample pins and east
+stream pins.
 
 ## Targets and results
 
 The table gives each target of the specification against the result.
 Sign-off figures come from the whole `signoff run signoff/caf.toml` on the
-layout that `make layout` builds with the flow of commit 6ef0993, recorded
-in `runs/signoff.csv` (runs/second_layout.rst). Bench figures come from the
+layout that `make layout` builds with the flow of commit 9c48141, recorded
+in `runs/signoff.csv` (runs/third_layout.rst). Bench figures come from the
 bench group of the same run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | -1.635 ns, 88 endpoints | sign-off `slack` |
-| `shift` mode at 40 ns | slack >= 0 | +0.925 ns | sign-off `slack` |
-| Hold, typical and fast corners | slack >= 0 | -0.012 ns at fast, 12 endpoints | sign-off `slack` |
-| Removal in `shift` | slack >= 0 | met | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.120 ns | sign-off `clocks` |
-| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.22 to 0.30 ns at slow, 0.09 to 0.12 ns at fast | `scripts/check_clocks.tcl` |
-| Clock-pin slew at typical | <= 150 ps | 652 ps on one flop | sign-off `clocks` |
-| Slew, capacitance, fanout | Liberty limits, fanout 8 | 77 pins over slew, 101 over capacitance, 1 over fanout | sign-off `electrical` |
+| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | **-0.394 ns**, 8 endpoints | sign-off `slack` |
+| `shift` mode at 40 ns | slack >= 0 | +1.919 ns | sign-off `slack` |
+| Hold, every corner and mode | slack >= 0 | +0.038 ns (fast) | sign-off `slack` |
+| Port registers' clock arrival | within 0.5 ns of the mean | **0.764 ns** | sign-off `clocks` |
+| Register clock arrival spread | <= 0.5 ns at slow | **1.004 ns** | `scripts/check_clocks.tcl` |
+| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.163 to 0.390 ns at slow, 0.049 to 0.187 ns at fast | `scripts/check_clocks.tcl` |
+| Clock-pin slew at typical | <= 150 ps | 76 ps | sign-off `clocks` |
+| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | **23 pins over 0.75 ns at slow**; capacitance and fanout met | sign-off `electrical` |
 | Channelizer latency | <= 42 cycles, every frame the same | 27 cycles on every frame | bench `chan`, `chan_coef` |
 | Dwell at the largest promised D | <= 40,000 cycles | 39,847 at D = 128 (LANES = 3) | bench `workload` |
-| Window read-port nets | <= 400 um routed | 275 um | `scripts/check_layout.tcl` |
-| Outline | 1.6:1, long side east-west | 2,105.36 x 1,315.85 um, 1.6000 | `scripts/check_layout.tcl` |
-| Starting utilization | 53% | 53.1% sized, 59.8% routed | flow, sign-off `placement` |
+| Window read-port nets | <= 400 um routed | 232.9 um | `scripts/check_layout.tcl` |
+| Window read address nets | <= 400 um routed | **426.4 um** | `scripts/check_layout.tcl` |
+| Outline | 1.6:1, long side east-west, frozen | 2,105.36 x 1,315.85 um, 1.6000 | `scripts/check_layout.tcl`, sign-off `goals` |
+| Starting utilization | 53% | 53.3% sized, 61.8% routed | flow, sign-off `placement` |
 | Edges and pin order | west samples, east streams, north ring | 257 of 257 pins in place | `scripts/check_layout.tcl` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | met | sign-off `routing` |
-| Static IR drop | <= 3% per rail | 0.15% (fed at the TopMetal1 pins) | sign-off `ir` |
-| Cells | ceiling 64,000 (estimate 32,000) | 55,438 logic cells | sign-off `size` |
+| Static IR drop | <= 3% per rail | 0.11% (fed at the TopMetal1 pins) | sign-off `ir` |
+| Cells | ceiling 64,000 (estimate 32,000) | 55,510 logic cells | sign-off `size` |
 | Macro area | >= 465,000 um2 | 465,903 um2 | sign-off `goals` |
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Coverage | >= 90% of lines and branches | 99.5% and 99.2% | sign-off `coverage` |
-| Mutants | 85% of 30, 70% of 20 in control | 90% and 90% | sign-off `mutants` |
-| Power on the workload | reported | 99.8 mW | sign-off `power` |
+| Coverage | >= 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
+| Mutants | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off `mutants` |
+| Power on the workload | reported | 99.1 mW | sign-off `power` |
 
-The SRAMs have slow, typical and fast Liberty views from the kit, so no
-figure above rests on a typical-only model.
+Misses are in bold. The SRAMs have slow, typical and fast Liberty views from
+the kit, so no figure above rests on a typical-only model.
 
 ## Status
 
 The block is **not signed off**. The whole sign-off run on the layout of
-commit 6ef0993 ends SIGNOFF OPEN: every failing item stands in
-`signoff/pending` with its figure and cause.
+the flow of commit 9c48141 ends SIGNOFF OPEN: every failing item stands in
+`signoff/pending` with its figure and cause. A `--release` run on the same
+layout fails on those items, as it must (runs/release.rst).
 
 Closed:
 
 - Specification, interface and integration documents, the plan review
-  table (R1 to R14), and a bit-exact reference model with its vectors.
-- RTL of every unit at full size, `LANES` = 3 (the count nearest the
-  estimate; runs/synthesis_lanes.rst). **RTL freeze at commit 637fdb1**;
-  the outline derived from it is in the specification, section 9.1.
-- The self-checking testbench (12 runs), passing on the RTL and, in
-  sign-off's `gatesim`, on the synthesized and final netlists; coverage and
-  mutants in CI.
-- Constraints by mode, the flow on the designed floorplan, and CI holding
+  table (R1 to R25), and a bit-exact reference model with its vectors.
+- RTL of every unit at full size, `LANES` = 3 (runs/synthesis_lanes.rst).
+  RTL freeze at commit 637fdb1; one change since, the window file's read
+  address copies (review R16, commit 52b45ca). The frozen outline is kept.
+- The self-checking testbench (12 runs and 2 extra runs), passing on the RTL
+  and, in sign-off's `gatesim`, on the synthesized and final netlists, with
+  the requirements' reset tests; coverage and mutants in CI.
+- Constraints by mode with a 0.75 ns data slew limit, the flow on the
+  floorplan of review R15 (nets across `u_list` from 469 to 252), wire
+  parasitics fitted to the extraction (runs/estimates.rst), and CI holding
   the placed design to the floorplan and scan targets.
-- Scan chains stitched by location (seven on `clk`, one on `ring_clk`), with
-  buffered scan ports, a shift simulation through every chain and a
-  four-state reset simulation.
-- SRAM clock pins taken off the tree builder's macro tree and hung on the
-  register tree, leading the registers as the plan's budget allows.
-- A routed, GDS-streamed layout with a whole sign-off run: DRC, LVS,
-  antenna, routing, grid, IR, power, equivalence, crossings, gatesim, the
-  `shift` mode's setup, removal and port skew pass.
+- Scan chains stitched by location (seven on `clk`, one on `ring_clk`), a
+  shift simulation through every chain and a four-state reset simulation.
+- SRAM clock pins on the register tree, leading the registers within the
+  budget at both corners.
+- A routed layout with DRC, LVS, antenna, routing, grid, IR, power,
+  equivalence, crossings, gatesim, hold at every corner, `shift` setup and
+  the clock-pin slew passing.
 - Hand-off views: `make views` writes GDS, LEF, netlist, SPEF, the slow and
-  fast Liberty models (one corner per session), the SDC files and the pin
-  order into `build/handoff`.
+  fast Liberty models (one corner a session, no driving cell), stand-alone
+  SDC files by mode (`constraints/handoff`, generated from the layout) and
+  the pin order into `build/handoff`, and checks them (24 of 24 pass on the
+  9c48141 layout; `make views-check-fail` shows the check rejecting each
+  spoiled view).
 
 Open:
 
-- Setup in `func` (-1.635 ns) on nets between the boxes north and south of
-  `u_list`, which route round its west end; slew and capacitance limits on
-  the same kind of net; hold at the typical and fast corners (-0.012 ns) on
-  ring write data; one capture flop's clock slew (652 ps); the `ring_clk`
-  root buffer's fanout of 16. A further run (runs/second_layout.rst,
-  section 5) cured the clock slew, capacitance and fanout misses and took
-  setup to -1.349 ns, but left two SRAM clocks 0.24 ns late and one
-  antenna net, so it is not in the flow.
+- Setup in `func` (-0.394 ns, 8 endpoints): the CFAR threshold multiplier
+  in one cycle, and `det_ready` to the list count, where synthesis shares
+  one adder for the count's +1 and -1 behind the input. Both need an RTL
+  change and a new layout.
+- Port register clock arrival (0.764 ns) and the register arrival spread
+  (1.004 ns): the clock tree was not built to the 0.5 ns budget, and the
+  channelized output registers north of `u_list` sit on a late branch.
+- 23 pins over the 0.75 ns data slew limit at slow, left by the post-route
+  stage's hold buffers and rerouted ring writer nets.
+- One read address net of 426.4 um, its scan branch included.
+- The 32-bit sample counter's wrap has no bench run (runs/verification.rst).
 
 ## Tools
 
