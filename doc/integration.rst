@@ -15,13 +15,13 @@ west edge, and the recorder and host interface, which lie east of it across
 a routing channel. The register ring enters and leaves on the north edge,
 and the core clock, the core reset and the test ports on the south edge.
 The outline is a rectangle at 1.6:1 with the long side east-west. On the
-layout of commit 6ef0993 it is 2105.36 x 1315.85 um. The outline is fixed
+layout of commit 9c48141 it is 2105.36 x 1315.85 um. The outline is fixed
 at RTL freeze and until then moves with the netlist (specification section
 9.1).
 
 Every figure below names the layout it was read from. Figures of the
-6ef0993 layout come from its views (``make handoff``) and from its whole
-sign-off run (runs/second_layout.rst, section 4).
+9c48141 layout come from its views (``make handoff``) and from its
+sign-off run with ``--release`` (runs/release.rst).
 
 2. Views
 ========
@@ -88,23 +88,23 @@ to 7.5 ns without a hold check.
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which is the insertion delay of the block's tree. The
 SRAM clock pins are not counted. The hand-off SDC holds the values measured
-on the 6ef0993 layout with ``6_final.spef``, and the sign-off run measured
+on the 9c48141 layout with ``6_final.spef``, and the sign-off run measured
 them on its own extraction at each corner. Both are given below in ns.
 
 ============  ================  ================  ================  ================
 Clock         hand-off, slow    hand-off, fast    sign-off, slow    sign-off, fast
 ============  ================  ================  ================  ================
-``clk``       2.175             0.996             2.234             0.970
-``ring_clk``  0.461             0.205             0.471             0.200
+``clk``       2.017             0.925             2.068             0.902
+``ring_clk``  0.472             0.207             0.481             0.204
 ============  ================  ================  ================  ================
 
 The models time every arc from the block's clock pins, so the block's tree
 is inside their setup, hold and clock-to-output values, and a chip STA with
 the models needs no latency of its own on the block pins. The models give
 the spread of the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk`` (1.606 to 2.455 ns slow, 0.764 to
-1.338 ns fast) and on ``ring_clk`` (0.323 to 0.357 ns slow, 0.140 to
-0.179 ns fast).
+``max_clock_tree_path`` on ``clk`` (1.374 to 2.525 ns slow, 0.653 to
+1.356 ns fast) and on ``ring_clk`` (0.353 to 0.377 ns slow, 0.164 to
+0.175 ns fast).
 
 The chip's tree must reach ``clk`` at the block pin earlier, by the mean
 arrival above, than it reaches the chip registers that exchange data with
@@ -146,7 +146,7 @@ clock arrival of section 3.1. The minimum external delay of every port is
 0. In the hand-off SDC each delay is written as the budget plus the mean
 arrival (inputs) or minus it (outputs), and the corner is chosen by the Tcl
 variable ``caf_corner`` (``slow`` or ``fast``), which must be set before the
-file is read. The SDC sources no file and sets no driving cell. Outputs on
+file is read. The SDC sources no file and sets no driving cell. Ports on
 the east edge are loaded with 20 fF and every other port with 10 fF.
 
 =================================  ==========  ===============  ===============
@@ -174,22 +174,22 @@ the pin, clock latency ignored) and have no hold check. In the ``shift``
 mode they are timed as ports with the 40% budget.
 
 The models leave the margins below against the ``func`` budgets on the
-6ef0993 layout, as ``make views-check`` reads them (ns).
+9c48141 layout, as ``make views-check`` reads them (ns).
 
 ==============================  =========  =========  =========  =========
 Ports                           setup,     hold,      setup,     hold,
                                 slow       slow       fast       fast
 ==============================  =========  =========  =========  =========
-west inputs (``smp_*``)         +2.354     +0.785     +3.269     +0.268
-east outputs                    +2.626     +0.110     +3.118     +0.009
-east inputs (ready)             -0.110     +1.274     +2.039     +0.485
+west inputs (``smp_*``)         +2.343     +0.694     +3.261     +0.241
+east outputs                    +2.506     +0.069     +2.894     +0.016
+east inputs (ready)             +0.044     +0.980     +2.103     +0.364
 ==============================  =========  =========  =========  =========
 
 The output setup margins are optimistic by the output nets' own wire
 (section 12), and the models carry no derate. The sign-off run, with both,
-found +1.938 ns of output setup at the slow corner (``det_data[1]``). The
-setup miss of ``det_ready`` at the slow corner is among the open misses of
-section 13.
+found +1.934 ns of output setup at the slow corner (``chn_b_i[11]``). The
+slow model leaves ``det_ready`` only +0.044 ns of setup, and the sign-off
+run finds it short (section 13).
 
 6. Pins and neighbours
 ======================
@@ -198,7 +198,7 @@ Pins on the west and east edges are 1.2 x 0.2 um on Metal3, pins on the
 north and south edges 0.2 x 1.2 um on Metal2, each touching its edge. The
 order below is that of ``caf.pins`` (specification section 9.4), north to
 south on the west and east edges and west to east on the north and south
-edges, with the centres of the first and last pin on the 6ef0993 layout.
+edges, with the centres of the first and last pin on the 9c48141 layout.
 
 ======  ============  =====  ===========================================  ==================
 Edge    Stretch       Pins   Order                                        First to last (um)
@@ -207,12 +207,12 @@ west    middle        43     ``smp_b_valid``, ``smp_b_i[9:0]``,           y 1146
                              ``smp_b_q[9:0]``, ``smp_sync``,              169.26
                              ``smp_a_valid``, ``smp_a_i[9:0]``,
                              ``smp_a_q[9:0]``
-east    above         56     ``chn_b_valid``, ``chn_b_index[2:0]``,       y 1154.58 to
-        ``u_list``           ``chn_b_i[11:0]``, ``chn_b_q[11:0]``,        803.46
+east    above         56     ``chn_b_valid``, ``chn_b_index[2:0]``,       y 1156.26 to
+        ``u_list``           ``chn_b_i[11:0]``, ``chn_b_q[11:0]``,        1002.12
                              ``chn_a_valid``, ``chn_a_index[2:0]``,
                              ``chn_a_i[11:0]``, ``chn_a_q[11:0]``
-east    below         118    ``det_ready``, ``det_valid``,                y 639.24 to
-        ``u_list``           ``det_data[63:0]``, ``rpl_ready``,           159.60
+east    below         118    ``det_ready``, ``det_valid``,                y 838.74 to
+        ``u_list``           ``det_data[63:0]``, ``rpl_ready``,           160.44
                              ``rpl_valid``, ``rpl_last``, ``rpl_path``,
                              ``rpl_data[47:0]``
 north   SRAM gap      20     ``ring_rst_n``, ``ring_in_frame``,           x 833.76 to
@@ -246,7 +246,7 @@ ports use valid and ready (interface sections 6 and 7).
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. The
 SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them inside.
-The supply pins are on TopMetal1 only, as listed below for the 6ef0993
+The supply pins are on TopMetal1 only, as listed below for the 9c48141
 layout (LEF and ``flow/pdn.tcl``).
 
 =========  ==============================  ========================================
@@ -267,15 +267,15 @@ straps by vias.
 
 The block is allowed a static drop of 3% on each rail from its TopMetal1
 pins down to the cells, and the drop of the chip's grid down to those pins
-adds to it. The whole sign-off run of the 6ef0993 layout measured the drop
+adds to it. The sign-off run of the 9c48141 layout measured the drop
 below on the workload, with ideal supplies on the pin shapes (29 for VDD,
 30 for VSS).
 
 =======  ==================  ===================
 Rail     Drop                Share of the 3%
 =======  ==================  ===================
-VDD      0.151% (1.81 mV)    5.0%
-VSS      0.117% (1.40 mV)    3.9%
+VDD      0.113% (1.35 mV)    3.8%
+VSS      0.107% (1.28 mV)    3.6%
 =======  ==================  ===================
 
 8. Power
@@ -288,12 +288,12 @@ corner (1.20 V, 25 C).
 =======================  ==========
 Part                     Power (mW)
 =======================  ==========
-total                    99.81
-internal                 70.40
-switching                29.39
-leakage                  0.016
-of which clock network   36.09
-of which SRAMs           4.83
+total                    99.13
+internal                 71.73
+switching                27.39
+leakage                  0.017
+of which clock network   36.44
+of which SRAMs           4.82
 =======================  ==========
 
 9. Obstructions and TopMetal2
@@ -321,7 +321,7 @@ Port               Functional use
 =================  =========================================================
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run
-at 40 ns, and both resets are held high. The chains of the 6ef0993 layout
+at 40 ns, and both resets are held high. The chains of the 9c48141 layout
 (``scan_chains.tsv`` of the flow) are listed below.
 
 ======  ============  =================  ==================  ============
@@ -335,7 +335,7 @@ The SRAMs are not in the chains. Their BIST ports (``A_BIST_EN``,
 ``A_BIST_CLK``, ``A_BIST_REN``, ``A_BIST_WEN``, ``A_BIST_MEN``,
 ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``) are tied low by tie cells
 inside the block and ``A_DLY`` is tied high, in all five SRAMs of the
-6ef0993 netlist. None of them is brought out, so the SRAMs cannot be tested
+9c48141 netlist. None of them is brought out, so the SRAMs cannot be tested
 by their BIST from the chip.
 
 11. Register ring
@@ -364,20 +364,20 @@ repeat an access answered ``busy`` or ``core in reset`` (interface sections
 The views do not contain the following.
 
 * On-chip variation. ``write_timing_model`` leaves out the SDC's 5% derates
-  (on the 6ef0993 layout a model written without them was identical), so
+  (on the 9c48141 layout a model written without them was identical), so
   the chip must derate the block's arcs as it derates its own cells.
 * A model of the ``shift`` mode. Both models are of the ``func`` mode, in
   which ``scan_en`` and ``test_mode`` are held at 0 and the resets have
   setup arcs only.
 * Part of the output nets' own wire, it appears. At 20 fF the slow model
-  gives ``det_data[1]`` 3.07 ns of clock-to-output, where OpenSTA on the
-  routed block without derates gives 3.31 ns. The model's table reaches
-  3.31 ns only at 72 fF, the 20 fF load plus the 52 fF of the net's wire
+  gives ``det_data[1]`` 2.61 ns of clock-to-output, where OpenSTA on the
+  routed block without derates gives 2.68 ns. The model's table reaches
+  2.68 ns only at 35 fF, the 20 fF load plus the 15 fF of the net's wire
   inside the block.
 * A typical corner model, and power data in the models.
 * The antenna diodes, fill and tap cells in the netlist. They are in the
-  GDS, and the SPEF still names the 215 antenna diodes, so a read of
-  ``caf.v`` with ``caf.spef`` warns on them (1,297 warnings on the 6ef0993
+  GDS, and the SPEF still names the 134 antenna diodes, so a read of
+  ``caf.v`` with ``caf.spef`` warns on them (736 warnings on the 9c48141
   layout, and no other).
 * Corner parasitics. ``caf.spef`` is the flow's single extraction, which
   the models and the SDC's arrivals were measured on. The sign-off run uses
@@ -386,23 +386,36 @@ The views do not contain the following.
 13. Open items
 ==============
 
-The block is not signed off. The whole sign-off run of the 6ef0993 layout
-(runs/second_layout.rst, section 4) lists these misses, which stand in
-``signoff/pending``, and the views carry them:
+The block is not signed off. The sign-off run of the 9c48141 layout
+(runs/release.rst) and the project's clock and layout checks on it find
+these misses, which stand in ``signoff/pending``, and the views carry
+them:
 
-* Setup at the slow corner in ``func``: -1.635 ns, on nets between the
-  units north and south of ``u_list``. ``det_ready`` misses its setup there
-  too (-0.485 ns in the sign-off run, -0.110 ns in the slow model).
-* Hold: -0.012 ns at the fast corner on ring write data into the SRAMs.
-* Slew and capacitance limits on long nets, one capture flop's clock slew
-  of 652 ps, and the ``ring_clk`` root buffer's fanout of 16.
+* Setup at the slow corner in ``func`` fails by 0.394 ns on 8 endpoints.
+  The worst path is the CFAR threshold multiplier (``u_cfar/sum[2]`` to
+  ``u_cfar/product_high[27]``). ``det_ready`` misses its setup to the list
+  count there too (-0.286 ns in the sign-off run, +0.044 ns in the slow
+  model).
+* The port registers of ``clk`` are clocked up to 0.762 ns from the
+  register mean at the slow corner and 0.575 ns at the typical corner,
+  against 0.5 ns. The latest are the channelized output registers in the
+  strip north of ``u_list`` (``u_fft/chn_b_index[1]`` at 2.830 ns against a
+  mean of 2.068 ns). The models time them from the clock pin, so the
+  margins of section 5 include their late clock. ``scripts/check_clocks.tcl``
+  finds the register arrivals of ``clk`` spread by 1.004 ns at the slow
+  corner, against a budget of 0.5 ns.
+* The 0.75 ns data slew limit is exceeded on 23 pins at the slow corner
+  (worst 1.17 ns), 7 at the typical corner and 1 at the fast corner, on
+  hold buffers and ring writer nets.
+* ``scripts/check_layout.tcl`` finds one routed net of the window file's
+  read address copies 426.4 um long, against a limit of 400 um.
 
 Output hold at the east edge has almost no margin at the fast corner:
-+0.009 ns in the fast model, at ``rpl_data``. The project's constraints
++0.016 ns in the fast model, at ``rpl_data[8]``. The project's constraints
 count each budget from one reference register's arrival, early for the
 minimum delays and late for the maximum, about 5% of the arrival either
 side of the mean. That gives the sign-off run 0.05 ns more output hold
 margin at the fast corner than a count from the mean, and it found
-+0.108 ns on the same ports with its own extraction. The chip must not
++0.102 ns on the same ports with its own extraction. The chip must not
 clock its capture registers of ``rpl_data`` and ``det_data`` later than
 the block's mean arrival.

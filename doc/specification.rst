@@ -765,11 +765,11 @@ Path                                   Slack
 worst setup path in ``func``, slow     -0.394 ns, ``u_cfar/sum`` to
                                        ``u_cfar/product_high``, the CFAR
                                        threshold multiplier
-``det_ready`` to the list count        -0.277 ns
+``det_ready`` to the list count        -0.286 ns
 ``shift`` mode, slow, including the    +1.919 ns
 crossings under their 7.5 ns bound
 worst hold path, fast                  +0.038 ns
-port registers' clock arrival          0.764 ns from the mean, against
+port registers' clock arrival          0.762 ns from the mean, against
                                        0.5 ns
 =====================================  ======================================
 

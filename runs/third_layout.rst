@@ -141,7 +141,7 @@ Figure                           6ef0993              9c48141
 setup, ``func``, slow            -1.635 ns, 88 endp.  -0.394 ns, 8 endp.
 setup, ``shift``, slow           +0.925 ns            +1.919 ns
 hold, fast                       -0.012 ns            +0.038 ns
-port registers' arrival          0.120 ns             0.764 ns
+port registers' arrival          0.120 ns             0.762 ns
 clock-pin slew, typical          652 ps               76 ps
 data slew over the limit         77 pins (2.507 ns)   23 pins (0.75 ns)
 capacitance over the limit       101 pins             0
@@ -160,10 +160,9 @@ The remaining setup misses are two paths inside units, no longer wires
 round ``u_list``::
 
     -0.394 ns  u_cfar/sum[2] -> u_cfar/product_high[27]   threshold multiplier
-    -0.277 ns  det_ready -> u_list_ctrl/list_count[6]       count update
+    -0.286 ns  det_ready -> u_list_ctrl/list_count[6]       count update
 
-The CFAR multiplies the scale by the reference sum in one cycle, and its
-worst path has 23 stages. Yosys (``opt -full``) shares one adder for the
+The CFAR multiplies the scale by the reference sum in one cycle. Yosys (``opt -full``) shares one adder for the
 list count's +1 and -1 and puts ``det_ready`` in front of it, which a small
 test of the same always block reproduces. Both need an RTL change: a
 pipeline stage in the threshold product, and separate increment and

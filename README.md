@@ -29,7 +29,7 @@ bench group of the same run.
 | Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | **-0.394 ns**, 8 endpoints | sign-off `slack` |
 | `shift` mode at 40 ns | slack >= 0 | +1.919 ns | sign-off `slack` |
 | Hold, every corner and mode | slack >= 0 | +0.038 ns (fast) | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | **0.764 ns** | sign-off `clocks` |
+| Port registers' clock arrival | within 0.5 ns of the mean | **0.762 ns** at slow in `func` | sign-off `clocks` |
 | Register clock arrival spread | <= 0.5 ns at slow | **1.004 ns** | `scripts/check_clocks.tcl` |
 | SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.163 to 0.390 ns at slow, 0.049 to 0.187 ns at fast | `scripts/check_clocks.tcl` |
 | Clock-pin slew at typical | <= 150 ps | 76 ps | sign-off `clocks` |
@@ -94,7 +94,7 @@ Open:
   in one cycle, and `det_ready` to the list count, where synthesis shares
   one adder for the count's +1 and -1 behind the input. Both need an RTL
   change and a new layout.
-- Port register clock arrival (0.764 ns) and the register arrival spread
+- Port register clock arrival (0.762 ns at slow) and the register arrival spread
   (1.004 ns): the clock tree was not built to the 0.5 ns budget, and the
   channelized output registers north of `u_list` sit on a late branch.
 - 23 pins over the 0.75 ns data slew limit at slow, left by the post-route
