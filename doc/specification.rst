@@ -382,6 +382,11 @@ bits. Records are written in channel order and, within a channel, in lag
 order. The CFAR buffers one channel's 64 metrics and tests them while the
 lanes work on the next channel.
 
+A tested cell reaches the list four cycles later: the reference sum, two
+stages for the product ``SCALE * sum`` (four products of 2 scale bits, then
+two of 4 bits) and the compare. The product was one stage until the
+9c48141 layout, where it missed setup by 0.394 ns at the slow corner.
+
 A record holds the dwell's timestamp, the channel, the lag and the metric
 in one 64-bit word (interface section 6). The list memory holds 256 records
 as a queue. A record that finds the queue full is dropped,
@@ -667,32 +672,54 @@ registers' mean arrival by up to 0.5 ns and must never lag it. The tree
 builder would put the SRAMs on a macro tree of their own, which clocked
 them up to 0.82 ns late on the first layout. The SRAM clock pins are
 therefore disconnected before the tree is built (``flow/cts_macros.tcl``)
-and joined afterwards to a net of the register tree whose driver leads the
-mean by 0.10 to 0.40 ns (``flow/post_cts.tcl``). The choice weighs 0.1 ns
-off the 0.25 ns target as much as 300 um of wire, and the hook reports the
-lead at each SRAM pin. Routing and the post-route repair moved the lead by
-up to 0.34 ns in either direction on earlier layouts, so the target lies in
-the middle of the allowed range. That drift is wider than the range, so
-the final check decides. ``scripts/check_clocks.tcl`` measures each SRAM's clock
-against the mean on the final layout and fails outside 0 to 0.5 ns of
-lead.
+and joined afterwards through a buffer of their own (``flow/post_cts.tcl``).
+The buffer stands at the driver of a net of the register tree whose driver,
+with the buffer's delay, leads the mean by the 0.25 ns target or as near
+to it as the nets allow, and it drives the wire to the SRAM pin. On the 9c48141 layout the pins hung directly on
+tree nets up to 733 um away, and that wire made the same net's registers
+up to 0.3 ns late. The choice weighs 0.1 ns off the 0.25 ns target as much
+as 300 um of wire, and the hook reports the lead at each SRAM pin. Routing
+and the post-route repair moved the lead by up to 0.34 ns in either
+direction on earlier layouts, so the target lies in the middle of the
+allowed range. That drift is wider than the range, so the final check
+decides. ``scripts/check_clocks.tcl`` measures each SRAM's clock against
+the mean on the final layout and fails outside 0 to 0.5 ns of lead.
 
 The arrivals at the registers of ``clk`` may spread by at most 0.5 ns at
 the slow corner (latest minus earliest register clock pin). The budget
 follows from the SRAM read path, which has about 1.5 ns (section 11). The
 SRAM clock is placed against the mean, so a capture flop clocked at the
 early end of the spread loses up to the whole spread on that path, which
-leaves at least 1.0 ns of the 1.5 ns even with no lead. The spread of 0.746 ns on the 6ef0993 layout came
-from a few late registers behind long branches. ``scripts/check_clocks.tcl``
+leaves at least 1.0 ns of the 1.5 ns even with no lead. ``scripts/check_clocks.tcl``
 measures it on the final layout at each corner and fails above 0.5 ns at
 the slow corner. ``ring_clk`` has 84 flops and no such path, so its
 spread is reported only.
 
-Two repairs follow in the same hook. A tree buffer that legalization put
-on the far side of an SRAM from its loads is moved to the near side,
-because its net would otherwise route round the SRAM's 784 um. A clock net
-that the tree builder left with more than 8 loads is split into groups of
-8 behind new buffers, so that every load gains the same stage.
+The spread was 0.746 ns on the 6ef0993 layout and 1.004 ns on the 9c48141
+layout. On the latter, 516 registers in the strip north of ``u_list``
+arrived 0.6 to 0.74 ns after the mean: the tree builder joined them to
+drivers south of ``u_list`` by straight nets, which route round one of its
+ends because signals have no vertical layer over an SRAM, and the
+placement estimate saw none of that detour. The hook
+(``flow/clock_balance.tcl``) therefore makes these repairs on the built
+tree, in this order.
+
+#. A tree buffer that legalization put on the far side of an SRAM from its
+   loads is moved to the near side.
+#. The loads of a clock net that lie across an SRAM from its driver move to
+   a new buffer 12 um beyond the nearer end of the SRAM, so that the
+   estimates see the way round as two nets.
+#. The SRAM clock pins join the tree as described above.
+#. A branch whose registers all arrive more than 0.08 ns after the mean, or
+   all before it, moves to another net of the same gate's tree whose driver
+   arrival makes up the difference, within 1000 um by a way that does not
+   cross an SRAM and with 300 um of wire weighed as 0.1 ns. An early branch
+   with no such net gets a buffer in front of it. Eight rounds at most,
+   each on new estimates.
+#. The SRAM taps are chosen again, because levelling moves the arrivals of
+   their nets, with each tap buffer's delay as measured.
+#. A clock net left with more than 8 loads is split into groups of 8
+   behind new buffers, so that every load gains the same stage.
 
 The port budgets count from the registers' mean arrival, which exists only
 once the tree is built, so the hook reads the constraints again before

@@ -56,6 +56,10 @@ module caf_cfar #(
   logic [19:0]          sum_metric;
   logic [23:0]          sum;
   logic [7:0]           scale;
+  logic                 partial_valid;
+  logic [5:0]           partial_cell;
+  logic [19:0]          partial_metric;
+  logic [25:0]          partial [4];
   logic                 product_valid;
   logic [5:0]           product_cell;
   logic [19:0]          product_metric;
@@ -212,12 +216,15 @@ module caf_cfar #(
     end
   end
 
-  // Scale times sum, as two partial products to keep the stage shallow
+  // Scale times sum in two stages, four 2-bit partial products and then two
+  // 4-bit ones, because one 4 by 24 bit product per cycle missed the period
   always_ff @(posedge gclk or negedge rst_n) begin
     if (!rst_n) begin
+      partial_valid <= 1'b0;
       product_valid <= 1'b0;
     end else begin
-      product_valid <= sum_valid;
+      partial_valid <= sum_valid;
+      product_valid <= partial_valid;
     end
   end
 
@@ -232,10 +239,18 @@ module caf_cfar #(
   end
 
   always_ff @(posedge gclk) begin
-    product_cell   <= sum_cell;
-    product_metric <= sum_metric;
-    product_low    <= scale[3:0] * sum;
-    product_high   <= scale[7:4] * sum;
+    partial_cell   <= sum_cell;
+    partial_metric <= sum_metric;
+    for (int k = 0; k < 4; k++) begin
+      partial[k] <= scale[2*k +: 2] * sum;
+    end
+  end
+
+  always_ff @(posedge gclk) begin
+    product_cell   <= partial_cell;
+    product_metric <= partial_metric;
+    product_low    <= {2'b00, partial[0]} + {partial[1], 2'b00};
+    product_high   <= {2'b00, partial[2]} + {partial[3], 2'b00};
   end
 
   // Compare and record. The margin is negative when 256 * metric is above

@@ -37,6 +37,12 @@ module caf_det_list (
   logic       read1_valid;
   logic       read2_valid;
   logic       accept;
+  logic       count_up;
+  logic       count_down;
+  logic       count_hold;
+  logic [8:0] count_plus;
+  logic [8:0] count_minus;
+  logic [8:0] count_next;
 
   // --------------------------------------------------------------------------
   // SRAM port
@@ -75,17 +81,26 @@ module caf_det_list (
 
   assign accept = det_valid & det_ready;
 
+  // det_ready arrives late in the cycle, so both neighbours of the count are
+  // formed ahead of it and it only selects. The select is written as an
+  // AND-OR so that synthesis does not share one adder between them and put
+  // det_ready in front of its carry chain.
+  assign count_up   = write & ~accept;
+  assign count_down = accept & ~write;
+  assign count_hold = ~(count_up | count_down);
+  assign count_plus  = list_count + 9'd1;
+  assign count_minus = list_count - 9'd1;
+  assign count_next  = ({9{count_up}} & count_plus)
+                     | ({9{count_down}} & count_minus)
+                     | ({9{count_hold}} & list_count);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       list_count    <= '0;
       evt_list_drop <= 1'b0;
     end else begin
       evt_list_drop <= rec_valid & full;
-      if (write && !accept) begin
-        list_count <= list_count + 9'd1;
-      end else if (accept && !write) begin
-        list_count <= list_count - 9'd1;
-      end
+      list_count    <= count_next;
     end
   end
 
