@@ -34,10 +34,10 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floo
 GPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl \
     flow/scan_chains.tcl $(wildcard constraints/*.sdc)
 DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/repair_placed.tcl
-CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl $(FLOW_SDC)
+CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
 GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl
 ROUTE_INPUTS     = flow/config.mk
-ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl $(FLOW_SDC)
+ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -112,7 +112,8 @@ route: grt
 # it changed. Its result stands in for the density fill's copy.
 eco: route
 	$(call stage,eco,route,$(ECO_INPUTS), \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null)
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null && \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew > /dev/null)
 
 final: eco
 	$(call stage,final,eco,$(FINAL_INPUTS), \
@@ -432,10 +433,11 @@ own-checks-fail:
 	    echo "own-checks-fail: check_layout failed, but not on both planted faults, see $$log"; exit 1; \
 	fi
 
-# The verdict of the sign-off command does not stop the own checks, but
-# either one failing fails the target.
+# The layout and its views, then the whole sign-off and the own checks. The
+# verdict of the sign-off command does not stop the own checks, but either
+# one failing fails the target.
 signoff:
-	$(MAKE) --no-print-directory layout
+	$(MAKE) --no-print-directory views
 	@failed=""; \
 	signoff run signoff/caf.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \

@@ -9,75 +9,7 @@ source $::env(CAF_FLOW)/design_query.tcl
 set ::clock_tree_built 1
 source $::env(CAF_FLOW_SDC)
 estimate_parasitics -placement
-
-# ------------------------------------------------------------------------------
-# SRAM clock pins onto the register tree
-# ------------------------------------------------------------------------------
-
-# Each pin goes to the nearest net of its clock's free tree, which stops at
-# the clock gates, that has room under the fanout limit of 8 and whose driver
-# leads the registers' mean arrival by 0.10 to 0.40 ns at the slow corner, the
-# one nearest CAF_SRAM_CLOCK_LEAD first within reach. Routing and the ECO
-# moved the lead by up to 0.34 ns either way, so the target sits in the middle
-# of the 0 to 0.5 ns that the budget allows.
-set mean [mean_clock_arrival clk slow]
-set target [expr {$mean - $::env(CAF_SRAM_CLOCK_LEAD)}]
 set block [ord::get_db_block]
-set roots [lsort -unique [lmap entry $::caf_sram_clock_pins { lindex $entry 1 }]]
-set pending [lmap name $roots { $block findNet $name }]
-set taps {}
-while {[llength $pending]} {
-    set pending [lassign $pending net]
-    foreach load [$net getITerms] {
-        if {![$load isInputSignal]} continue
-        set inst [$load getInst]
-        if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} continue
-        foreach iterm [$inst getITerms] {
-            if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
-            set out [$iterm getNet]
-            lappend pending $out
-            if {[llength [$out getITerms]] > 8} continue
-            set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
-            if {$arrival < $mean - 0.40 || $arrival > $mean - 0.10} continue
-            lassign [$inst getLocation] x y
-            lappend taps [list $out [caf_um $x] [caf_um $y] $arrival]
-        }
-    }
-}
-puts [format "post_cts: register mean %.3f ns, %d taps within the window" $mean [llength $taps]]
-
-foreach entry $::caf_sram_clock_pins {
-    lassign $entry iterm old_net
-    set box [$iterm getBBox]
-    set pin_x [caf_um [expr {([$box xMin] + [$box xMax]) / 2}]]
-    set pin_y [caf_um [expr {([$box yMin] + [$box yMax]) / 2}]]
-    set best {}
-    set best_cost 1e9
-    foreach tap $taps {
-        lassign $tap net x y arrival
-        if {[llength [$net getITerms]] > 8} continue
-        # 0.1 ns off the target weighs as much as 300 um of wire
-        set cost [expr {abs($x - $pin_x) + abs($y - $pin_y) + 3000.0 * abs($arrival - $target)}]
-        if {$cost < $best_cost} {
-            set best_cost $cost
-            set best $tap
-        }
-    }
-    if {![llength $best]} { error "post_cts: no clock tap for [[$iterm getInst] getName]" }
-    lassign $best net x y arrival
-    $iterm connect $net
-    puts [format "post_cts: %s on %s, driver at %.3f ns, %.0f um away" [[$iterm getInst] getName] \
-        [$net getName] $arrival [expr {abs($x - $pin_x) + abs($y - $pin_y)}]]
-}
-
-# The lead as the SRAM pin sees it, with the tap's wire
-estimate_parasitics -placement
-foreach entry $::caf_sram_clock_pins {
-    set iterm [lindex $entry 0]
-    set pin [get_pins [[$iterm getInst] getName]/A_CLK]
-    puts [format "post_cts: %s clock leads the register mean by %.3f ns" [[$iterm getInst] getName] \
-        [expr {$mean - [get_property $pin arrival_max_rise]}]]
-}
 
 # ------------------------------------------------------------------------------
 # Tree buffers on the side of their loads
@@ -158,6 +90,123 @@ foreach inst [$block getInsts] {
     }
 }
 puts "post_cts: $flipped tree buffers moved to their loads' side"
+if {$flipped} { detailed_placement }
+
+# ------------------------------------------------------------------------------
+# Branches round the SRAMs and levelled arrivals
+# ------------------------------------------------------------------------------
+
+source $::env(CAF_FLOW)/clock_balance.tcl
+cb_setup
+cb_round
+
+# ------------------------------------------------------------------------------
+# SRAM clock pins onto the register tree
+# ------------------------------------------------------------------------------
+
+# Each pin gets a buffer of its own, placed at the driver of a net of its
+# clock's free tree, which stops at the clock gates. The net must have room
+# under the fanout limit of 8, and its driver, with the buffer's delay (0.15
+# ns at first, then as measured), should lead the registers' mean arrival by
+# CAF_SRAM_CLOCK_LEAD at the slow corner. The buffer carries the long wire
+# to the SRAM pin, which on the tree net itself slowed that net's registers
+# by up to 0.3 ns. Routing and the ECO moved the lead by up to 0.34 ns
+# either way, so the target sits in the middle of the 0 to 0.5 ns that the
+# budget allows.
+set ::tap_delay 0.15
+
+proc tap_srams {} {
+    set block [ord::get_db_block]
+    estimate_parasitics -placement
+    cb_walk clk
+    set mean [cb_mean [cb_arrivals]]
+    set roots [lsort -unique [lmap entry $::caf_sram_clock_pins { lindex $entry 1 }]]
+    set pending [lmap name $roots { $block findNet $name }]
+    set taps {}
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach load [$net getITerms] {
+            if {![$load isInputSignal]} continue
+            set inst [$load getInst]
+            if {![regexp {^sg13g2_buf_} [[$inst getMaster] getName]] || [string match clkbuf_tap_* [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} continue
+                set out [$iterm getNet]
+                lappend pending $out
+                if {[llength [$out getITerms]] > 8} continue
+                set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
+                if {$arrival < $mean - 0.70 || $arrival > $mean - 0.10} continue
+                lassign [$inst getLocation] x y
+                lappend taps [list $out [caf_um $x] [caf_um $y] $arrival]
+            }
+        }
+    }
+    puts [format "post_cts: register mean %.3f ns, %d taps within the window" $mean [llength $taps]]
+
+    foreach entry $::caf_sram_clock_pins {
+        lassign $entry iterm old_net
+        set box [$iterm getBBox]
+        set pin_x [caf_um [expr {([$box xMin] + [$box xMax]) / 2}]]
+        set pin_y [caf_um [expr {([$box yMin] + [$box yMax]) / 2}]]
+        # The buffer's own delay as the last choice left it, where there was one
+        set sram [lindex [split [[$iterm getInst] getName] /] 0]
+        set buffer [$block findInst "clkbuf_tap_$sram"]
+        set delay $::tap_delay
+        if {$buffer ne "NULL"} {
+            set delay [expr {[get_property [get_pins [[$iterm getInst] getName]/A_CLK] arrival_max_rise] -
+                [get_property [get_pins clkbuf_tap_$sram/A] arrival_max_rise]}]
+        }
+        set target [expr {$mean - $::env(CAF_SRAM_CLOCK_LEAD) - $delay}]
+        set best {}
+        set best_cost 1e9
+        foreach tap $taps {
+            lassign $tap net x y arrival
+            if {[llength [$net getITerms]] > 8} continue
+            # 0.1 ns off the target weighs as much as 300 um of wire
+            set cost [expr {[cb_way $x $y $pin_x $pin_y] + 3000.0 * abs($arrival - $target)}]
+            if {$cost < $best_cost} {
+                set best_cost $cost
+                set best $tap
+            }
+        }
+        if {![llength $best]} { error "post_cts: no clock tap for [[$iterm getInst] getName]" }
+        lassign $best net x y arrival
+        if {$buffer eq "NULL"} {
+            set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clkbuf_tap_$sram"]
+            set branch [odb::dbNet_create $block "clknet_tap_$sram"]
+            $branch setSigType CLOCK
+            [$buffer findITerm X] connect $branch
+            $iterm connect $branch
+        } else {
+            [$buffer findITerm A] disconnect
+        }
+        [$buffer findITerm A] connect $net
+        $buffer setLocation [caf_dbu $x] [caf_dbu $y]
+        $buffer setPlacementStatus PLACED
+        puts [format "post_cts: %s on %s, driver at %.3f ns, %.0f um away" [[$iterm getInst] getName] \
+            [$net getName] $arrival [cb_way $x $y $pin_x $pin_y]]
+    }
+    global_connect
+    detailed_placement
+}
+
+# Levelling moves whole branches, and with them the taps' arrivals, so the
+# taps are chosen again once it is done.
+tap_srams
+cb_level
+tap_srams
+
+# The lead as the SRAM pin sees it, with the tap's wire, against the mean
+# after levelling
+estimate_parasitics -placement
+cb_walk clk
+set mean [cb_mean [cb_arrivals]]
+foreach entry $::caf_sram_clock_pins {
+    set iterm [lindex $entry 0]
+    set pin [get_pins [[$iterm getInst] getName]/A_CLK]
+    puts [format "post_cts: %s clock leads the register mean by %.3f ns" [[$iterm getInst] getName] \
+        [expr {$mean - [get_property $pin arrival_max_rise]}]]
+}
 
 # ------------------------------------------------------------------------------
 # Clock nets over the fanout limit
@@ -210,7 +259,7 @@ foreach inst [$block getInsts] {
 }
 if {$split} { global_connect }
 
-if {$flipped || $split} { detailed_placement }
+if {$split} { detailed_placement }
 
 # The mean counts registers only, so the port delays stand.
 estimate_parasitics -placement

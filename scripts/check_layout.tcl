@@ -233,6 +233,9 @@ figure "read address registers" "[dict size $addresses] flops, $lanes lanes" "$c
     [expr {[dict size $addresses] == $copies}]
 figure "read address nets" [format "%.1f um longest of %d nets, %s" $select_net_longest [dict size $select_nets] $kind] \
     [format "<= %.0f um" $read_net_limit] [expr {$select_paths > 0 && $select_net_longest <= $read_net_limit}]
+foreach {net length} [lrange [lsort -real -decreasing -stride 2 -index 1 $select_nets] 0 5] {
+    puts [format "    %7.1f um  %s" $length [string map {\\ ""} [$net getName]]]
+}
 figure "read address paths" [format "%.1f um longest of %d" $select_longest $select_paths] "reported" 1
 
 # ------------------------------------------------------------------------------

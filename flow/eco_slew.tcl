@@ -1,0 +1,137 @@
+# ==============================================================================
+# eco_slew.tcl : slew and load repair on the rerouted layout
+# ==============================================================================
+
+# The repair in eco_route.tcl reads placement estimates for the nets that it
+# creates, and the second routing took some of them round u_list: 23 pins of
+# the 9c48141 layout extracted over the 0.75 ns data slew limit. This round
+# reads the second extraction, repairs slew and load, and routes only the
+# nets whose pins changed. It starts from the written database, because the
+# extraction in eco_route.tcl drops the routed wires' patches.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after_$corner.spef
+}
+report_check_types -max_slew -max_capacitance -violators -digits 3
+set before_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+puts "eco_slew: $before_count slew and load violations on the extraction"
+if {$before_count == 0} {
+    puts "eco_slew: nothing to repair"
+    exit
+}
+
+# ------------------------------------------------------------------------------
+# Repair
+# ------------------------------------------------------------------------------
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+# The estimates are made once the incremental global route is open, or the
+# repair stops on the parasitics' state (EST-0104).
+remove_fillers
+global_route -start_incremental
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after_$corner.spef
+}
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+
+# Wires of every net with a new, resized or moved cell on it are taken up
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched $net 1 }
+    }
+}
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_slew: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_slew.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_6_eco_slew_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_slew_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+    error "eco_slew: design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_6_eco_slew.spef
+set file [open $::env(RESULTS_DIR)/5_6_eco_slew.spef]
+set text [read $file]
+close $file
+foreach {corner unit} {slow 1.12 fast 0.88} {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" corner_text] != 1} {
+        error "eco_slew: no capacitance unit line in 5_6_eco_slew.spef"
+    }
+    set scaled $::env(RESULTS_DIR)/5_6_eco_slew_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file $corner_text
+    close $file
+    read_spef -corner $corner $scaled
+}
+report_check_types -max_slew -max_capacitance -violators -digits 3
+puts "eco_slew: [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}] slew and load violations after, $before_count before"
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
