@@ -33,9 +33,9 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floo
     flow/regions.tcl flow/pdn.tcl flow/check_grid.tcl flow/design_query.tcl
 GPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl \
     flow/scan_chains.tcl $(wildcard constraints/*.sdc)
-DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/repair_placed.tcl
-CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl flow/clock_balance.tcl $(FLOW_SDC)
-GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl
+DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/repair_placed.tcl flow/buffer_chains.tcl
+CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/buffer_chains.tcl $(FLOW_SDC)
+GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl flow/buffer_chains.tcl
 ROUTE_INPUTS     = flow/config.mk
 ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk

@@ -15,7 +15,6 @@ set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
-estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after_$corner.spef
 }
@@ -40,10 +39,76 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
-# The estimates are made once the incremental global route is open, or the
-# repair stops on the parasitics' state (EST-0104).
 remove_fillers
 global_route -start_incremental
+
+# The resizer estimates every net that it looks at from placement, which
+# misses the detours that routing took: it saw none of the 23 pins on the
+# 9c48141 layout. So each violating net read on the extraction gets a
+# stronger driver, up to four times its drive, or, where the driver has no
+# stronger form, a buf_8 next to it that takes over the net's loads.
+set file [file join $::env(RESULTS_DIR) eco_slew_violators.rpt]
+sta::redirect_file_begin $file
+report_check_types -max_slew -max_capacitance -violators -digits 3
+sta::redirect_file_end
+set handle [open $file]
+set text [read $handle]
+close $handle
+set nets {}
+foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
+}
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
+set sized 0
+set buffered 0
+dict for {name net} $nets {
+    set driver [lindex [get_pins -of_objects $net -filter "direction==output"] 0]
+    if {$driver eq ""} continue
+    set cell [get_cells -of_objects $driver]
+    set master [get_property $cell ref_name]
+    set stronger ""
+    if {[regexp {^(sg13g2_\w+)_([0-9]+)$} $master -> base drive]} {
+        foreach size {2 4 8 16} {
+            if {$size > $drive && $size <= 4 * $drive && [get_lib_cells -quiet */${base}_$size] ne ""} {
+                set stronger ${base}_$size
+            }
+        }
+    }
+    if {$stronger ne ""} {
+        replace_cell $cell [lindex [get_lib_cells */$stronger] 0]
+        incr sized
+        puts "eco_slew: $name driven by [get_full_name $cell], $master to $stronger"
+        continue
+    }
+    set inst [sta::sta_to_db_inst $cell]
+    set dbnet [sta::sta_to_db_net $net]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_slew_buffer_$buffered"]
+    set branch [odb::dbNet_create $block "eco_slew_net_$buffered"]
+    foreach iterm [$dbnet getITerms] {
+        if {[$iterm isInputSignal]} {
+            $iterm disconnect
+            $iterm connect $branch
+        }
+    }
+    foreach bterm [$dbnet getBTerms] {
+        $bterm disconnect
+        $bterm connect $branch
+    }
+    [$buffer findITerm A] connect $dbnet
+    [$buffer findITerm X] connect $branch
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr buffered
+    puts "eco_slew: $name driven by [get_full_name $cell] ($master), behind eco_slew_buffer_[expr {$buffered - 1}]"
+}
+puts "eco_slew: [dict size $nets] nets, $sized drivers sized, $buffered buffers"
+global_connect
+
+# The estimates are made once the incremental global route is open, or the
+# repair stops on the parasitics' state (EST-0104).
 estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after_$corner.spef

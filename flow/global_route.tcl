@@ -22,3 +22,14 @@ foreach net [[ord::get_db_block] getNets] {
     }
 }
 puts "global_route: non-default rule taken off $ndr_nets nets"
+
+# The stage's timing repair may string rebuffer cells as it did at
+# placement, so its helper is followed by the removal of such chains.
+source $::env(CAF_FLOW)/buffer_chains.tcl
+if {[info procs ::repair_timing_helper] ne "" && [info procs ::caf_stock_repair_timing_helper] eq ""} {
+    rename ::repair_timing_helper ::caf_stock_repair_timing_helper
+    proc ::repair_timing_helper {args} {
+        ::caf_stock_repair_timing_helper {*}$args
+        caf_remove_buffer_chains
+    }
+}

@@ -5,6 +5,7 @@
 # Port delays count from the registers' mean clock arrival, which exists only
 # once the tree is built, so the constraints are read again before repair.
 source $::env(CAF_FLOW)/design_query.tcl
+source $::env(CAF_FLOW)/buffer_chains.tcl
 
 set ::clock_tree_built 1
 source $::env(CAF_FLOW_SDC)
@@ -265,6 +266,11 @@ if {$split} { detailed_placement }
 estimate_parasitics -placement
 repair_design_helper
 repair_timing_helper
+if {[llength [caf_remove_buffer_chains]]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -hold_margin $::env(HOLD_SLACK_MARGIN) \
+        -repair_tns 100 -skip_buffering -verbose
+}
 detailed_placement
 check_placement -verbose
 estimate_parasitics -placement

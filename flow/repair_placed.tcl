@@ -9,6 +9,13 @@
 source $::env(LAYER_PARASITICS_FILE)
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $::env(CAF_SETUP_MARGIN) -repair_tns 100 -verbose
+
+# Chains of rebuffer cells out, then sizing and pin swaps only
+source $::env(CAF_FLOW)/buffer_chains.tcl
+if {[llength [caf_remove_buffer_chains]]} {
+    estimate_parasitics -placement
+    repair_timing -setup -setup_margin $::env(CAF_SETUP_MARGIN) -repair_tns 100 -skip_buffering -verbose
+}
 detailed_placement
 estimate_parasitics -placement
 
