@@ -38,6 +38,7 @@ CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_
 GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl flow/buffer_chains.tcl
 ROUTE_INPUTS     = flow/config.mk
 ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl $(FLOW_SDC)
+ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -54,7 +55,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace place cts grt route eco final layout ci-flow check-floorplan check-floorplan-fail \
+.PHONY: synth floorplan gplace place cts grt route eco eco-clock final layout ci-flow check-floorplan check-floorplan-fail \
     stage-timing layout-image clean-flow
 
 # ------------------------------------------------------------------------------
@@ -113,10 +114,16 @@ route: grt
 eco: route
 	$(call stage,eco,route,$(ECO_INPUTS), \
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null && \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew > /dev/null)
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew > /dev/null && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_6_eco.odb)
 
-final: eco
-	$(call stage,final,eco,$(FINAL_INPUTS), \
+# Early clock branches delayed on the routed layout, from the ECO's result
+eco-clock: eco
+	$(call stage,eco_clock,eco,$(ECO_CLOCK_INPUTS), \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock > /dev/null)
+
+final: eco-clock
+	$(call stage,final,eco_clock,$(FINAL_INPUTS), \
 	    $(FLOW_MAKE) do-6_final.sdc do-6_report elapsed && $(FLOW_MAKE) do-gds)
 
 layout: final

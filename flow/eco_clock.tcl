@@ -1,0 +1,188 @@
+# ==============================================================================
+# eco_clock.tcl : early clock branches delayed on the routed layout
+# ==============================================================================
+
+# On the extraction of the 159f1ce layout the register arrivals of clk
+# spread 0.554 ns at slow, and the earliest branches held the worst setup
+# path: det_ready to u_list_ctrl/list_count, clocked 0.36 ns before the
+# registers' mean to which the port budget counts. Each branch whose
+# registers all arrive more than 0.12 ns before the mean gets buf_16 stages
+# in front of it, about 0.1 ns each, up to the mean and never past 0.05 ns
+# below the latest register. Hold is repaired after, and only the touched
+# nets are routed again. Starts from the ECO's result (5_6_eco.odb), so the
+# stage gives the same result when run again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_6_eco.odb 6_1_fill.sdc
+set_propagated_clock [all_clocks]
+
+set block [ord::get_db_block]
+define_process_corner -ext_model_index 0 X
+
+# The slew round's extraction where it routed, else the first round's
+set stem 5_5_eco_after
+set slew_spef $::env(RESULTS_DIR)/5_6_eco_slew_slow.spef
+if {[file exists $slew_spef] && [file mtime $slew_spef] >= [file mtime $::env(RESULTS_DIR)/5_5_eco_after_slow.spef]} {
+    set stem 5_6_eco_slew
+}
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+}
+
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+
+source $::env(CAF_FLOW)/design_query.tcl
+source $::env(CAF_FLOW)/clock_balance.tcl
+cb_setup
+cb_walk clk
+set all [cb_arrivals]
+set mean [cb_mean $all]
+set high [tcl::mathfunc::max {*}$all]
+puts [format "eco_clock: %s, %.3f min %.3f mean %.3f max ns at the registers" $stem \
+    [tcl::mathfunc::min {*}$all] $mean $high]
+
+set before {}
+foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+source $::env(FASTROUTE_TCL)
+source $::env(PRE_GLOBAL_ROUTE_TCL)
+set_dont_use $::env(DONT_USE_CELLS)
+
+remove_fillers
+global_route -start_incremental
+
+# ------------------------------------------------------------------------------
+# Early branches
+# ------------------------------------------------------------------------------
+
+set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
+set stage_delay 0.10
+set added 0
+foreach net $::cb_nets {
+    set inst $::cb_driver($net)
+    if {$inst eq "" || ![llength $::cb_arrival($net)]} continue
+    set values $::cb_arrival($net)
+    if {[tcl::mathfunc::max {*}$values] > $mean - 0.12} continue
+    set parent [$::cb_input($inst) getNet]
+    if {[tcl::mathfunc::max {*}$::cb_arrival($parent)] <= $mean - 0.12} continue
+    set shift [expr {$mean - [cb_mean $values]}]
+    set room [expr {$high - 0.05 - [tcl::mathfunc::max {*}$values]}]
+    set stages [expr {min(int(round($shift / $stage_delay)), int(floor($room / $stage_delay)))}]
+    if {$stages < 1} continue
+    lassign [cb_pin_xy $::cb_input($inst)] ux uy
+    set iterm $::cb_input($inst)
+    set feed $parent
+    for {set stage 0} {$stage < $stages} {incr stage} {
+        set name "clkbuf_eco_$added"
+        set buffer [odb::dbInst_create $block $buffer_master $name]
+        set branch [odb::dbNet_create $block "clknet_eco_$added"]
+        $branch setSigType CLOCK
+        [$buffer findITerm A] connect $feed
+        [$buffer findITerm X] connect $branch
+        $buffer setLocation [caf_dbu $ux] [caf_dbu $uy]
+        $buffer setPlacementStatus PLACED
+        set feed $branch
+        incr added
+    }
+    $iterm disconnect
+    $iterm connect $feed
+    puts [format "eco_clock: %s (%d registers, %+.3f ns to the mean) behind %d stages" \
+        [$inst getName] [llength $values] $shift $stages]
+}
+puts "eco_clock: $added buffers"
+global_connect
+
+# Hold on the extraction, the new nets estimated
+estimate_parasitics -placement
+foreach corner {slow fast} {
+    read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
+}
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Only new and resized cells move
+set kept {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name]} continue
+    if {[lindex [dict get $before $name] 0] ne [[$inst getMaster] getName]} continue
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+
+# Wires of every net with a new, resized or moved cell on it are taken up
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name]} {
+        lassign [dict get $before $name] master location
+        if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    }
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched $net 1 }
+    }
+}
+foreach net [dict keys $touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+}
+puts "eco_clock: [dict size $touched] nets to route again"
+global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco_clock.rpt
+
+# ------------------------------------------------------------------------------
+# Routing
+# ------------------------------------------------------------------------------
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/5_7_eco_clock_drc.rpt -verbose 1]
+append_env_var route_args dbProcessNode -db_process_node 1
+append_env_var route_args VIA_IN_PIN_MIN_LAYER -via_in_pin_bottom_layer 1
+append_env_var route_args VIA_IN_PIN_MAX_LAYER -via_in_pin_top_layer 1
+append_env_var route_args DETAILED_ROUTE_END_ITERATION -droute_end_iter 1
+detailed_route {*}$route_args
+
+for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
+    repair_antennas
+    detailed_route {*}$route_args
+}
+check_antennas -report_file $::env(REPORTS_DIR)/eco_clock_antennas.log
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+if {![design_is_routed]} {
+    error "eco_clock: design has unrouted nets"
+}
+
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+
+# ------------------------------------------------------------------------------
+# Result
+# ------------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(RESULTS_DIR)/5_7_eco_clock.spef
+set file [open $::env(RESULTS_DIR)/5_7_eco_clock.spef]
+set text [read $file]
+close $file
+foreach {corner unit} {slow 1.12 fast 0.88} {
+    if {[regsub -line {^\*C_UNIT 1 PF$} $text "*C_UNIT $unit PF" corner_text] != 1} {
+        error "eco_clock: no capacitance unit line in 5_7_eco_clock.spef"
+    }
+    set scaled $::env(RESULTS_DIR)/5_7_eco_clock_$corner.spef
+    set file [open $scaled w]
+    puts -nonewline $file $corner_text
+    close $file
+    read_spef -corner $corner $scaled
+}
+cb_walk clk
+set all [cb_arrivals]
+puts [format "eco_clock: after, %.3f min %.3f mean %.3f max ns at the registers" [tcl::mathfunc::min {*}$all] [cb_mean $all] [tcl::mathfunc::max {*}$all]]
+report_worst_slack -max -digits 3
+report_worst_slack -min -digits 3
+report_tns -digits 3
