@@ -91,6 +91,82 @@ foreach net $::cb_nets {
     puts [format "eco_clock: %s (%d registers, %+.3f ns to the mean) behind %d stages" \
         [$inst getName] [llength $values] $shift $stages]
 }
+
+# Setup ends clocked early: the leaf of each register whose data input
+# misses setup, where the leaf's registers arrive before the mean, gets one
+# stage more. Hold is repaired below.
+set late_leaves {}
+foreach pin [get_pins -hierarchical */D] {
+    set slack [get_property $pin slack_max]
+    if {$slack eq "" || $slack >= 0.0} continue
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL"} continue
+    set net [$clock getNet]
+    if {![info exists ::cb_driver($net)] || $::cb_driver($net) eq ""} continue
+    if {[tcl::mathfunc::max {*}$::cb_arrival($net)] > $mean + 0.05} continue
+    dict set late_leaves $net [format "%.3f" $slack]
+}
+dict for {net slack} $late_leaves {
+    set inst $::cb_driver($net)
+    set iterm $::cb_input($inst)
+    lassign [cb_pin_xy $iterm] ux uy
+    set buffer [odb::dbInst_create $block $buffer_master "clkbuf_eco_$added"]
+    set branch [odb::dbNet_create $block "clknet_eco_$added"]
+    $branch setSigType CLOCK
+    set parent [$iterm getNet]
+    $iterm disconnect
+    [$buffer findITerm A] connect $parent
+    [$buffer findITerm X] connect $branch
+    $iterm connect $branch
+    $buffer setLocation [caf_dbu $ux] [caf_dbu $uy]
+    $buffer setPlacementStatus PLACED
+    incr added
+    puts "eco_clock: [$inst getName] ends a setup miss of $slack ns, one stage more"
+}
+
+set rerouted {}
+
+# SRAM clocks that lead the mean by less than 0.20 ns at slow lag it at the
+# fast corner, where their long wire weighs more (u_list on the 159f1ce
+# layout: 0.159 ns at slow, 0.034 ns late at fast). Their tap buffer moves
+# to a net of the same tree within 300 um that leads by 0.15 ns more.
+foreach sram_inst [$block getInsts] {
+    if {![string match clkbuf_tap_* [$sram_inst getName]]} continue
+    set output [cb_output_net $sram_inst]
+    set load [lindex [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
+    set pin_arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
+    set lead [expr {$mean - $pin_arrival}]
+    if {$lead >= 0.20} continue
+    set input [$sram_inst findITerm A]
+    set parent [$input getNet]
+    set parent_arrival [cb_net_arrival $parent]
+    lassign [cb_pin_xy $input] ux uy
+    set best ""
+    set best_error 1e9
+    foreach other $::cb_nets {
+        if {$other eq $parent || $::cb_domain($other) ne $::cb_domain($parent)} continue
+        if {[llength [$other getITerms]] > 8 || [string match clknet_tap_* [$other getName]]} continue
+        lassign [cb_driver_xy $other] ox oy
+        set way [cb_way $ox $oy $ux $uy]
+        if {$way > 300.0 || $way > abs($ox - $ux) + abs($oy - $uy) + 50.0} continue
+        set error [expr {abs([cb_net_arrival $other] - ($parent_arrival - 0.15)) + $way / 3000.0}]
+        if {$error < $best_error} {
+            set best $other
+            set best_error $error
+        }
+    }
+    if {$best eq ""} {
+        puts [format "eco_clock: %s leads by %.3f ns, no earlier net in reach" [$sram_inst getName] $lead]
+        continue
+    }
+    $input disconnect
+    $input connect $best
+    lappend rerouted $parent $best
+    puts [format "eco_clock: %s leads by %.3f ns, moved from %s to %s" [$sram_inst getName] $lead \
+        [$parent getName] [$best getName]]
+}
+
 puts "eco_clock: $added buffers"
 global_connect
 
@@ -127,6 +203,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && [$net getSigType] in {SIGNAL CLOCK}} { dict set touched $net 1 }
     }
 }
+foreach net $rerouted { dict set touched $net 1 }
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
