@@ -15,13 +15,13 @@ west edge, and the recorder and host interface, which lie east of it across
 a routing channel. The register ring enters and leaves on the north edge,
 and the core clock, the core reset and the test ports on the south edge.
 The outline is a rectangle at 1.6:1 with the long side east-west. On the
-layout of commit 9c48141 it is 2105.36 x 1315.85 um. The outline is fixed
+layout of commit 3a351e7 it is 2105.36 x 1315.85 um. The outline is fixed
 at RTL freeze and until then moves with the netlist (specification section
 9.1).
 
 Every figure below names the layout it was read from. Figures of the
-9c48141 layout come from its views (``make handoff``) and from its
-sign-off run with ``--release`` (runs/release.rst).
+3a351e7 layout come from its views (``make handoff``) and from its whole
+sign-off run (runs/fourth_layout.rst).
 
 2. Views
 ========
@@ -88,23 +88,23 @@ to 7.5 ns without a hold check.
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which is the insertion delay of the block's tree. The
 SRAM clock pins are not counted. The hand-off SDC holds the values measured
-on the 9c48141 layout with ``6_final.spef``, and the sign-off run measured
+on the 3a351e7 layout with ``6_final.spef``, and the sign-off run measured
 them on its own extraction at each corner. Both are given below in ns.
 
 ============  ================  ================  ================  ================
 Clock         hand-off, slow    hand-off, fast    sign-off, slow    sign-off, fast
 ============  ================  ================  ================  ================
-``clk``       2.017             0.925             2.068             0.902
-``ring_clk``  0.472             0.207             0.481             0.204
+``clk``       2.031             0.928             2.077             0.907
+``ring_clk``  0.475             0.207             0.483             0.204
 ============  ================  ================  ================  ================
 
 The models time every arc from the block's clock pins, so the block's tree
 is inside their setup, hold and clock-to-output values, and a chip STA with
 the models needs no latency of its own on the block pins. The models give
 the spread of the tree as ``min_clock_tree_path`` and
-``max_clock_tree_path`` on ``clk`` (1.374 to 2.525 ns slow, 0.653 to
-1.356 ns fast) and on ``ring_clk`` (0.353 to 0.377 ns slow, 0.164 to
-0.175 ns fast).
+``max_clock_tree_path`` on ``clk`` (1.486 to 2.016 ns slow, 0.710 to
+1.031 ns fast) and on ``ring_clk`` (0.364 to 0.374 ns slow, 0.164 to
+0.174 ns fast).
 
 The chip's tree must reach ``clk`` at the block pin earlier, by the mean
 arrival above, than it reaches the chip registers that exchange data with
@@ -174,22 +174,21 @@ the pin, clock latency ignored) and have no hold check. In the ``shift``
 mode they are timed as ports with the 40% budget.
 
 The models leave the margins below against the ``func`` budgets on the
-9c48141 layout, as ``make views-check`` reads them (ns).
+3a351e7 layout, as ``make views-check`` reads them (ns).
 
 ==============================  =========  =========  =========  =========
 Ports                           setup,     hold,      setup,     hold,
                                 slow       slow       fast       fast
 ==============================  =========  =========  =========  =========
-west inputs (``smp_*``)         +2.343     +0.694     +3.261     +0.241
-east outputs                    +2.506     +0.069     +2.894     +0.016
-east inputs (ready)             +0.044     +0.980     +2.103     +0.364
+west inputs (``smp_*``)         +2.247     +0.767     +3.222     +0.274
+east outputs                    +2.631     +0.167     +3.029     +0.054
+east inputs (ready)             +0.357     +0.956     +2.227     +0.354
 ==============================  =========  =========  =========  =========
 
 The output setup margins are optimistic by the output nets' own wire
 (section 12), and the models carry no derate. The sign-off run, with both,
-found +1.934 ns of output setup at the slow corner (``chn_b_i[11]``). The
-slow model leaves ``det_ready`` only +0.044 ns of setup, and the sign-off
-run finds it short (section 13).
+meets every port budget. Its worst setup path starts at ``det_ready``
+(+0.014 ns at the slow corner, section 13).
 
 6. Pins and neighbours
 ======================
@@ -198,7 +197,7 @@ Pins on the west and east edges are 1.2 x 0.2 um on Metal3, pins on the
 north and south edges 0.2 x 1.2 um on Metal2, each touching its edge. The
 order below is that of ``caf.pins`` (specification section 9.4), north to
 south on the west and east edges and west to east on the north and south
-edges, with the centres of the first and last pin on the 9c48141 layout.
+edges, with the centres of the first and last pin on the 3a351e7 layout.
 
 ======  ============  =====  ===========================================  ==================
 Edge    Stretch       Pins   Order                                        First to last (um)
@@ -246,7 +245,7 @@ ports use valid and ready (interface sections 6 and 7).
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. The
 SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them inside.
-The supply pins are on TopMetal1 only, as listed below for the 9c48141
+The supply pins are on TopMetal1 only, as listed below for the 3a351e7
 layout (LEF and ``flow/pdn.tcl``).
 
 =========  ==============================  ========================================
@@ -267,15 +266,15 @@ straps by vias.
 
 The block is allowed a static drop of 3% on each rail from its TopMetal1
 pins down to the cells, and the drop of the chip's grid down to those pins
-adds to it. The sign-off run of the 9c48141 layout measured the drop
+adds to it. The sign-off run of the 3a351e7 layout measured the drop
 below on the workload, with ideal supplies on the pin shapes (29 for VDD,
 30 for VSS).
 
 =======  ==================  ===================
 Rail     Drop                Share of the 3%
 =======  ==================  ===================
-VDD      0.113% (1.35 mV)    3.8%
-VSS      0.107% (1.28 mV)    3.6%
+VDD      0.078% (0.94 mV)    2.6%
+VSS      0.101% (1.21 mV)    3.4%
 =======  ==================  ===================
 
 8. Power
@@ -288,11 +287,11 @@ corner (1.20 V, 25 C).
 =======================  ==========
 Part                     Power (mW)
 =======================  ==========
-total                    99.13
-internal                 71.73
-switching                27.39
-leakage                  0.017
-of which clock network   36.44
+total                    100.51
+internal                 73.24
+switching                27.25
+leakage                  0.018
+of which clock network   38.04
 of which SRAMs           4.82
 =======================  ==========
 
@@ -321,13 +320,13 @@ Port               Functional use
 =================  =========================================================
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run
-at 40 ns, and both resets are held high. The chains of the 9c48141 layout
+at 40 ns, and both resets are held high. The chains of the 3a351e7 layout
 (``scan_chains.tsv`` of the flow) are listed below.
 
 ======  ============  =================  ==================  ============
 Chain   Clock         Input              Output              Flops
 ======  ============  =================  ==================  ============
-0 to 6  ``clk``       ``scan_in[0..6]``  ``scan_out[0..6]``  1,160 or 1,161
+0 to 6  ``clk``       ``scan_in[0..6]``  ``scan_out[0..6]``  1,178 or 1,179
 7       ``ring_clk``  ``scan_in[7]``     ``scan_out[7]``     84
 ======  ============  =================  ==================  ============
 
@@ -335,7 +334,7 @@ The SRAMs are not in the chains. Their BIST ports (``A_BIST_EN``,
 ``A_BIST_CLK``, ``A_BIST_REN``, ``A_BIST_WEN``, ``A_BIST_MEN``,
 ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``) are tied low by tie cells
 inside the block and ``A_DLY`` is tied high, in all five SRAMs of the
-9c48141 netlist. None of them is brought out, so the SRAMs cannot be tested
+3a351e7 netlist. None of them is brought out, so the SRAMs cannot be tested
 by their BIST from the chip.
 
 11. Register ring
@@ -376,8 +375,8 @@ The views do not contain the following.
   inside the block.
 * A typical corner model, and power data in the models.
 * The antenna diodes, fill and tap cells in the netlist. They are in the
-  GDS, and the SPEF still names the 134 antenna diodes, so a read of
-  ``caf.v`` with ``caf.spef`` warns on them (736 warnings on the 9c48141
+  GDS, and the SPEF still names the 168 antenna diodes, so a read of
+  ``caf.v`` with ``caf.spef`` warns on them (1,038 warnings on the 3a351e7
   layout, and no other).
 * Corner parasitics. ``caf.spef`` is the flow's single extraction, which
   the models and the SDC's arrivals were measured on. The sign-off run uses
@@ -386,36 +385,20 @@ The views do not contain the following.
 13. Open items
 ==============
 
-The block is not signed off. The sign-off run of the 9c48141 layout
-(runs/release.rst) and the project's clock and layout checks on it find
-these misses, which stand in ``signoff/pending``, and the views carry
-them:
+The block is not signed off. The whole sign-off run of the 3a351e7 layout
+(runs/fourth_layout.rst) ends SIGNOFF PASS, and the project's layout check
+finds one routed net of the window file's read address copies 429.1 um
+long, against a limit of 400 um. The item stands in ``signoff/pending``.
+It is inside the block and does not change the views.
 
-* Setup at the slow corner in ``func`` fails by 0.394 ns on 8 endpoints.
-  The worst path is the CFAR threshold multiplier (``u_cfar/sum[2]`` to
-  ``u_cfar/product_high[27]``). ``det_ready`` misses its setup to the list
-  count there too (-0.286 ns in the sign-off run, +0.044 ns in the slow
-  model).
-* The port registers of ``clk`` are clocked up to 0.762 ns from the
-  register mean at the slow corner and 0.575 ns at the typical corner,
-  against 0.5 ns. The latest are the channelized output registers in the
-  strip north of ``u_list`` (``u_fft/chn_b_index[1]`` at 2.830 ns against a
-  mean of 2.068 ns). The models time them from the clock pin, so the
-  margins of section 5 include their late clock. ``scripts/check_clocks.tcl``
-  finds the register arrivals of ``clk`` spread by 1.004 ns at the slow
-  corner, against a budget of 0.5 ns.
-* The 0.75 ns data slew limit is exceeded on 23 pins at the slow corner
-  (worst 1.17 ns), 7 at the typical corner and 1 at the fast corner, on
-  hold buffers and ring writer nets.
-* ``scripts/check_layout.tcl`` finds one routed net of the window file's
-  read address copies 426.4 um long, against a limit of 400 um.
+The worst setup path in the sign-off run is ``det_ready`` to the list
+count, +0.014 ns at the slow corner, and the slow model leaves that input
++0.357 ns. The chip must therefore deliver ``det_ready`` within its 3.75 ns
+budget with no margin to spare.
 
-Output hold at the east edge has almost no margin at the fast corner:
-+0.016 ns in the fast model, at ``rpl_data[8]``. The project's constraints
+Output hold at the east edge has the least margin at the fast corner:
++0.054 ns in the fast model, at ``rpl_data[46]``. The project's constraints
 count each budget from one reference register's arrival, early for the
 minimum delays and late for the maximum, about 5% of the arrival either
-side of the mean. That gives the sign-off run 0.05 ns more output hold
-margin at the fast corner than a count from the mean, and it found
-+0.102 ns on the same ports with its own extraction. The chip must not
-clock its capture registers of ``rpl_data`` and ``det_data`` later than
-the block's mean arrival.
+side of the mean. The chip must not clock its capture registers of
+``rpl_data`` and ``det_data`` later than the block's mean arrival.

@@ -721,6 +721,20 @@ tree, in this order.
 #. A clock net left with more than 8 loads is split into groups of 8
    behind new buffers, so that every load gains the same stage.
 
+The routed layout changes the arrivals again, so a stage after the ECO
+(``flow/eco_clock.tcl``) works on its extraction. Each branch whose
+registers all arrive more than 0.12 ns before the mean gets buffer stages
+in front of it, about 0.1 ns each, up to the mean and never within 0.05 ns
+of the latest register. Each leaf, arriving before the mean, whose
+registers miss setup gets one stage more. Each SRAM whose clock leads by
+less than 0.20 ns at slow moves its tap 0.15 ns earlier, because the long
+wire to the SRAM pin weighs more at the fast corner, where ``u_list``'s
+clock came 0.036 ns after the mean on the 159f1ce layout. Hold is repaired
+and the touched nets are routed again. On the 3a351e7 layout the register
+arrivals of ``clk`` spread 0.437 ns at slow and 0.289 ns at fast, and the
+SRAM clocks lead by 0.214 to 0.322 ns at slow and 0.015 to 0.140 ns at
+fast (``scripts/check_clocks.tcl``).
+
 The port budgets count from the registers' mean arrival, which exists only
 once the tree is built, so the hook reads the constraints again before
 timing repair. Hold must be met at both corners with 50 ps of uncertainty,
@@ -782,21 +796,19 @@ limits at placement, after the tree and at global routing, so that the
 growth of long nets when routed stays within the limit. Clock pins are
 held to sign-off's 150 ps at typical.
 
-The whole sign-off run on the routed layout of the flow of commit 9c48141
-(extracted parasitics, 5% OCV, propagated clocks) gives the figures below.
-The open items are listed in ``signoff/pending``.
+The whole sign-off run on the routed layout of the flow of commit 3a351e7
+(extracted parasitics, 5% OCV, propagated clocks) gives the figures below
+and ends SIGNOFF PASS (runs/fourth_layout.rst).
 
 =====================================  ======================================
 Path                                   Slack
 =====================================  ======================================
-worst setup path in ``func``, slow     -0.394 ns, ``u_cfar/sum`` to
-                                       ``u_cfar/product_high``, the CFAR
-                                       threshold multiplier
-``det_ready`` to the list count        -0.286 ns
-``shift`` mode, slow, including the    +1.919 ns
+worst setup path in ``func``, slow     +0.014 ns, ``det_ready`` to
+                                       ``u_list_ctrl/list_count[3]``
+``shift`` mode, slow, including the    +2.315 ns
 crossings under their 7.5 ns bound
-worst hold path, fast                  +0.038 ns
-port registers' clock arrival          0.762 ns from the mean, against
+worst hold path, fast                  +0.063 ns
+port registers' clock arrival          0.229 ns from the mean, against
                                        0.5 ns
 =====================================  ======================================
 

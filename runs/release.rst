@@ -1,21 +1,21 @@
 .. ============================================================================
-.. release.rst : release bars on the 9c48141 layout
+.. release.rst : release bars on the 3a351e7 layout
 .. ============================================================================
 
 ======================================
-Release bars on the 9c48141 layout
+Release bars on the 3a351e7 layout
 ======================================
 
 1. Run
 ======
 
 ``signoff run signoff/caf.toml --release`` was run on the layout that
-``make layout`` builds with the flow of commit 9c48141, the same layout as
-the recorded whole run (runs/third_layout.rst). Its verdict is
-``SIGNOFF FAIL``: at a release nothing may be open, so every pending item
-fails, and the ``record`` check compared the layout with the figures
-recorded from the 6ef0993 layout, which the whole run of 9c48141 has since
-replaced.
+``make layout`` builds with the flow of commit 3a351e7, the same layout as
+the recorded whole run (runs/fourth_layout.rst). Its verdict is
+``SIGNOFF PASS caf: 30 passed; not applicable: frozen, rebuilt, levels,
+faults``. The ``record`` check compared the run with ``runs/signoff.csv``,
+recorded from the whole run of the same layout, and found its 16 figures
+within 2%.
 
 2. Result
 =========
@@ -28,19 +28,21 @@ Result       Checks
 pass         lock, design, size, structure, equiv, crossings, bench,
              antenna, grid, coverage, placement, parasitics, corners,
              macros, drc, constrained, exceptions, sdc, routing, power,
-             gatesim, lvs, ir, rtl, mutants, goals
-fail         slack (setup in ``func`` at slow, -0.394 ns), clocks (port
-             skew 0.762 ns at slow and 0.575 ns at typical), electrical
-             (23 pins over the 0.75 ns data slew at slow, 7 at typical,
-             1 at fast), record (cell area, setup slack and excepted
-             endpoints against the 6ef0993 figures)
+             gatesim, lvs, ir, rtl, mutants, goals, slack, clocks,
+             electrical, record
 not run      frozen, rebuilt, levels, faults (nothing of theirs is listed)
 ===========  =============================================================
+
+The release run reads ``signoff/pending`` too. Its one row is the project's
+own ``check_layout`` key, which the command does not judge.
 
 3. Release 1.0
 ==============
 
-Release 1.0 is not made. The layout misses setup, port skew and the data
-slew limit, and the port skew and slew misses have had one attempt only.
-The hand-off views of this layout pass their own checks (24 of 24) and are
-the best routed views so far, but the block is not signed off.
+Release 1.0 is not made. The whole sign-off run of this layout and the
+release run both end SIGNOFF PASS, but the project's own layout check
+still finds one read address net of the window file 429.1 um long against
+the 400 um limit, which stands in ``signoff/pending``, and the block is
+signed off only when the command and the project's checks all pass. Nor has ``make signoff`` been run from a
+clean checkout yet. The hand-off views of this layout pass their own checks
+(24 of 24) and are the best routed views so far.

@@ -17,3 +17,9 @@ grt-r15,2026-12-24,d05f849,3,global route,55510,-0.242,-0.484,,0,,,"fitted RC, s
 route-r15,2026-12-24,d05f849,3,routed (extracted),55510,-0.528,-2.733,-0.007,0,0,,"before the post-route stage, sign-off capacitance scale"
 eco-r15-a,2026-12-24,d05f849,3,routed + ECO,55510,-2.267,-10.852,0.017,0,0,,"setup repair with buffering strung 35 buf_1 on a CFAR path; not kept"
 signoff-r15,2026-12-24,9c48141,3,sign-off,55510,-0.394,-1.203,0.038,0,0,1168352,"setup by sizing only; open setup, port skew, 23 slew pins"
+place-s4,2026-12-25,159f1ce,3,detailed placement,55708,0.437,0,,,,,"sign-off SDC, ideal clocks; 130 rebuffer cells in chains removed"
+cts-s4,2026-12-25,159f1ce,3,clock tree,55708,0.301,0,,,,,"branches round u_list, levelled arrivals (est. spread 2.296 to 2.753 ns), SRAM tap buffers"
+grt-s4,2026-12-25,159f1ce,3,global route,55708,-0.127,-0.884,,0,,,"platform wire values, sign-off SDC"
+signoff-s4-a,2026-12-25,159f1ce,3,sign-off,55708,-0.219,-0.414,0.063,0,0,1178368,"det_ready to list_count; slew and port skew met; own spread 0.554 ns"
+signoff-s4-b,2026-12-25,ccb0f89,3,sign-off,55708,-0.069,-0.076,0.063,0,0,1179683,"ECO clock stage; own spread 0.437 ns"
+signoff-s4-c,2026-12-25,3a351e7,3,sign-off,55708,0.014,0,0.063,0,0,1179774,"SIGNOFF PASS (29 passed), --release PASS; own check_layout: read address net 429.1 um"

@@ -20,35 +20,35 @@ stream pins.
 
 The table gives each target of the specification against the result.
 Sign-off figures come from the whole `signoff run signoff/caf.toml` on the
-layout that `make layout` builds with the flow of commit 9c48141, recorded
-in `runs/signoff.csv` (runs/third_layout.rst). Bench figures come from the
+layout that `make layout` builds with the flow of commit 3a351e7, recorded
+in `runs/signoff.csv` (runs/fourth_layout.rst). Bench figures come from the
 bench group of the same run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | **-0.394 ns**, 8 endpoints | sign-off `slack` |
-| `shift` mode at 40 ns | slack >= 0 | +1.919 ns | sign-off `slack` |
-| Hold, every corner and mode | slack >= 0 | +0.038 ns (fast) | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | **0.762 ns** at slow in `func` | sign-off `clocks` |
-| Register clock arrival spread | <= 0.5 ns at slow | **1.004 ns** | `scripts/check_clocks.tcl` |
-| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.163 to 0.390 ns at slow, 0.049 to 0.187 ns at fast | `scripts/check_clocks.tcl` |
-| Clock-pin slew at typical | <= 150 ps | 76 ps | sign-off `clocks` |
-| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | **23 pins over 0.75 ns at slow**; capacitance and fanout met | sign-off `electrical` |
+| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.014 ns | sign-off `slack` |
+| `shift` mode at 40 ns | slack >= 0 | +2.315 ns | sign-off `slack` |
+| Hold, every corner and mode | slack >= 0 | +0.063 ns (fast) | sign-off `slack` |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.229 ns at slow in `func` | sign-off `clocks` |
+| Register clock arrival spread | <= 0.5 ns at slow | 0.437 ns | `scripts/check_clocks.tcl` |
+| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.214 to 0.322 ns at slow, 0.015 to 0.140 ns at fast | `scripts/check_clocks.tcl` |
+| Clock-pin slew at typical | <= 150 ps | 147 ps | sign-off `clocks` |
+| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | met | sign-off `electrical` |
 | Channelizer latency | <= 42 cycles, every frame the same | 27 cycles on every frame | bench `chan`, `chan_coef` |
-| Dwell at the largest promised D | <= 40,000 cycles | 39,847 at D = 128 (LANES = 3) | bench `workload` |
-| Window read-port nets | <= 400 um routed | 232.9 um | `scripts/check_layout.tcl` |
-| Window read address nets | <= 400 um routed | **426.4 um** | `scripts/check_layout.tcl` |
+| Dwell at the largest promised D | <= 40,000 cycles | 39,848 at D = 128 (LANES = 3) | bench `workload` |
+| Window read-port nets | <= 400 um routed | 242.8 um | `scripts/check_layout.tcl` |
+| Window read address nets | <= 400 um routed | **429.1 um** | `scripts/check_layout.tcl` |
 | Outline | 1.6:1, long side east-west, frozen | 2,105.36 x 1,315.85 um, 1.6000 | `scripts/check_layout.tcl`, sign-off `goals` |
-| Starting utilization | 53% | 53.3% sized, 61.8% routed | flow, sign-off `placement` |
+| Starting utilization | 53% | 53.3% sized, 62.2% routed | flow, sign-off `placement` |
 | Edges and pin order | west samples, east streams, north ring | 257 of 257 pins in place | `scripts/check_layout.tcl` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | met | sign-off `routing` |
-| Static IR drop | <= 3% per rail | 0.11% (fed at the TopMetal1 pins) | sign-off `ir` |
-| Cells | ceiling 64,000 (estimate 32,000) | 55,510 logic cells | sign-off `size` |
+| Static IR drop | <= 3% per rail | 0.101% (fed at the TopMetal1 pins) | sign-off `ir` |
+| Cells | ceiling 64,000 (estimate 32,000) | 55,708 logic cells | sign-off `size` |
 | Macro area | >= 465,000 um2 | 465,903 um2 | sign-off `goals` |
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage | >= 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off `mutants` |
-| Power on the workload | reported | 99.1 mW | sign-off `power` |
+| Power on the workload | reported | 100.5 mW | sign-off `power` |
 
 Misses are in bold. The SRAMs have slow, typical and fast Liberty views from
 the kit, so no figure above rests on a typical-only model.
@@ -56,51 +56,55 @@ the kit, so no figure above rests on a typical-only model.
 ## Status
 
 The block is **not signed off**. The whole sign-off run on the layout of
-the flow of commit 9c48141 ends SIGNOFF OPEN: every failing item stands in
-`signoff/pending` with its figure and cause. A `--release` run on the same
-layout fails on those items, as it must (runs/release.rst).
+the flow of commit 3a351e7 ends SIGNOFF PASS, and so does a `--release`
+run on it (runs/release.rst), but the project's own layout check fails on
+one read address net of the window file (429.1 um against 400 um), which
+stands in `signoff/pending`. The other own checks (clock arrivals and SRAM
+leads at both corners, scan shift, four-state reset, outline, pin order)
+pass. Release 1.0 is not made, because a release needs the block signed
+off and a clean-checkout `make signoff` record, which does not exist yet.
 
 Closed:
 
 - Specification, interface and integration documents, the plan review
   table (R1 to R25), and a bit-exact reference model with its vectors.
 - RTL of every unit at full size, `LANES` = 3 (runs/synthesis_lanes.rst).
-  RTL freeze at commit 637fdb1; one change since, the window file's read
-  address copies (review R16, commit 52b45ca). The frozen outline is kept.
+  RTL freeze at commit 637fdb1; three changes since, each with its reason
+  in its commit: the window file's read address copies (review R16,
+  52b45ca), and the CFAR's scale product over two stages and the list
+  count's select ahead of `det_ready` (18317e3, from the setup report of
+  the 9c48141 layout). The frozen outline is kept.
 - The self-checking testbench (12 runs and 2 extra runs), passing on the RTL
   and, in sign-off's `gatesim`, on the synthesized and final netlists, with
   the requirements' reset tests; coverage and mutants in CI.
 - Constraints by mode with a 0.75 ns data slew limit, the flow on the
-  floorplan of review R15 (nets across `u_list` from 469 to 252), wire
-  parasitics fitted to the extraction (runs/estimates.rst), and CI holding
-  the placed design to the floorplan and scan targets.
+  floorplan of review R15, wire parasitics fitted to the extraction
+  (runs/estimates.rst), and CI holding the placed design to the floorplan
+  and scan targets.
 - Scan chains stitched by location (seven on `clk`, one on `ring_clk`), a
   shift simulation through every chain and a four-state reset simulation.
-- SRAM clock pins on the register tree, leading the registers within the
-  budget at both corners.
-- A routed layout with DRC, LVS, antenna, routing, grid, IR, power,
-  equivalence, crossings, gatesim, hold at every corner, `shift` setup and
-  the clock-pin slew passing.
+- The clock tree built to the 0.5 ns spread budget: branches round
+  `u_list`, levelled arrivals, SRAM clocks on buffers of their own, and an
+  ECO stage that delays early branches (specification section 10).
+- Setup, hold, slew, capacitance, fanout, port skew, clock slew, DRC, LVS,
+  antennas, routing, grid, IR, power, equivalence, crossings and gatesim
+  in sign-off on the 3a351e7 layout.
 - Hand-off views: `make views` writes GDS, LEF, netlist, SPEF, the slow and
   fast Liberty models (one corner a session, no driving cell), stand-alone
   SDC files by mode (`constraints/handoff`, generated from the layout) and
   the pin order into `build/handoff`, and checks them (24 of 24 pass on the
-  9c48141 layout; `make views-check-fail` shows the check rejecting each
+  3a351e7 layout; `make views-check-fail` shows the check rejecting each
   spoiled view).
 
 Open:
 
-- Setup in `func` (-0.394 ns, 8 endpoints): the CFAR threshold multiplier
-  in one cycle, and `det_ready` to the list count, where synthesis shares
-  one adder for the count's +1 and -1 behind the input. Both need an RTL
-  change and a new layout.
-- Port register clock arrival (0.762 ns at slow) and the register arrival spread
-  (1.004 ns): the clock tree was not built to the 0.5 ns budget, and the
-  channelized output registers north of `u_list` sit on a late branch.
-- 23 pins over the 0.75 ns data slew limit at slow, left by the post-route
-  stage's hold buffers and rerouted ring writer nets.
-- One read address net of 426.4 um, its scan branch included.
+- One read address net of the window file, 429.1 um routed against the
+  400 um limit (runs/fourth_layout.rst, section 5).
+- `make signoff` has not yet been run from a clean checkout; the figures
+  above come from the flow stages run in this checkout's build folder,
+  stage by stage, with the same scripts.
 - The 32-bit sample counter's wrap has no bench run (runs/verification.rst).
+- Release 1.0.
 
 ## Tools
 
@@ -134,5 +138,5 @@ database.
 | `runs/` | run table, run records and layout pictures |
 
 Main make targets: `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`,
-`route`, `eco`, `layout` (to GDS), `views`, `signoff`, `ci`, `lanes`,
+`route`, `eco`, `eco-clock`, `layout` (to GDS), `views`, `signoff`, `ci`, `lanes`,
 `scan-sim`, `reset-sim`.
