@@ -38,7 +38,7 @@ CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_
 GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl flow/buffer_chains.tcl
 ROUTE_INPUTS     = flow/config.mk
 ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl $(FLOW_SDC)
-ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl $(FLOW_SDC)
+ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl flow/read_net_split.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -442,11 +442,12 @@ own-checks-fail:
 
 # The layout and its views, then the whole sign-off and the own checks. The
 # verdict of the sign-off command does not stop the own checks, but either
-# one failing fails the target.
+# one failing fails the target. SIGNOFF_FLAGS passes flags to the sign-off
+# command (--record for the run that writes runs/signoff.csv).
 signoff:
 	$(MAKE) --no-print-directory views
 	@failed=""; \
-	signoff run signoff/caf.toml -j $(NUM_CORES) || failed="$$failed signoff"; \
+	signoff run signoff/caf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS"

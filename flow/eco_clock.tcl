@@ -9,8 +9,9 @@
 # registers all arrive more than 0.12 ns before the mean gets buf_16 stages
 # in front of it, about 0.1 ns each, up to the mean and never past 0.05 ns
 # below the latest register. Hold is repaired after, and only the touched
-# nets are routed again. Starts from the ECO's result (5_6_eco.odb), so the
-# stage gives the same result when run again.
+# nets are routed again. Window read address nets longer than 350 um are
+# split by a buffer (read_net_split.tcl). Starts from the ECO's result
+# (5_6_eco.odb), so the stage gives the same result when run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_6_eco.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
@@ -176,6 +177,10 @@ foreach corner {slow fast} {
     read_spef -corner $corner $::env(RESULTS_DIR)/${stem}_$corner.spef
 }
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
+
+# Window read address nets over 350 um get a buffer for their far loads
+source $::env(CAF_FLOW)/read_net_split.tcl
+foreach net [caf_split_read_nets 350.0] { lappend rerouted $net }
 
 # Only new and resized cells move
 set kept {}
