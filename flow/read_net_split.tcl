@@ -7,14 +7,17 @@
 # to the read-port net limit of 400 um. On the 3a351e7 layout three of them
 # routed at 408.6 to 429.1 um: their loads form two groups, one beside the
 # driver and one a slice or two away, and the tree between the groups made
-# the length. A net longer than the threshold gets a buffer at the centre of
-# its far group, which then drives that group alone. The paths through these
-# nets have about 4 ns of setup slack at slow, so a buffer stage costs
-# nothing that binds. Where every load lies nearer the far group's centre
-# than the driver, the buffer takes them all and the driver's net becomes
-# one wire to it. The threshold stands below the limit because a net routed
-# again comes out a few microns different (426.4 and 429.1 um for the same
-# net on two routings of one placement).
+# the length. A net longer than the threshold gets a buf_2 that drives its
+# loads farthest from the driver. How many loads it takes, and where it
+# stands on the line from the driver to their centre, are chosen so that
+# the longer of the two nets is shortest by a spanning tree estimate. The
+# first version put the buffer at the far group's centre: on one net
+# (rd_b_entry_q[30], two far loads) the driver's net then routed 399.1 um
+# instead of 375.7. The paths through these nets have about 4 ns of setup
+# slack at slow, so a buffer stage costs nothing that binds. The threshold
+# stands below the limit because a net routed again comes out a few microns
+# different (426.4 and 429.1 um for the same net on two routings of one
+# placement).
 
 # Routed length of a net in microns, vias left out; the length of its guides
 # where it has no wire.
@@ -74,43 +77,74 @@ proc rns_address_nets {} {
     return [dict keys $nets]
 }
 
-# Two groups of loads: one held at the driver, one whose centre follows its
-# members, seeded by the load farthest from the driver.
-proc rns_far_group {driver loads} {
-    lassign [rns_xy $driver] dx dy
-    set far ""
-    set far_distance -1.0
-    foreach load $loads {
-        lassign [rns_xy $load] x y
-        set distance [expr {abs($x - $dx) + abs($y - $dy)}]
-        if {$distance > $far_distance} {
-            set far $load
-            set far_distance $distance
-        }
-    }
-    lassign [rns_xy $far] cx cy
-    set group {}
-    for {set round 0} {$round < 8} {incr round} {
-        set next {}
-        foreach load $loads {
-            lassign [rns_xy $load] x y
-            if {abs($x - $cx) + abs($y - $cy) < abs($x - $dx) + abs($y - $dy)} {
-                lappend next $load
+# Rectilinear spanning tree length of a list of points, an estimate of a
+# routed net's length that, unlike the half-perimeter, grows with the pins.
+proc rns_tree {points} {
+    set rest [lrange $points 1 end]
+    set tree [list [lindex $points 0]]
+    set length 0.0
+    while {[llength $rest]} {
+        set best -1
+        set best_distance 1e30
+        set index 0
+        foreach point $rest {
+            lassign $point x y
+            foreach node $tree {
+                lassign $node tx ty
+                set distance [expr {abs($x - $tx) + abs($y - $ty)}]
+                if {$distance < $best_distance} {
+                    set best $index
+                    set best_distance $distance
+                }
             }
+            incr index
         }
-        if {$next eq $group} break
-        set group $next
+        lappend tree [lindex $rest $best]
+        set rest [lreplace $rest $best $best]
+        set length [expr {$length + $best_distance}]
+    }
+    return $length
+}
+
+# The split of a net's loads into the driver's and the buffer's, and the
+# buffer's place, that makes the longer of the two nets shortest. The
+# buffer's loads are the k loads farthest from the driver (k = 1 to all),
+# and the buffer stands on the line from the driver to their centre.
+# Returns {estimate group x y}.
+proc rns_best_split {driver loads} {
+    set origin [rns_xy $driver]
+    lassign $origin dx dy
+    set ranked {}
+    foreach load $loads {
+        set xy [rns_xy $load]
+        lassign $xy x y
+        lappend ranked [list $load $xy [expr {abs($x - $dx) + abs($y - $dy)}]]
+    }
+    set ranked [lsort -real -decreasing -index 2 $ranked]
+    set best [list 1e30 {} 0.0 0.0]
+    for {set k 1} {$k <= [llength $ranked]} {incr k} {
+        set far  [lrange $ranked 0 [expr {$k - 1}]]
+        set near [lrange $ranked $k end]
         set sx 0.0
         set sy 0.0
-        foreach load $group {
-            lassign [rns_xy $load] x y
+        foreach item $far {
+            lassign [lindex $item 1] x y
             set sx [expr {$sx + $x}]
             set sy [expr {$sy + $y}]
         }
-        set cx [expr {$sx / [llength $group]}]
-        set cy [expr {$sy / [llength $group]}]
+        set cx [expr {$sx / $k}]
+        set cy [expr {$sy / $k}]
+        foreach t {0.2 0.4 0.6 0.8 1.0} {
+            set bxy [list [expr {$dx + $t * ($cx - $dx)}] [expr {$dy + $t * ($cy - $dy)}]]
+            set own [concat [list $origin $bxy] [lmap item $near {lindex $item 1}]]
+            set behind [concat [list $bxy] [lmap item $far {lindex $item 1}]]
+            set estimate [expr {max([rns_tree $own], [rns_tree $behind])}]
+            if {$estimate < [lindex $best 0]} {
+                set best [list $estimate [lmap item $far {lindex $item 0}] {*}$bxy]
+            }
+        }
     }
-    return [list $group $cx $cy]
+    return $best
 }
 
 # Splits each read address net longer than the threshold. Returns the nets
@@ -138,9 +172,11 @@ proc caf_split_read_nets {threshold} {
             puts [format "read_net_split: %s, %.1f um, has no two load groups, left as it is" [$net getName] $length]
             continue
         }
-        lassign [rns_far_group $driver $loads] group cx cy
-        if {[llength $group] == 0} {
-            puts [format "read_net_split: %s, %.1f um, has no load away from its driver, left as it is" [$net getName] $length]
+        set points [lmap iterm [concat [list $driver] $loads] { rns_xy $iterm }]
+        set whole [rns_tree $points]
+        lassign [rns_best_split $driver $loads] estimate group cx cy
+        if {$estimate >= $whole} {
+            puts [format "read_net_split: %s, %.1f um, no split shortens it, left as it is" [$net getName] $length]
             continue
         }
         set buffer [odb::dbInst_create $block $master "read_split_buffer_$split"]
@@ -155,8 +191,8 @@ proc caf_split_read_nets {threshold} {
         $buffer setPlacementStatus PLACED
         dict set touched $net 1
         dict set touched $branch 1
-        puts [format "read_net_split: %s, %.1f um routed, %d of %d loads behind read_split_buffer_%d at (%.1f, %.1f)" \
-            [$net getName] $length [llength $group] [llength $loads] $split $cx $cy]
+        puts [format "read_net_split: %s, %.1f um routed (tree %.1f um), %d of %d loads behind read_split_buffer_%d at (%.1f, %.1f), trees %.1f um at most" \
+            [$net getName] $length $whole [llength $group] [llength $loads] $split $cx $cy $estimate]
         incr split
     }
     puts [format "read_net_split: %d nets split, longest read address net %.1f um before, threshold %.0f um" \
