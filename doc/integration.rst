@@ -15,13 +15,13 @@ west edge, and the recorder and host interface, which lie east of it across
 a routing channel. The register ring enters and leaves on the north edge,
 and the core clock, the core reset and the test ports on the south edge.
 The outline is a rectangle at 1.6:1 with the long side east-west. On the
-layout of commit 3a351e7 it is 2105.36 x 1315.85 um. The outline is fixed
+layout of commit 0014fd7 it is 2105.36 x 1315.85 um. The outline is fixed
 at RTL freeze and until then moves with the netlist (specification section
 9.1).
 
 Every figure below names the layout it was read from. Figures of the
-3a351e7 layout come from its views (``make handoff``) and from its whole
-sign-off run (runs/fourth_layout.rst).
+0014fd7 layout come from its views and its whole sign-off run, made by
+``make signoff`` from a clean checkout (runs/fifth_layout.rst).
 
 2. Views
 ========
@@ -88,13 +88,13 @@ to 7.5 ns without a hold check.
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which is the insertion delay of the block's tree. The
 SRAM clock pins are not counted. The hand-off SDC holds the values measured
-on the 3a351e7 layout with ``6_final.spef``, and the sign-off run measured
+on the 0014fd7 layout with ``6_final.spef``, and the sign-off run measured
 them on its own extraction at each corner. Both are given below in ns.
 
 ============  ================  ================  ================  ================
 Clock         hand-off, slow    hand-off, fast    sign-off, slow    sign-off, fast
 ============  ================  ================  ================  ================
-``clk``       2.031             0.928             2.077             0.907
+``clk``       2.031             0.928             2.078             0.907
 ``ring_clk``  0.475             0.207             0.483             0.204
 ============  ================  ================  ================  ================
 
@@ -174,21 +174,21 @@ the pin, clock latency ignored) and have no hold check. In the ``shift``
 mode they are timed as ports with the 40% budget.
 
 The models leave the margins below against the ``func`` budgets on the
-3a351e7 layout, as ``make views-check`` reads them (ns).
+0014fd7 layout, as ``make views-check`` reads them (ns).
 
 ==============================  =========  =========  =========  =========
 Ports                           setup,     hold,      setup,     hold,
                                 slow       slow       fast       fast
 ==============================  =========  =========  =========  =========
 west inputs (``smp_*``)         +2.247     +0.767     +3.222     +0.274
-east outputs                    +2.631     +0.167     +3.029     +0.054
-east inputs (ready)             +0.357     +0.956     +2.227     +0.354
+east outputs                    +2.631     +0.166     +3.029     +0.054
+east inputs (ready)             +0.358     +0.957     +2.227     +0.354
 ==============================  =========  =========  =========  =========
 
 The output setup margins are optimistic by the output nets' own wire
 (section 12), and the models carry no derate. The sign-off run, with both,
 meets every port budget. Its worst setup path starts at ``det_ready``
-(+0.014 ns at the slow corner, section 13).
+(+0.015 ns at the slow corner, section 13).
 
 6. Pins and neighbours
 ======================
@@ -197,7 +197,7 @@ Pins on the west and east edges are 1.2 x 0.2 um on Metal3, pins on the
 north and south edges 0.2 x 1.2 um on Metal2, each touching its edge. The
 order below is that of ``caf.pins`` (specification section 9.4), north to
 south on the west and east edges and west to east on the north and south
-edges, with the centres of the first and last pin on the 3a351e7 layout.
+edges, with the centres of the first and last pin on the 0014fd7 layout.
 
 ======  ============  =====  ===========================================  ==================
 Edge    Stretch       Pins   Order                                        First to last (um)
@@ -245,7 +245,7 @@ ports use valid and ready (interface sections 6 and 7).
 
 The block has one supply domain with the nets ``VDD`` and ``VSS``. The
 SRAMs' ``VDD!``, ``VDDARRAY!`` and ``VSS!`` pins are joined to them inside.
-The supply pins are on TopMetal1 only, as listed below for the 3a351e7
+The supply pins are on TopMetal1 only, as listed below for the 0014fd7
 layout (LEF and ``flow/pdn.tcl``).
 
 =========  ==============================  ========================================
@@ -266,7 +266,7 @@ straps by vias.
 
 The block is allowed a static drop of 3% on each rail from its TopMetal1
 pins down to the cells, and the drop of the chip's grid down to those pins
-adds to it. The sign-off run of the 3a351e7 layout measured the drop
+adds to it. The sign-off run of the 0014fd7 layout measured the drop
 below on the workload, with ideal supplies on the pin shapes (29 for VDD,
 30 for VSS).
 
@@ -274,7 +274,7 @@ below on the workload, with ideal supplies on the pin shapes (29 for VDD,
 Rail     Drop                Share of the 3%
 =======  ==================  ===================
 VDD      0.078% (0.94 mV)    2.6%
-VSS      0.101% (1.21 mV)    3.4%
+VSS      0.101% (1.22 mV)    3.4%
 =======  ==================  ===================
 
 8. Power
@@ -287,9 +287,9 @@ corner (1.20 V, 25 C).
 =======================  ==========
 Part                     Power (mW)
 =======================  ==========
-total                    100.51
-internal                 73.24
-switching                27.25
+total                    100.53
+internal                 73.25
+switching                27.26
 leakage                  0.018
 of which clock network   38.04
 of which SRAMs           4.82
@@ -320,7 +320,7 @@ Port               Functional use
 =================  =========================================================
 
 In the ``shift`` mode ``scan_en`` and ``test_mode`` are 1, both clocks run
-at 40 ns, and both resets are held high. The chains of the 3a351e7 layout
+at 40 ns, and both resets are held high. The chains of the 0014fd7 layout
 (``scan_chains.tsv`` of the flow) are listed below.
 
 ======  ============  =================  ==================  ============
@@ -334,7 +334,7 @@ The SRAMs are not in the chains. Their BIST ports (``A_BIST_EN``,
 ``A_BIST_CLK``, ``A_BIST_REN``, ``A_BIST_WEN``, ``A_BIST_MEN``,
 ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``) are tied low by tie cells
 inside the block and ``A_DLY`` is tied high, in all five SRAMs of the
-3a351e7 netlist. None of them is brought out, so the SRAMs cannot be tested
+0014fd7 netlist. None of them is brought out, so the SRAMs cannot be tested
 by their BIST from the chip.
 
 11. Register ring
@@ -376,24 +376,23 @@ The views do not contain the following.
 * A typical corner model, and power data in the models.
 * The antenna diodes, fill and tap cells in the netlist. They are in the
   GDS, and the SPEF still names the 168 antenna diodes, so a read of
-  ``caf.v`` with ``caf.spef`` warns on them (1,038 warnings on the 3a351e7
+  ``caf.v`` with ``caf.spef`` warns on them (1,036 warnings on the 0014fd7
   layout, and no other).
 * Corner parasitics. ``caf.spef`` is the flow's single extraction, which
   the models and the SDC's arrivals were measured on. The sign-off run uses
   its own extraction at each corner, hence the differences in section 3.1.
 
-13. Open items
-==============
+13. Status and margins
+======================
 
-The block is not signed off. The whole sign-off run of the 3a351e7 layout
-(runs/fourth_layout.rst) ends SIGNOFF PASS, and the project's layout check
-finds one routed net of the window file's read address copies 429.1 um
-long, against a limit of 400 um. The item stands in ``signoff/pending``.
-It is inside the block and does not change the views.
+The block is signed off: the whole sign-off run of the 0014fd7 layout
+(runs/fifth_layout.rst) ends SIGNOFF PASS and the project's own checks
+pass, with nothing in ``signoff/pending``. The items below are margins
+that the chip team should know.
 
 The worst setup path in the sign-off run is ``det_ready`` to the list
-count, +0.014 ns at the slow corner, and the slow model leaves that input
-+0.357 ns. The chip must therefore deliver ``det_ready`` within its 3.75 ns
+count, +0.015 ns at the slow corner, and the slow model leaves that input
++0.358 ns. The chip must therefore deliver ``det_ready`` within its 3.75 ns
 budget with no margin to spare.
 
 Output hold at the east edge has the least margin at the fast corner:

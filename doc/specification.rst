@@ -370,6 +370,18 @@ one shared copy the placement repair built the fanout of a B entry bit as a
 chain of seven buffers, 6.0 ns long (review finding R16). The copies load
 the same address in the same cycle, so the function is unchanged.
 
+On the 3a351e7 layout the three longest read address nets still routed
+408.6 to 429.1 um: each joins 9 pins spread over up to 156 by 113 um, and
+the router's tree over them is longer than the limit. The ECO clock stage
+(section 10) therefore splits every read address net longer than 350 um
+routed: a ``buf_2`` drives the loads farthest from the net's driver, and
+how many loads it takes and where it stands are chosen so that the longer
+of the two nets is shortest by a rectilinear spanning tree estimate
+(``flow/read_net_split.tcl``). The paths through these nets have about
+4 ns of setup slack at slow, so the buffer's delay does not bind. On the
+0014fd7 layout 24 nets were split and the longest read address net routes
+349.0 um (runs/fifth_layout.rst).
+
 6. CFAR and detection list
 ==========================
 
@@ -729,11 +741,12 @@ of the latest register. Each leaf, arriving before the mean, whose
 registers miss setup gets one stage more. Each SRAM whose clock leads by
 less than 0.20 ns at slow moves its tap 0.15 ns earlier, because the long
 wire to the SRAM pin weighs more at the fast corner, where ``u_list``'s
-clock came 0.036 ns after the mean on the 159f1ce layout. Hold is repaired
-and the touched nets are routed again. On the 3a351e7 layout the register
-arrivals of ``clk`` spread 0.437 ns at slow and 0.289 ns at fast, and the
-SRAM clocks lead by 0.214 to 0.322 ns at slow and 0.015 to 0.140 ns at
-fast (``scripts/check_clocks.tcl``).
+clock came 0.036 ns after the mean on the 159f1ce layout. Hold is repaired,
+the long window read address nets are split (section 5.3), and the touched
+nets are routed again. On the 0014fd7 layout the register arrivals of
+``clk`` spread 0.437 ns at slow and 0.289 ns at fast, and the SRAM clocks
+lead by 0.215 to 0.322 ns at slow and 0.015 to 0.140 ns at fast
+(``scripts/check_clocks.tcl``).
 
 The port budgets count from the registers' mean arrival, which exists only
 once the tree is built, so the hook reads the constraints again before
@@ -796,19 +809,19 @@ limits at placement, after the tree and at global routing, so that the
 growth of long nets when routed stays within the limit. Clock pins are
 held to sign-off's 150 ps at typical.
 
-The whole sign-off run on the routed layout of the flow of commit 3a351e7
+The whole sign-off run on the routed layout of the flow of commit 0014fd7
 (extracted parasitics, 5% OCV, propagated clocks) gives the figures below
-and ends SIGNOFF PASS (runs/fourth_layout.rst).
+and ends SIGNOFF PASS (runs/fifth_layout.rst).
 
 =====================================  ======================================
 Path                                   Slack
 =====================================  ======================================
-worst setup path in ``func``, slow     +0.014 ns, ``det_ready`` to
+worst setup path in ``func``, slow     +0.015 ns, ``det_ready`` to
                                        ``u_list_ctrl/list_count[3]``
 ``shift`` mode, slow, including the    +2.315 ns
 crossings under their 7.5 ns bound
 worst hold path, fast                  +0.063 ns
-port registers' clock arrival          0.229 ns from the mean, against
+port registers' clock arrival          0.230 ns from the mean, against
                                        0.5 ns
 =====================================  ======================================
 

@@ -23,3 +23,7 @@ grt-s4,2026-12-25,159f1ce,3,global route,55708,-0.127,-0.884,,0,,,"platform wire
 signoff-s4-a,2026-12-25,159f1ce,3,sign-off,55708,-0.219,-0.414,0.063,0,0,1178368,"det_ready to list_count; slew and port skew met; own spread 0.554 ns"
 signoff-s4-b,2026-12-25,ccb0f89,3,sign-off,55708,-0.069,-0.076,0.063,0,0,1179683,"ECO clock stage; own spread 0.437 ns"
 signoff-s4-c,2026-12-25,3a351e7,3,sign-off,55708,0.014,0,0.063,0,0,1179774,"SIGNOFF PASS (29 passed), --release PASS; own check_layout: read address net 429.1 um"
+eco-clock-s5-a,2026-12-25,f7f2494,3,eco clock stage,55708,0.079,0,0.063,,,,"read address nets split at the far group's centre (24 nets); longest 399.1 um (own check); flow extraction"
+eco-clock-s5-b,2026-12-25,0014fd7,3,eco clock stage,55708,0.079,0,0.063,,,,"split chosen by spanning tree estimate (24 nets); longest 349.0 um (own check); flow extraction"
+signoff-s5-b,2026-12-25,0014fd7,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"stage-by-stage build, not recorded: SIGNOFF PASS (30 passed); own checks pass"
+signoff-s5-clean,2026-12-25,0014fd7,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"clean-checkout make signoff --record: SIGNOFF PASS (28 passed, lock N/A there); own checks pass; layout identical to signoff-s5-b"

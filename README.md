@@ -11,33 +11,35 @@ north edge, in its own clock domain, configures the block.
 
 ![Routed layout of caf](runs/pictures/layout_small.jpg)
 
-The routed layout (2,105 x 1,316 um): the four sample rings in the corners,
-the detection list in the middle band at the east end with its pins facing
-south, the power grid's vertical TopMetal1 straps, west sample pins and east
-stream pins.
+The routed layout of commit 0014fd7 (2,105 x 1,316 um): the four sample
+rings in the corners, the detection list in the middle band at the east end
+with its pins facing south, the power grid's vertical TopMetal1 straps,
+west sample pins and east stream pins.
 
 ## Targets and results
 
 The table gives each target of the specification against the result.
-Sign-off figures come from the whole `signoff run signoff/caf.toml` on the
-layout that `make layout` builds with the flow of commit 3a351e7, recorded
-in `runs/signoff.csv` (runs/fourth_layout.rst). Bench figures come from the
-bench group of the same run.
+Sign-off figures come from the whole `signoff run signoff/caf.toml` that
+`make signoff` ran from a clean checkout of commit 0014fd7, recorded in
+`runs/signoff.csv`; own-check figures come from the project's scripts in
+the same run (runs/fifth_layout.rst). Bench figures come from the bench
+group of the same run. No file that the layout depends on has changed since
+0014fd7.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.014 ns | sign-off `slack` |
+| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.015 ns | sign-off `slack` |
 | `shift` mode at 40 ns | slack >= 0 | +2.315 ns | sign-off `slack` |
 | Hold, every corner and mode | slack >= 0 | +0.063 ns (fast) | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.229 ns at slow in `func` | sign-off `clocks` |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.230 ns at slow in `func` | sign-off `clocks` |
 | Register clock arrival spread | <= 0.5 ns at slow | 0.437 ns | `scripts/check_clocks.tcl` |
-| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.214 to 0.322 ns at slow, 0.015 to 0.140 ns at fast | `scripts/check_clocks.tcl` |
+| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.215 to 0.322 ns at slow, 0.015 to 0.140 ns at fast | `scripts/check_clocks.tcl` |
 | Clock-pin slew at typical | <= 150 ps | 147 ps | sign-off `clocks` |
 | Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | met | sign-off `electrical` |
 | Channelizer latency | <= 42 cycles, every frame the same | 27 cycles on every frame | bench `chan`, `chan_coef` |
 | Dwell at the largest promised D | <= 40,000 cycles | 39,848 at D = 128 (LANES = 3) | bench `workload` |
 | Window read-port nets | <= 400 um routed | 242.8 um | `scripts/check_layout.tcl` |
-| Window read address nets | <= 400 um routed | **429.1 um** | `scripts/check_layout.tcl` |
+| Window read address nets | <= 400 um routed | 349.0 um | `scripts/check_layout.tcl` |
 | Outline | 1.6:1, long side east-west, frozen | 2,105.36 x 1,315.85 um, 1.6000 | `scripts/check_layout.tcl`, sign-off `goals` |
 | Starting utilization | 53% | 53.3% sized, 62.2% routed | flow, sign-off `placement` |
 | Edges and pin order | west samples, east streams, north ring | 257 of 257 pins in place | `scripts/check_layout.tcl` |
@@ -48,21 +50,19 @@ bench group of the same run.
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage | >= 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off `mutants` |
+| Scan shift, four-state reset | every chain shifts, no X after reset | 8 chains, no X | `make scan-sim`, `make reset-sim` |
 | Power on the workload | reported | 100.5 mW | sign-off `power` |
 
-Misses are in bold. The SRAMs have slow, typical and fast Liberty views from
-the kit, so no figure above rests on a typical-only model.
+Every target is met. The SRAMs have slow, typical and fast Liberty views
+from the kit, so no figure above rests on a typical-only model.
 
 ## Status
 
-The block is **not signed off**. The whole sign-off run on the layout of
-the flow of commit 3a351e7 ends SIGNOFF PASS, and so does a `--release`
-run on it (runs/release.rst), but the project's own layout check fails on
-one read address net of the window file (429.1 um against 400 um), which
-stands in `signoff/pending`. The other own checks (clock arrivals and SRAM
-leads at both corners, scan shift, four-state reset, outline, pin order)
-pass. Release 1.0 is not made, because a release needs the block signed
-off and a clean-checkout `make signoff` record, which does not exist yet.
+The block is **signed off**: `make signoff` from a clean checkout of commit
+0014fd7 rebuilt the layout and its views, the whole sign-off run on it ends
+SIGNOFF PASS, and the project's own checks pass (runs/fifth_layout.rst).
+`signoff/pending` is empty. The `--release` run on this layout and
+release 1.0 are not yet made.
 
 Closed:
 
@@ -86,25 +86,23 @@ Closed:
 - The clock tree built to the 0.5 ns spread budget: branches round
   `u_list`, levelled arrivals, SRAM clocks on buffers of their own, and an
   ECO stage that delays early branches (specification section 10).
+- The window read address nets held to 400 um: the ECO clock stage splits
+  each one longer than 350 um by a buffer (specification section 5.3).
 - Setup, hold, slew, capacitance, fanout, port skew, clock slew, DRC, LVS,
   antennas, routing, grid, IR, power, equivalence, crossings and gatesim
-  in sign-off on the 3a351e7 layout.
+  in sign-off, and every own check, on the 0014fd7 layout.
 - Hand-off views: `make views` writes GDS, LEF, netlist, SPEF, the slow and
   fast Liberty models (one corner a session, no driving cell), stand-alone
   SDC files by mode (`constraints/handoff`, generated from the layout) and
   the pin order into `build/handoff`, and checks them (24 of 24 pass on the
-  3a351e7 layout; `make views-check-fail` shows the check rejecting each
+  0014fd7 layout; `make views-check-fail` shows the check rejecting each
   spoiled view).
 
 Open:
 
-- One read address net of the window file, 429.1 um routed against the
-  400 um limit (runs/fourth_layout.rst, section 5).
-- `make signoff` has not yet been run from a clean checkout; the figures
-  above come from the flow stages run in this checkout's build folder,
-  stage by stage, with the same scripts.
 - The 32-bit sample counter's wrap has no bench run (runs/verification.rst).
-- Release 1.0.
+- Thin margins: setup +0.015 ns at `det_ready`, clock-pin slew 147 of
+  150 ps, `u_list`'s clock lead at fast 0.015 ns.
 
 ## Tools
 
