@@ -1,48 +1,67 @@
 .. ============================================================================
-.. release.rst : release bars on the 3a351e7 layout
+.. release.rst : release 1.0 and its release bars
 .. ============================================================================
 
-======================================
-Release bars on the 3a351e7 layout
-======================================
+==========================
+Release 1.0 of Runoff-CAF
+==========================
 
-1. Run
-======
+1. Layout and record
+====================
 
-``signoff run signoff/caf.toml --release`` was run on the layout that
-``make layout`` builds with the flow of commit 3a351e7, the same layout as
-the recorded whole run (runs/fourth_layout.rst). Its verdict is
-``SIGNOFF PASS caf: 30 passed; not applicable: frozen, rebuilt, levels,
-faults``. The ``record`` check compared the run with ``runs/signoff.csv``,
-recorded from the whole run of the same layout, and found its 16 figures
-within 2%.
+Release 1.0 is made from the layout that ``make signoff`` built from a
+clean checkout of commit 0014fd7 (runs/fifth_layout.rst, section 4). That
+run wrote and checked the views (24 of 24), ran the whole ``signoff run
+signoff/caf.toml --record``, which ended SIGNOFF PASS and wrote
+``runs/signoff.csv``, and passed the project's own checks. The flow,
+constraints, RTL and scripts of the release are those of 0014fd7; the
+commits after it change only the record, the documents, the hand-off SDC
+files regenerated from this layout and the empty ``signoff/pending``.
 
-2. Result
-=========
+2. Release bars
+===============
 
-The checks ended as follows.
+``signoff run signoff/caf.toml --release`` was run on the same layout, in
+that checkout brought to commit b9fd044 (which adds the record and empties
+``signoff/pending``), with a lock folder beside it. Its verdict::
 
-===========  =============================================================
-Result       Checks
-===========  =============================================================
-pass         lock, design, size, structure, equiv, crossings, bench,
-             antenna, grid, coverage, placement, parasitics, corners,
-             macros, drc, constrained, exceptions, sdc, routing, power,
-             gatesim, lvs, ir, rtl, mutants, goals, slack, clocks,
-             electrical, record
-not run      frozen, rebuilt, levels, faults (nothing of theirs is listed)
-===========  =============================================================
+    SIGNOFF PASS caf: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
 
-The release run reads ``signoff/pending`` too. Its one row is the project's
-own ``check_layout`` key, which the command does not judge.
+===============  =============================================================
+Result           Checks
+===============  =============================================================
+pass             lock, design, size, structure, bench, grid, crossings,
+                 antenna, coverage, placement, equiv, macros, parasitics,
+                 electrical, corners, slack, constrained, clocks, exceptions,
+                 sdc, power, lvs, routing, gatesim, ir, drc, mutants, rtl,
+                 goals, record
+not applicable   frozen (the configuration freezes nothing), rebuilt (no
+                 rebuilt view is listed), levels (no macro is a hardened
+                 block), faults (no fault is listed)
+===============  =============================================================
 
-3. Release 1.0
-==============
+The ``record`` check compared the run's 16 figures with
+``runs/signoff.csv`` and found each within its tolerance (setup
++0.014533 ns recorded as +0.014533 ns). The release run holds nothing
+open: ``signoff/pending`` is empty.
 
-Release 1.0 is not made. The whole sign-off run of this layout and the
-release run both end SIGNOFF PASS, but the project's own layout check
-still finds one read address net of the window file 429.1 um long against
-the 400 um limit, which stands in ``signoff/pending``, and the block is
-signed off only when the command and the project's checks all pass. Nor has ``make signoff`` been run from a
-clean checkout yet. The hand-off views of this layout pass their own checks
-(24 of 24) and are the best routed views so far.
+3. What is signed off
+=====================
+
+Signed off: every check of the sign-off command on the layout above, with
+and without the release bars, and the project's own checks on it (read
+address and read-port nets, outline and utilization, pin sides and order,
+register clock spread and SRAM clock leads at slow and fast, scan shift
+through all 8 chains, four-state reset). The hand-off views are those that
+``make views`` writes from this layout into ``build/handoff``.
+
+Not signed off: nothing is open. Recorded for the chip team and for later
+work, none of them a miss:
+
+* Thin margins: setup +0.015 ns at ``det_ready`` to the list count, the
+  clock-pin slew 147 of 150 ps at ``u_replay/setup``, and ``u_list``'s
+  clock lead 0.015 ns at fast.
+* The 32-bit sample counter's wrap has no bench run, for the reason given
+  in runs/verification.rst.
+* The views leave out what the integration notes list in section 12.

@@ -61,8 +61,8 @@ from the kit, so no figure above rests on a typical-only model.
 The block is **signed off**: `make signoff` from a clean checkout of commit
 0014fd7 rebuilt the layout and its views, the whole sign-off run on it ends
 SIGNOFF PASS, and the project's own checks pass (runs/fifth_layout.rst).
-`signoff/pending` is empty. The `--release` run on this layout and
-release 1.0 are not yet made.
+`signoff/pending` is empty. The `--release` run on the same layout also
+ends SIGNOFF PASS (runs/release.rst), and release 1.0 is made from it.
 
 Closed:
 
@@ -95,14 +95,30 @@ Closed:
   fast Liberty models (one corner a session, no driving cell), stand-alone
   SDC files by mode (`constraints/handoff`, generated from the layout) and
   the pin order into `build/handoff`, and checks them (24 of 24 pass on the
-  0014fd7 layout; `make views-check-fail` shows the check rejecting each
-  spoiled view).
+  0014fd7 layout; `make views-check-fail`, run on those views, shows the
+  check rejecting each spoiled copy).
 
 Open:
 
 - The 32-bit sample counter's wrap has no bench run (runs/verification.rst).
 - Thin margins: setup +0.015 ns at `det_ready`, clock-pin slew 147 of
   150 ps, `u_list`'s clock lead at fast 0.015 ns.
+
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`, which adds its record
+(runs/release.rst). Its layout is the one that `make signoff` builds from
+it; the flow, constraints, RTL and scripts are those of commit 0014fd7,
+from which every figure above comes, and the commits after 0014fd7 change
+only records, documents, the hand-off SDC regenerated from this layout and
+the empty `signoff/pending`.
+
+- Signed off: every check of `signoff run signoff/caf.toml` (SIGNOFF PASS,
+  28 checks passed in the clean-checkout run, 30 with the lock and the
+  record in the `--release` run) and every own check (read nets, outline,
+  pin order, clock spread and SRAM leads, scan shift, four-state reset).
+- Not signed off: nothing is open. The items under Open above are a test
+  point without a bench run and thin margins, not misses.
 
 ## Tools
 
@@ -136,5 +152,8 @@ database.
 | `runs/` | run table, run records and layout pictures |
 
 Main make targets: `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`,
-`route`, `eco`, `eco-clock`, `layout` (to GDS), `views`, `signoff`, `ci`, `lanes`,
-`scan-sim`, `reset-sim`.
+`route`, `eco`, `eco-clock`, `layout` (to GDS), `views`, `signoff`, `ci`,
+`lanes`, `scan-sim`, `reset-sim`. `make signoff SIGNOFF_FLAGS=--record`
+rebuilds every result from the committed files (about 2.5 hours at 8
+threads) and writes the record; each flow stage runs again only when the
+content of its inputs changes.
