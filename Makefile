@@ -137,7 +137,6 @@ layout: final
 HANDOFF         ?= build/handoff
 HANDOFF_SPOILED ?= build/handoff-spoiled
 HANDOFF_SDC_DIR ?= constraints/handoff
-HANDOFF_RUN     ?= $(shell git rev-parse --short HEAD)
 HANDOFF_ODB     ?= $(RESULTS)/6_final.odb
 HANDOFF_SPEF    ?= $(RESULTS)/6_final.spef
 HANDOFF_NETLIST ?= $(RESULTS)/6_final.v
@@ -146,6 +145,8 @@ HANDOFF_OPENROAD = openroad -exit -no_splash -threads 1
 HANDOFF_STA      = sta -exit -no_splash
 # A read that warns has named something that is not there.
 HANDOFF_ALARM    = grep -E '^(Error|Warning)|\[(ERROR|WARNING)' 
+KIT_CDL          = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/cdl/sg13g2_stdcell.cdl \
+    $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/cdl/RM_IHPSG13_1P_256x64_c2_bm_bist.cdl
 
 .PHONY: views handoff views-check views-check-fail
 
@@ -168,28 +169,49 @@ handoff: $(SRAM_VIEWS)
 	grep '^measure:' $(HANDOFF_LOGS)/measure_$(mode)_$(corner).log;))
 
 	@echo "handoff: SDC of each mode"
-	@CAF_HANDOFF_STEP=write CAF_LAYOUT_RUN=$(HANDOFF_RUN) \
+	@CAF_HANDOFF_STEP=write \
 	    CAF_LAYOUT_HASH=$$(sha256sum $(HANDOFF_ODB) | cut -c1-16) CAF_CONSTRAINTS=constraints \
 	    CAF_ARRIVALS=$(HANDOFF_LOGS) CAF_HANDOFF_SDC_DIR=$(HANDOFF_SDC_DIR) \
 	    $(HANDOFF_OPENROAD) scripts/write_handoff_sdc.tcl > $(HANDOFF_LOGS)/write_sdc.log 2>&1 \
 	    || { cat $(HANDOFF_LOGS)/write_sdc.log; exit 1; }
 	cp $(HANDOFF_SDC_DIR)/caf_func.sdc $(HANDOFF_SDC_DIR)/caf_shift.sdc $(HANDOFF)/
 
-	@echo "handoff: timing models, one corner a session, and the LEF"
-	@$(foreach corner,slow fast, \
-	CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" CAF_LAYOUT_ODB=$(HANDOFF_ODB) \
-	    CAF_SPEF=$(HANDOFF_SPEF) CAF_SDC=$(HANDOFF)/caf_func.sdc CAF_LIBERTY=$(HANDOFF)/caf_$(corner).lib \
-	    CAF_LEF=$(if $(filter slow,$(corner)),$(HANDOFF)/caf.lef) \
-	    $(HANDOFF_OPENROAD) scripts/write_views.tcl > $(HANDOFF_LOGS)/write_views_$(corner).log 2>&1 \
-	    || { echo "handoff: views $(corner) failed, see $(HANDOFF_LOGS)"; exit 1; }; \
-	grep '^write_views:' $(HANDOFF_LOGS)/write_views_$(corner).log;)
+	@echo "handoff: timing models, one mode and corner a session, and the LEF"
+	@mkdir -p $(HANDOFF_LOGS)/models
+	@$(foreach mode,func shift,$(foreach corner,slow fast, \
+	CAF_MODE=$(mode) CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" CAF_LAYOUT_ODB=$(HANDOFF_ODB) \
+	    CAF_SPEF=$(HANDOFF_SPEF) CAF_SDC=$(HANDOFF)/caf_$(mode).sdc \
+	    CAF_LIBERTY=$(HANDOFF_LOGS)/models/written_$(mode)_$(corner).lib \
+	    CAF_LEF=$(if $(filter func-slow,$(mode)-$(corner)),$(HANDOFF)/caf.lef) \
+	    $(HANDOFF_OPENROAD) scripts/write_views.tcl > $(HANDOFF_LOGS)/write_views_$(mode)_$(corner).log 2>&1 \
+	    || { echo "handoff: views $(mode) $(corner) failed, see $(HANDOFF_LOGS)"; exit 1; }; \
+	grep '^write_views:' $(HANDOFF_LOGS)/write_views_$(mode)_$(corner).log; \
+	CAF_TIMING_STEP=block CAF_MODE=$(mode) CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" \
+	    CAF_LAYOUT_ODB=$(HANDOFF_ODB) CAF_SPEF=$(HANDOFF_SPEF) CAF_SDC=$(HANDOFF)/caf_$(mode).sdc \
+	    CAF_TIMING_FILE=$(HANDOFF)/port_slacks_$(mode)_$(corner).txt \
+	    $(HANDOFF_OPENROAD) scripts/port_timing.tcl > $(HANDOFF_LOGS)/port_slacks_$(mode)_$(corner).log 2>&1 \
+	    && ! $(HANDOFF_ALARM) $(HANDOFF_LOGS)/port_slacks_$(mode)_$(corner).log \
+	    || { echo "handoff: block port slacks $(mode) $(corner) failed, see $(HANDOFF_LOGS)"; exit 1; }; \
+	grep '^port_timing:' $(HANDOFF_LOGS)/port_slacks_$(mode)_$(corner).log; \
+	python3 scripts/correct_model.py --raw $(HANDOFF_LOGS)/models/written_$(mode)_$(corner).lib \
+	    --block $(HANDOFF)/port_slacks_$(mode)_$(corner).txt --netlist $(HANDOFF_NETLIST) \
+	    --sdc $(HANDOFF)/caf_$(mode).sdc --mode $(mode) --corner $(corner) --work $(HANDOFF_LOGS)/models \
+	    --out $(HANDOFF)/caf_$(mode)_$(corner).lib || exit 1;))
+
+	@echo "handoff: physical netlist"
+	@CAF_CDL="$(KIT_CDL)" CAF_LAYOUT_ODB=$(HANDOFF_ODB) CAF_PLACED_CELLS=$(HANDOFF)/placed_cells.txt \
+	    CAF_PHYSICAL=$(HANDOFF)/caf_physical.v \
+	    $(HANDOFF_OPENROAD) scripts/write_physical.tcl > $(HANDOFF_LOGS)/write_physical.log 2>&1 \
+	    || { cat $(HANDOFF_LOGS)/write_physical.log; exit 1; }
+	@grep '^write_physical:' $(HANDOFF_LOGS)/write_physical.log
 
 	@echo "handoff: models and SDC read back in plain sta sessions"
-	@CAF_READ_BACK="$(HANDOFF)/caf_slow.lib $(HANDOFF)/caf_fast.lib" \
-	    $(HANDOFF_STA) scripts/write_views.tcl > $(HANDOFF_LOGS)/read_liberty.log 2>&1 \
-	    && ! $(HANDOFF_ALARM) $(HANDOFF_LOGS)/read_liberty.log \
-	    || { echo "handoff: a model does not read cleanly, see $(HANDOFF_LOGS)/read_liberty.log"; exit 1; }
-	@grep '^write_views:' $(HANDOFF_LOGS)/read_liberty.log
+	@$(foreach mode,func shift,$(foreach corner,slow fast, \
+	CAF_READ_BACK=$(HANDOFF)/caf_$(mode)_$(corner).lib \
+	    $(HANDOFF_STA) scripts/write_views.tcl > $(HANDOFF_LOGS)/read_liberty_$(mode)_$(corner).log 2>&1 \
+	    && ! $(HANDOFF_ALARM) $(HANDOFF_LOGS)/read_liberty_$(mode)_$(corner).log \
+	    || { echo "handoff: caf_$(mode)_$(corner).lib does not read cleanly, see $(HANDOFF_LOGS)"; exit 1; }; \
+	grep '^write_views:' $(HANDOFF_LOGS)/read_liberty_$(mode)_$(corner).log;))
 	@$(foreach mode,func shift,$(foreach corner,slow fast, \
 	CAF_HANDOFF_STEP=read CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" \
 	    CAF_NETLIST=$(HANDOFF_NETLIST) CAF_SPEF=$(HANDOFF_SPEF) CAF_SDC=$(HANDOFF)/caf_$(mode).sdc \
@@ -308,7 +330,7 @@ early: gplace
 	signoff run signoff/caf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 ci:
-	scripts/ci.sh model-test vectors-check function ci-flow early
+	scripts/ci.sh model-test vectors-check wrap function ci-flow early
 
 # ------------------------------------------------------------------------------
 # Lane count simulations
@@ -443,11 +465,81 @@ own-checks-fail:
 # The layout and its views, then the whole sign-off and the own checks. The
 # verdict of the sign-off command does not stop the own checks, but either
 # one failing fails the target. SIGNOFF_FLAGS passes flags to the sign-off
-# command (--record for the run that writes runs/signoff.csv).
+# command (--record for the run that writes runs/signoff.csv, --release for
+# a release). The hand-off SDC files name the layout by its hash, so a
+# rebuild of a committed layout must leave them as committed. A run on a new
+# layout sets HANDOFF_UPDATE=1 and commits them.
+HANDOFF_UPDATE ?= 0
+
 signoff:
 	$(MAKE) --no-print-directory views
+	@if [ "$(HANDOFF_UPDATE)" != 1 ] && ! git diff --quiet -- $(HANDOFF_SDC_DIR); then \
+	    git diff --stat -- $(HANDOFF_SDC_DIR); \
+	    echo "signoff: FAIL: make views rewrote the committed hand-off SDC, so this layout is not the"; \
+	    echo "signoff: committed one. Find the changed input, or rerun with HANDOFF_UPDATE=1 and commit."; \
+	    exit 1; \
+	fi
 	@failed=""; \
 	signoff run signoff/caf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
+
+# ------------------------------------------------------------------------------
+# Sample counter and frame number wrap
+# ------------------------------------------------------------------------------
+
+# The ring writer's testbench across the frame number wrap and the frame count
+# proof. wrap-fail runs both on copies of the RTL with one fault planted each,
+# and passes only when every copy is rejected.
+WRAP_DIR             = build/wrap
+WRAP_WRITER_MUTANTS  = tests/ring_writer/mutants.txt
+WRAP_COUNT_MUTANTS   = tests/frame_count/mutants.txt
+
+.PHONY: wrap wrap-fail
+
+wrap:
+	@start=$$(date +%s); failed=""; \
+	tests/ring_writer/run_bench.sh rtl $(WRAP_DIR)/bench || failed="$$failed bench"; \
+	tests/frame_count/run_proof.sh rtl $(WRAP_DIR)/proof prove wrap || failed="$$failed proof"; \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then echo "wrap: FAIL:$$failed ($$seconds s)"; exit 1; fi; \
+	echo "wrap: PASS ($$seconds s)"
+
+wrap-fail:
+	@start=$$(date +%s); failed=""; \
+	while read -r name expression; do \
+	    mutant=$(WRAP_DIR)/mutants/$$name; \
+	    rm -rf $$mutant && mkdir -p $$mutant/rtl; \
+	    sed -e "$$expression" rtl/caf_ring_writer.sv > $$mutant/rtl/caf_ring_writer.sv; \
+	    if cmp -s rtl/caf_ring_writer.sv $$mutant/rtl/caf_ring_writer.sv; then \
+	        echo "wrap-fail: $$name: the fault does not apply"; failed="$$failed $$name"; continue; \
+	    fi; \
+	    tests/ring_writer/run_bench.sh $$mutant/rtl $$mutant/bench > $$mutant/result.log; status=$$?; \
+	    if [ $$status -eq 1 ]; then \
+	        echo "wrap-fail: $$name: rejected, $$(grep -c ' new miss ' $$mutant/result.log) cases miss:" \
+	            "$$(sed -n 's/^ring writer bench: new miss //p' $$mutant/result.log | tr '\n' ' ')"; \
+	    else \
+	        cat $$mutant/result.log; echo "wrap-fail: $$name: not rejected (exit $$status)"; failed="$$failed $$name"; \
+	    fi; \
+	done < <(grep -v -E '^[[:space:]]*(#|$$)' $(WRAP_WRITER_MUTANTS)); \
+	while read -r name file tasks expression; do \
+	    mutant=$(WRAP_DIR)/mutants/$$name; \
+	    rm -rf $$mutant && mkdir -p $$mutant/rtl && cp rtl/caf_ingress.sv rtl/caf_pfb.sv rtl/caf_fft8.sv $$mutant/rtl/; \
+	    sed -e "$$expression" rtl/$$file > $$mutant/rtl/$$file; \
+	    if cmp -s rtl/$$file $$mutant/rtl/$$file; then \
+	        echo "wrap-fail: $$name: the fault does not apply"; failed="$$failed $$name"; continue; \
+	    fi; \
+	    for task in $${tasks//,/ }; do \
+	        tests/frame_count/run_proof.sh $$mutant/rtl $$mutant/$$task $$task > $$mutant/$$task.log; status=$$?; \
+	        sed "s/^frame count proof /wrap-fail: $$name: /" $$mutant/$$task.log; \
+	        if [ $$status -eq 1 ]; then \
+	            echo "wrap-fail: $$name: rejected by $$task"; \
+	        else \
+	            echo "wrap-fail: $$name: not rejected by $$task (exit $$status)"; failed="$$failed $$name"; \
+	        fi; \
+	    done; \
+	done < <(grep -v -E '^[[:space:]]*(#|$$)' $(WRAP_COUNT_MUTANTS)); \
+	seconds=$$(( $$(date +%s) - start )); \
+	if [ -n "$$failed" ]; then echo "wrap-fail: FAIL:$$failed ($$seconds s)"; exit 1; fi; \
+	echo "wrap-fail: every mutant rejected, as expected ($$seconds s)"

@@ -30,38 +30,124 @@ The hand-off consists of the views below. ``make views`` builds the final
 layout and writes them into ``build/handoff``. ``make handoff`` writes them
 from a finished layout without running a flow stage. Only the two SDC files
 are committed, in ``constraints/handoff``, and each names the layout it was
-measured on.
+measured on by the SHA-256 prefix of its ``6_final.odb``, so a rebuild of
+the same layout leaves them unchanged.
 
-==================  ==========================================  ==============
+==================  ==========================================  ========================
 View                Content                                     File
-==================  ==========================================  ==============
+==================  ==========================================  ========================
 GDS                 full layout, SRAM layouts included          ``caf.gds``
 LEF                 outline, pins, supply pins on TopMetal1,    ``caf.lef``
                     obstructions on Metal1 to TopMetal1
-Verilog netlist     routed netlist with scan chains stitched    ``caf.v``
+logical netlist     routed netlist with scan chains stitched,   ``caf.v``
+                    without supplies and physical cells
+physical netlist    as ``caf.v``, with ``VDD`` and ``VSS``      ``caf_physical.v``
+                    ports, every cell's supply pins and the
+                    168 antenna diodes
 SPEF                parasitics of the final layout              ``caf.spef``
-Liberty, slow       1.08 V, 125 C (SRAM view at 125 C)          ``caf_slow.lib``
-Liberty, fast       1.32 V, -40 C (SRAM view at -55 C)          ``caf_fast.lib``
+Liberty, ``func``   slow: 1.08 V, 125 C (SRAM view at 125 C)    ``caf_func_slow.lib``,
+                    fast: 1.32 V, -40 C (SRAM view at -55 C)    ``caf_func_fast.lib``
+Liberty, ``shift``  the same corners, ``scan_en`` and           ``caf_shift_slow.lib``,
+                    ``test_mode`` free                          ``caf_shift_fast.lib``
 SDC, ``func``       functional mode                             ``caf_func.sdc``
 SDC, ``shift``      scan shift mode                             ``caf_shift.sdc``
 pin order           by edge, as in section 6                    ``caf.pins``
-==================  ==========================================  ==============
+==================  ==========================================  ========================
 
-Each Liberty model is written by OpenROAD's ``write_timing_model`` in a
-session that loads only its own corner (standard cells and the SRAM view),
-because with both corners loaded the fast model took the slow corner's
-clock-to-output. The session reads the routed database, the hand-off
-``func`` SDC and ``6_final.spef``. The hand-off SDC sets no driving cell,
-so every input arc of the models starts at the block's pin. The supply
-ports are written as ``pg_pin`` groups.
+Two more files serve the views check and are delivered as records: the
+block's own port slacks of each mode and corner (``port_slacks_*.txt``) and
+the list of the final database's instances (``placed_cells.txt``).
+
+2.1 Timing models
+-----------------
+
+Each model is written by OpenROAD's ``write_timing_model`` in a session that
+loads only its own corner (standard cells and the SRAM view), because with
+both corners loaded the fast model took the slow corner's clock-to-output.
+The session reads the routed database, the hand-off SDC of the mode and
+``6_final.spef``. The hand-off SDC sets no driving cell, so every input arc
+starts at the block's pin. The supply ports are written as ``pg_pin``
+groups.
+
+``write_timing_model`` leaves out the SDC's derates. An STA derates the
+delay arcs of a model but not its setup and hold values, so the written
+models were optimistic on every input. Each model is therefore corrected by
+``scripts/correct_model.py``. The block is timed in its own session (routed
+database, ``6_final.spef``, hand-off SDC with its derates), the written
+model is timed by ``sta`` in a wrapper netlist under the same SDC, and each
+input's setup and hold value and each output's clock-to-output table is
+moved by the difference between the two slacks at that port. The input
+values then hold the block's own 5% OCV, and the clock-to-output and clock
+tree arcs stay nominal, for the chip to derate as its own cells. The table
+below gives how far each written model was optimistic against the block
+(model slack minus block slack, in ps) on the layout of commit 0014fd7, in
+the ``make handoff`` run of release 1.1. The corrected models are within
++0.41 ps (section 2.3).
+
+==================  ===================  ===================  ===================
+Written model       data inputs          resets               outputs
+==================  ===================  ===================  ===================
+``func``, slow      +36 to +218          +374 to +1,812       -1.8 to +2.0
+``func``, fast      +16 to +100          +169 to +852         -1.7 to +1.9
+``shift``, slow     -1,481 to +314       +26 to +350          -1.8 to +2.0
+``shift``, fast     -624 to +153         +12 to +167          -1.7 to +1.9
+==================  ===================  ===================  ===================
+
+The reset differences of the ``func`` models are large because the SDC
+bounds ``rst_n`` and ``ring_rst_n`` by ``set_max_delay -ignore_clock_latency``,
+while the written arc counted the synchronizer's clock latency. A chip that
+times the resets as ordinary inputs finds the corrected arc pessimistic by
+that latency. In the ``shift`` models the negative differences are on
+``test_mode`` to ``ring_clk``, where the written model was pessimistic. An
+output's difference is negative for hold and positive for setup, since one
+table serves both.
+
+The output tables are indexed by the whole net's capacitance
+(``total_output_net_capacitance``), and each output pin's ``capacitance``
+is the net inside the block (22.6 fF on ``det_data[1]``). An STA adds it
+to the chip's load, so at the specified 20 fF ``det_data[1]`` reads 42.6 fF
+and 2.689 ns at the slow corner without derates, against 2.691 ns in the
+block's own STA. The 1.9 ps left is the output net's resistance: the block's
+STA drives a reduced load and adds 6.7 ps of wire to the pin, where the
+model puts the whole capacitance at the driver and no wire. The earlier
+reading of 2.61 ns took the table at 20 fF without the pin's capacitance.
+
+2.2 Netlists
+------------
+
+``caf.v`` is the netlist for the chip's STA and gate-level simulation. It
+leaves out the 168 antenna diodes, which the SPEF still names, so a read of
+``caf.v`` with ``caf.spef`` warns on them (1,036 warnings on the 0014fd7
+layout, and no other). ``caf_physical.v`` is the netlist for a chip LVS
+that flattens the block. It holds every instance of the final database
+whose cell has a device in the kit's CDL, with ``VDD`` and ``VSS``
+connected, and leaves out only the fill cells ``sg13g2_fill_1``,
+``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8`` (106,078
+instances on the 0014fd7 layout), whose CDL subcircuits are empty. It holds
+72,431 instances. The layout's LVS stays with sign-off.
+
+2.3 Views check
+---------------
 
 The views are checked by ``make views-check`` after they are written. The
-check compares the ports of the LEF, the netlist, both models and the pin
-order file (names, directions and bus widths), the edge and layer of every
-pin, the LEF's supply pins and obstructions, and the models' setup, hold and
-clock-to-output against the budgets of the ``func`` SDC at each corner.
-``make views-check-fail`` plants one fault in a copy of each view and
-expects the check to reject it.
+check compares the ports of the LEF, the logical netlist, the four models
+and the pin order file (names, directions and bus widths), the edge and
+layer of every pin, the LEF's supply pins and obstructions, and the
+``func`` models' setup, hold and clock-to-output against the budgets of the
+``func`` SDC at each corner. It times each model with ``sta`` under its
+hand-off SDC and compares every port's setup and hold slack with the
+block's own, and it fails where a model is optimistic by more than 1 ps.
+The correction is exact at the SDC's loads but for the models' 5-decimal
+values (0.005 ps) and for the one clock-to-output table of an output, which
+is set from the setup slack and serves the hold check too (up to 0.41 ps on
+this layout), so 1 ps bounds what a correct model can show. It checks the
+``shift`` models' arcs on ``scan_en``, ``test_mode`` and both resets and
+their margins against the shift budgets, and it checks that the physical
+netlist holds exactly the final database's cells with devices, by name and
+master, each with both supplies. ``make views-check-fail`` plants one fault
+in a copy of each view (among them a clock-to-output arc made 50 ps faster,
+a ``scan_en`` hold value made 50 ps smaller and one antenna diode left out
+of the physical netlist) and expects the check to reject it.
 
 3. Clocks
 =========
@@ -173,22 +259,30 @@ In the ``func`` mode both resets are bounded like a crossing (7.5 ns from
 the pin, clock latency ignored) and have no hold check. In the ``shift``
 mode they are timed as ports with the 40% budget.
 
-The models leave the margins below against the ``func`` budgets on the
-0014fd7 layout, as ``make views-check`` reads them (ns).
+The ``func`` models leave the margins below against the ``func`` budgets on
+the 0014fd7 layout, as ``make views-check`` reads them (ns). Input values
+hold the block's 5% OCV, and clock-to-output values are nominal.
 
 ==============================  =========  =========  =========  =========
 Ports                           setup,     hold,      setup,     hold,
                                 slow       slow       fast       fast
 ==============================  =========  =========  =========  =========
-west inputs (``smp_*``)         +2.247     +0.767     +3.222     +0.274
-east outputs                    +2.631     +0.166     +3.029     +0.054
-east inputs (ready)             +0.358     +0.957     +2.227     +0.354
+west inputs (``smp_*``)         +2.115     +0.659     +3.162     +0.224
+east outputs                    +2.554     +0.200     +3.021     +0.068
+east inputs (ready)             +0.140     +0.844     +2.127     +0.285
 ==============================  =========  =========  =========  =========
 
-The output setup margins are optimistic by the output nets' own wire
-(section 12), and the models carry no derate. The sign-off run, with both,
-meets every port budget. Its worst setup path starts at ``det_ready``
-(+0.015 ns at the slow corner, section 13).
+The sign-off run meets every port budget with its own extraction at each
+corner. Its worst setup path starts at ``det_ready`` (+0.015 ns at the slow
+corner, section 13).
+
+The ``shift`` models leave at least +0.129 ns of input hold (``ring_rst_n``,
+fast) and +0.045 ns of output hold (``scan_out[3]``, fast) against the
+shift budgets, and over 16 ns of setup. With the SDC's 5% derates applied
+to the model's clock-to-output the ``scan_out[3]`` hold margin is -0.006 ns
+under the hand-off SDC, which counts the budget from the mean arrival.
+Sign-off counts minimum delays from the early arrival of a reference
+register and passes it (section 13).
 
 6. Pins and neighbours
 ======================
@@ -330,6 +424,41 @@ Chain   Clock         Input              Output              Flops
 7       ``ring_clk``  ``scan_in[7]``     ``scan_out[7]``     84
 ======  ============  =================  ==================  ============
 
+Each chip analysis takes the block's model as listed below.
+
+==============================  ======================  ===================================
+Chip analysis                   Model                   Block test pins
+==============================  ======================  ===================================
+functional                      ``caf_func_*.lib``      ``scan_en`` 0, ``test_mode`` 0
+scan shift                      ``caf_shift_*.lib``     both 1 by case analysis, which
+                                                        turns off their arcs
+shift-to-capture and            ``caf_shift_*.lib``     ``scan_en`` free, ``test_mode`` 1
+capture-to-shift transitions,
+capture
+resets in test (recovery and    ``caf_shift_*.lib``     ``test_mode`` 1, resets free
+removal)
+==============================  ======================  ===================================
+
+The ``shift`` models are written with ``scan_en`` and ``test_mode`` free,
+so each flop's functional and scan inputs are both timed, and every input
+arc is the worst of the two. The arcs are times from the block's clock pin
+and do not depend on the period, so a capture at the functional clock is
+timed with the same models and the chip's 7.5 ns capture clock. The
+``scan_en`` values are listed below in ns (setup before and hold after the
+clock edge at the block pin).
+
+============  ================  ================  ================  ================
+Clock         setup, slow       hold, slow        setup, fast       hold, fast
+============  ================  ================  ================  ================
+``clk``       3.000             1.225             1.247             0.609
+``ring_clk``  4.186             -2.074            1.756             -0.888
+============  ================  ================  ================  ================
+
+At 7.5 ns the chip must therefore bring ``scan_en`` to the block pin at
+least 3.000 ns ahead of the capturing ``clk`` edge at the slow corner, less
+its own uncertainty and OCV. The block's sign-off times ``scan_en`` in the
+``shift`` mode only, where it is held at 1.
+
 The SRAMs are not in the chains. Their BIST ports (``A_BIST_EN``,
 ``A_BIST_CLK``, ``A_BIST_REN``, ``A_BIST_WEN``, ``A_BIST_MEN``,
 ``A_BIST_ADDR``, ``A_BIST_DIN`` and ``A_BIST_BM``) are tied low by tie cells
@@ -362,25 +491,26 @@ repeat an access answered ``busy`` or ``core in reset`` (interface sections
 
 The views do not contain the following.
 
-* On-chip variation. ``write_timing_model`` leaves out the SDC's 5% derates
-  (on the 9c48141 layout a model written without them was identical), so
-  the chip must derate the block's arcs as it derates its own cells.
-* A model of the ``shift`` mode. Both models are of the ``func`` mode, in
-  which ``scan_en`` and ``test_mode`` are held at 0 and the resets have
-  setup arcs only.
-* Part of the output nets' own wire, it appears. At 20 fF the slow model
-  gives ``det_data[1]`` 2.61 ns of clock-to-output, where OpenSTA on the
-  routed block without derates gives 2.68 ns. The model's table reaches
-  2.68 ns only at 35 fF, the 20 fF load plus the 15 fF of the net's wire
-  inside the block.
+* The chip's own OCV on the block's delay arcs. The models' setup and hold
+  values hold the block's 5% derates (section 2.1), and their
+  clock-to-output and clock tree arcs are nominal, so the chip must derate
+  the block's delay arcs as it derates its own cells.
+* Input slew. The models are written with no driving cell, so every setup
+  and hold value is for an ideal edge at the pin. The input pins' own
+  capacitance is in the models.
 * A typical corner model, and power data in the models.
-* The antenna diodes, fill and tap cells in the netlist. They are in the
-  GDS, and the SPEF still names the 168 antenna diodes, so a read of
-  ``caf.v`` with ``caf.spef`` warns on them (1,036 warnings on the 0014fd7
-  layout, and no other).
+* Fill cells, in both netlists (section 2.2). The logical netlist leaves
+  out the antenna diodes too.
 * Corner parasitics. ``caf.spef`` is the flow's single extraction, which
   the models and the SDC's arrivals were measured on. The sign-off run uses
   its own extraction at each corner, hence the differences in section 3.1.
+
+The models were compared with the block's own STA on the same SPEF and
+hand-off SDC at every port (section 2.3). On the 0014fd7 layout the
+largest optimism of a delivered model is +0.14 ps (``func``, slow),
++0.04 ps (``func``, fast), +0.41 ps (``shift``, slow) and +0.07 ps
+(``shift``, fast), and the largest pessimism is 0.01 ps, all on output
+hold or setup, against a tolerance of 1 ps.
 
 13. Status and margins
 ======================
@@ -392,12 +522,14 @@ that the chip team should know.
 
 The worst setup path in the sign-off run is ``det_ready`` to the list
 count, +0.015 ns at the slow corner, and the slow model leaves that input
-+0.358 ns. The chip must therefore deliver ``det_ready`` within its 3.75 ns
++0.140 ns. The chip must therefore deliver ``det_ready`` within its 3.75 ns
 budget with no margin to spare.
 
 Output hold at the east edge has the least margin at the fast corner:
-+0.054 ns in the fast model, at ``rpl_data[46]``. The project's constraints
-count each budget from one reference register's arrival, early for the
-minimum delays and late for the maximum, about 5% of the arrival either
-side of the mean. The chip must not clock its capture registers of
-``rpl_data`` and ``det_data`` later than the block's mean arrival.
++0.068 ns in the fast model, at ``rpl_data[46]``, and in the ``shift``
+mode ``scan_out[3]`` has +0.045 ns (-0.006 ns with the SDC's derates on
+the model's arc). The project's constraints count each budget from one
+reference register's arrival, early for the minimum delays and late for
+the maximum, about 5% of the arrival either side of the mean. The chip must
+not clock its capture registers of ``rpl_data``, ``det_data`` and
+``scan_out`` later than the block's mean arrival.

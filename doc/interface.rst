@@ -234,13 +234,18 @@ cycle, latches bits 31:16 for ``SAMPLE_HI``, so a ``SAMPLE_LO`` read
 followed by a ``SAMPLE_HI`` read gives one consistent count. ``SAMPLE_HI``
 returns the half latched by the last ``SAMPLE_LO`` read, and 0 after
 ``rst_n``. Writes to either have no effect. The counter holds the number of
-A samples accepted since the sync, and reads 0 while path A is
-unsynchronized.
+A samples accepted since the sync modulo ``2**32``, and reads 0 while path A
+is unsynchronized.
 
 ``TIME_LO`` and ``TIME_HI`` take the timestamp of a dwell when its capture
 completes. They keep the previous dwell's value during a capture and after
 an aborted capture. ``DWELL_CYCLES`` is updated when a dwell ends, an
 aborted one included.
+
+The timestamp is the sample count of the dwell's first A sample modulo
+``2**32`` (specification section 5.2). It wraps with the sample counter every
+``2**32`` A samples (64.6 s at 66.5 MS/s), so the recorder must add its own
+count of wraps since the last sync to place a dwell in time.
 
 4. West sample inputs
 =====================
@@ -288,7 +293,8 @@ fields of a record are given below.
 =========  =======  ===========================================================
 Bits       Field    Meaning
 =========  =======  ===========================================================
-63:32      TIME     the dwell's timestamp (specification section 5.2)
+63:32      TIME     the dwell's timestamp, modulo ``2**32`` samples as in
+                    ``TIME_LO`` and ``TIME_HI`` (specification section 5.2)
 31:29      CHANNEL  channel 0 to 7
 28:23      LAG      lag, 6-bit two's complement
 22:20      zero

@@ -197,7 +197,9 @@ with no valid in the two cycles stays unsynchronized until the next sync,
 ignores its samples (they do not enter its filter history) and sets
 ``SYNC_MISS``. The overrun rule is applied before the sync window, so a
 dropped valid never becomes sample 0. The 32-bit sample counter holds the
-number of A samples since the sync and wraps.
+number of A samples since the sync modulo ``2**32``. It returns to 0 every
+``2**32`` A samples (64.6 s at 66.5 MS/s), at the first sample of the frame
+in which the frame numbers return to 0 (section 5.2).
 
 After ``rst_n`` the block ignores both sample inputs until the first sync.
 A sync while synchronized discards the partial frame of each path (the
@@ -327,6 +329,27 @@ For ``D < 32`` B starts with frame ``base`` and A with ``base + 32 - D``. The
 dwell's timestamp is the sample count of the first sample of A's first
 frame, which is 8 times its frame number. It is latched at the start and is
 not changed by a later sync.
+
+Frame numbers are 29 bits wide, so frame ``m`` of a path carries the number
+``m`` modulo ``2**29``. Both paths step from ``2**29 - 1`` to 0 without a
+sync, in the same frame as the sample counter's wrap, and the numbers above,
+the start frames included, are taken modulo ``2**29``. A capture can span the
+wrap, and its ring words then hold consecutive frames (``2**29 - 1`` in one
+word, 0 in the next). ``base`` follows from the last frame that each path
+has delivered since the sync. A path that has delivered none counts as
+having delivered frame ``2**29 - 1``, the newer of the two last frames is
+the one ahead modulo ``2**29``, and ``base`` is the frame after it. This is
+exact while the two last frames lie less than ``2**28`` frames apart, which
+holds while both paths deliver samples, because they run at the same rate.
+A path that has delivered frame ``2**29 - 1`` as a real frame therefore
+gives ``base`` = 0, whether or not the other path has delivered a frame
+since the sync.
+
+The timestamp is 8 times A's start frame modulo ``2**32``, so it wraps with
+the sample counter. A timestamp names the dwell's start only within one
+period of ``2**32`` samples, and the recorder must extend it with its own
+count of wraps since the last sync (for example by counting the channelized
+A frames, ``2**29`` frames a wrap).
 
 Ring word layout: ``u_ring_x0`` holds channels 0 to 3 and ``u_ring_x1``
 channels 4 to 7, at the address of the time index. A channel's 16-bit value

@@ -132,7 +132,10 @@ Point                             Test              Outcome
                                                     ``LIST_COUNT`` 256, ``LIST_DROPPED``, the
                                                     clear by a write and the drain of the 256
                                                     kept records.
-32-bit sample counter wrap        none              see below
+32-bit sample counter wrap        ``make wrap``     ring writer testbench at the frame
+                                                    number wrap (41 of 41 cases) and a
+                                                    proof that the frame count wraps
+                                                    with the counter, see below
 coefficient write while frames    ``coef_stream``   every frame is compared with the bench's
 stream                                              reference, with the old set before the
                                                     write and the new set after it. A frame
@@ -162,12 +165,109 @@ least 38,300 cycles. It is kept out of ``design.json``, so that ``gatesim``
 does not repeat it at gate level.
 
 The sample counter needs 2^32 accepted A samples, about 8.6 x 10^9 cycles,
-to wrap. The bench's rules forbid reaching into the design to force the
-counter near its limit, so no run covers the wrap. The counter is a plain
-32-bit increment in ``caf_ingress`` with no saturation, and ``chan`` checks
-the carry into bit 16 and the ``SAMPLE_HI`` latch past 65,536. The wrap
-itself stays unchecked, which is accepted because nothing in the design
-reads the counter but ``SAMPLE_LO`` and ``SAMPLE_HI``.
+to wrap, which no simulation of the block reaches. The frame numbers wrap
+with it (29 bits, every 2^29 frames), and the ring writer chooses the start
+frames and the timestamp by comparing them modulo 2^29, so the wrap matters
+beyond ``SAMPLE_LO`` and ``SAMPLE_HI``. Two checks outside the sign-off bench
+cover it, and ``make wrap`` runs both in 20 s from an empty ``build/wrap``,
+the testbench's build included.
+
+The testbench in ``tests/ring_writer`` drives ``caf_ring_writer`` alone
+(Verilator 5.046) at the full frame rate of one frame per path every 16
+cycles. Every frame carries its number in its bins, so each ring write names
+its frame. The bench keeps unwrapped frame counts of its own, derives
+``base``, both start frames and the timestamp from them by the rules of
+specification section 5.2, and checks in every case ``base``, the first
+frame of each ring, every write in order with its word address, the ring
+contents at the end, no write after the capture completes, and
+``cap_timestamp`` from the third cycle after the start. The newer path, the
+phase between the paths and whether a frame is on the bus with the start
+pulse vary from case to case. The cases are listed below, and all 41 pass
+in 0.3 s.
+
+====================================  ======  =========================================
+Cases                                 Count   Situation and expected ``base``
+====================================  ======  =========================================
+``dD_P_start_PLACE``                  32      D = 0, 31, 32 and 128, the start of A or
+                                              B (P) at 2^29 - 2, 2^29 - 1, 0 or 1
+                                              (PLACE), each capture across the wrap
+``sync_no_frames``                    1       no frame since the sync, 0
+``sync_a_frames_only``,               2       one path has delivered frames 0 to 3
+``sync_b_frames_only``                        since the sync and the other none, 4
+``sync_a_top_b_none``,                2       one path has delivered frame 2^29 - 1
+``sync_b_top_a_none``                         as a real frame and the other none, 0
+``a_newer_at_wrap``,                  2       last frames 0 and 2^29 - 1, A or B
+``b_newer_at_wrap``                           newer, 1
+``a_newer_at_middle``,                2       last frames 2^28 and 2^28 - 1, A or B
+``b_newer_at_middle``                         newer, 2^28 + 1
+====================================  ======  =========================================
+
+A case that misses on the RTL is kept and listed with its reason in
+``tests/ring_writer/known_misses.txt``, and the target passes only when the
+missing cases are exactly those listed. The list is empty, since no case
+misses. The specification did not state the outcome when one path has
+delivered frame 2^29 - 1 and the other none. Its section 5.2 now gives
+``base`` 0 there, the frame that comes next and what the RTL does, along
+with the range in which the comparison is exact.
+
+The proof in ``tests/frame_count`` takes ``caf_ingress``, ``caf_pfb`` and
+``caf_fft8`` connected as in ``caf.sv``, with free valids and sync in every
+cycle, ``rst_n`` low in the first step and free after it, and the sample
+values and coefficients tied to 0, since they do not reach the numbering.
+It is run by SBY 0.68 with the smtbmc engine on Z3 (k-induction, depth 12,
+4 s). It proves that every A frame leaves on the frame bus with the number
+that the sample counter gives, the counter's upper 29 bits minus 1 as read
+with the frame's last sample at the slot stage, where the counter is a
+multiple of 8. It also proves that the frames of each path step by one
+modulo 2^29, from 2^29 - 1 to 0 in particular, and that the first frame
+after a sync is frame 0. Seven further assertions hold the design's state
+to the harness, so that the induction closes. A second task is a cover,
+started by the script in the state of 2^32 - 4 A samples since the sync,
+four samples into frame 2^29 - 1 of both paths with the pipeline empty. It
+reaches frame 2^29 - 1 followed by frame 0 on both paths at step 33, with
+every assertion holding along the trace (8 s).
+
+``make wrap-fail`` plants each fault below in a copy of the RTL under
+``build/wrap`` and passes only when each is rejected. It passed in 75 s.
+
+====================================  ===============================================
+Fault                                 Rejected by
+====================================  ===============================================
+``newer_a`` as a signed compare of    testbench, 2 cases miss (both middle cases)
+the two last frames
+``newer_a`` as a plain compare        testbench, 7 cases miss (the wrap order
+                                      cases, three starts at 1, the sync cases
+                                      with one path only)
+no-frame value 0 instead of all ones  testbench, 3 cases miss (no frame since
+                                      the sync, and a path at 2^29 - 1 with
+                                      the other at none)
+start frame matched by ``>=``         testbench, 10 cases miss
+instead of ``==``
+B start one frame late                testbench, 24 cases miss
+timestamp from B's start frame        testbench, 26 cases miss (timestamp only)
+A ring written after it is full       testbench, all 41 cases miss (order check)
+frame count saturating at 2^29 - 1    proof, induction counterexample at
+                                      ``count_b_follows``, and cover, wrap
+                                      not reached in 40 steps
+frame count wrapping at 2^28          proof, induction counterexample
+frame count stepping on frames of     proof, induction counterexample
+both paths
+sample counter restarting at 0        proof, counterexample from reset at step 4
+instead of 1
+====================================  ===============================================
+
+The block level at the wrap stays uncovered. ``SAMPLE_HI``, ``TIME`` and
+the record bits 63:32 copy the counter and the timestamp bit for bit in
+``caf_regs`` and ``caf_cfar``, and ``chan`` checks the carry into bit 16 and
+the ``SAMPLE_HI`` latch past 65,536, but no run takes them across the wrap.
+The harness drives the units' reset directly, without the core reset
+synchronizer. Path B has no sample counter, so its frame numbers are
+checked for the step, the wrap and the restart only. The start state of
+the cover is argued from the design, not reached from reset, and the three
+proof faults that are rejected by an induction counterexample have no trace
+from reset, since their effect lies 2^28 or more frames deep or needs a B
+frame beyond depth 12. Two paths whose last frames lie 2^28 or more apart
+are outside the specified range and not tested.
 
 The frames cut short upstream give the following answers at the specified
 clocks. After a frame that ends at its start byte and 4 idle cycles, the
@@ -299,7 +399,8 @@ mutants     PASS, 2 of 2 items                      462 s
 7. Not covered
 ==============
 
-* The sample counter's wrap (section 3).
+* The wrap at block level, and the other points listed at the end of
+  section 3.
 * Scan shift and capture in the bench (the shift simulation of
   ``make scan-sim`` covers the chains on the netlist).
 * The release of a reset synchronizer that misses the first edge. In RTL

@@ -9,7 +9,10 @@ import shutil
 import sys
 from pathlib import Path
 
-VIEWS = ("caf.lef", "caf.v", "caf_slow.lib", "caf_fast.lib", "caf.pins", "caf_func.sdc", "caf_shift.sdc")
+MODELS = tuple(f"caf_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("slow", "fast"))
+SLACKS = tuple(f"port_slacks_{mode}_{corner}.txt" for mode in ("func", "shift") for corner in ("slow", "fast"))
+VIEWS  = ("caf.lef", "caf.v", "caf_physical.v", "placed_cells.txt", "caf.pins", "caf_func.sdc",
+          "caf_shift.sdc") + MODELS + SLACKS
 
 
 def substitute(text, pattern, replacement, label, flags=0):
@@ -47,6 +50,28 @@ def spoil_fast(text):
     return substitute(text, r'pin\("det_valid"\) \{(?:.*\n)*?    \}\n', fast, "liberty clock-to-output")
 
 
+# det_data[5] rises 50 ps sooner after the clock in the slow functional model.
+def spoil_arc(text):
+    def sooner(match):
+        values = [float(value) - 0.05 for value in match.group(2).split(",")]
+        return match.group(1) + ",".join(f"{value:.5f}" for value in values)
+    return substitute(text, r'(pin\("det_data\[5\]"\)(?:.*\n)*?\s+cell_rise\(\w+\) \{\s*\n[^\n]*\n\s*values\(")([^"]*)',
+                      sooner, "liberty clock-to-output arc")
+
+
+# scan_en needs 50 ps less hold on clk in the fast shift model.
+def spoil_shift(text):
+    def shorter(match):
+        return match.group(1) + f"{float(match.group(2)) - 0.05:.5f}"
+    return substitute(text, r'(pin\("scan_en"\)(?:.*\n)*?\s+related_pin : "clk";\s*\n\s*timing_type : hold_rising;\s*\n'
+                            r'\s*rise_constraint\(scalar\) \{\s*\n\s*values\(")([^"]*)', shorter, "liberty shift hold")
+
+
+# One antenna diode is left out of the physical netlist.
+def spoil_physical(text):
+    return substitute(text, r"^ sg13g2_antennanp ANTENNA_1 \(.*?\);\n", "", "physical diode", re.M | re.S)
+
+
 # smp_sync is listed on the east edge.
 def spoil_pins(text):
     text = substitute(text, r"^(west\s+middle.*?) smp_sync ", r"\1 ", "pin order west", re.M)
@@ -67,8 +92,11 @@ def spoil_sdc_budget(text):
 SPOILS = {
     "lef":          ("caf.lef",      spoil_lef,        ["pin edges", "TopMetal2 free"]),
     "netlist":      ("caf.v",        spoil_netlist,    ["ports, LEF"]),
-    "liberty_slow": ("caf_slow.lib", spoil_slow,       ["west inputs setup slow"]),
-    "liberty_fast": ("caf_fast.lib", spoil_fast,       ["east outputs hold fast"]),
+    "liberty_slow": ("caf_func_slow.lib", spoil_slow,  ["west inputs setup slow"]),
+    "liberty_fast": ("caf_func_fast.lib", spoil_fast,  ["east outputs hold fast"]),
+    "liberty_arc":  ("caf_func_slow.lib", spoil_arc,   ["model vs block func slow"]),
+    "liberty_shift": ("caf_shift_fast.lib", spoil_shift, ["model vs block shift fast"]),
+    "physical":     ("caf_physical.v", spoil_physical, ["physical netlist"]),
     "pin_order":    ("caf.pins",     spoil_pins,       ["pin edges"]),
     "sdc_helper":   ("caf_func.sdc", spoil_sdc_helper, ["SDC caf_func.sdc alone"]),
     "sdc_budget":   ("caf_func.sdc", spoil_sdc_budget, ["SDC budgets slow", "SDC budgets fast"]),

@@ -1,12 +1,14 @@
 # ==============================================================================
-# write_views.tcl : timing model of one corner, and the LEF
+# write_views.tcl : timing model of one mode and corner, and the LEF
 # ==============================================================================
 
 # ------------------------------------------------------------------------------
 # Read-back of written models
 # ------------------------------------------------------------------------------
 
-# With CAF_READ_BACK set, a plain sta session reads each model on its own.
+# With CAF_READ_BACK set, a plain sta session reads one model. Models of one
+# cell in one session are taken as corners of each other, and warn where
+# their arcs differ.
 if {[info exists ::env(CAF_READ_BACK)]} {
     foreach library $::env(CAF_READ_BACK) {
         set name [file rootname [file tail $library]]
@@ -25,6 +27,7 @@ if {[info exists ::env(CAF_READ_BACK)]} {
 # Only this corner's Liberty is loaded. With both corners in one session the
 # fast model took the slow corner's clock-to-output.
 set corner $::env(CAF_CORNER)
+set mode   $::env(CAF_MODE)
 foreach library $::env(CAF_LIBS) { read_liberty $library }
 read_db $::env(CAF_LAYOUT_ODB)
 
@@ -32,11 +35,18 @@ read_db $::env(CAF_LAYOUT_ODB)
 # Constraints and parasitics
 # ------------------------------------------------------------------------------
 
-# The hand-off SDC of the functional mode sets no driving cell, so every
-# input arc of the model starts at the pin. Its loads are read ahead of the
-# parasitics, which must see them.
+# The hand-off SDC sets no driving cell, so every input arc of the model
+# starts at the pin. Its loads are read ahead of the parasitics, which must
+# see them.
 set ::caf_corner $corner
 read_sdc $::env(CAF_SDC)
+
+# The shift model must carry the arcs of scan_en and test_mode, which the
+# mode's case analysis would remove. The chip's own case analysis turns them
+# off where it holds the ports.
+if {$mode eq "shift"} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
+}
 read_spef $::env(CAF_SPEF)
 set_propagated_clock [all_clocks]
 
@@ -49,7 +59,7 @@ set_clock_latency -source 0 [all_clocks]
 
 # No timing query may come ahead of the model: one report_net before it
 # moved the clock-to-output of det_data[1] by 0.09 ns.
-write_timing_model -library_name caf_$corner $::env(CAF_LIBERTY)
+write_timing_model -library_name caf_${mode}_$corner $::env(CAF_LIBERTY)
 
 # ------------------------------------------------------------------------------
 # Liberty fix-up
