@@ -471,14 +471,19 @@ own-checks-fail:
 # layout sets HANDOFF_UPDATE=1 and commits them.
 HANDOFF_UPDATE ?= 0
 
-signoff:
-	$(MAKE) --no-print-directory views
+.PHONY: handoff-unchanged
+
+handoff-unchanged:
 	@if [ "$(HANDOFF_UPDATE)" != 1 ] && ! git diff --quiet -- $(HANDOFF_SDC_DIR); then \
 	    git diff --stat -- $(HANDOFF_SDC_DIR); \
 	    echo "signoff: FAIL: make views rewrote the committed hand-off SDC, so this layout is not the"; \
 	    echo "signoff: committed one. Find the changed input, or rerun with HANDOFF_UPDATE=1 and commit."; \
 	    exit 1; \
 	fi
+
+signoff:
+	$(MAKE) --no-print-directory views
+	$(MAKE) --no-print-directory handoff-unchanged
 	@failed=""; \
 	signoff run signoff/caf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
