@@ -13,8 +13,9 @@ The layout is that of commit 0014fd7 (``6_final.odb`` SHA-256 prefix
 0d9df9a162287eee). No flow stage ran again: ``make final`` reported every
 stage up to date, and only ``make handoff`` and the views check were run on
 it. The figures below come from ``make handoff`` in the stage-by-stage build
-of this machine (9 min 40 s, one thread a session), with the scripts of the
-release 1.1 commit.
+of this machine (9 min 40 s, one thread a session), run with the scripts of
+commit a37f771 before it was committed, and were the same in the views of
+the release runs at a37f771 and 119b0be (runs/release.rst, section 3).
 
 2. Timing models against the block
 ==================================

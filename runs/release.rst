@@ -1,13 +1,31 @@
 .. ============================================================================
-.. release.rst : release 1.0 and its release bars
+.. release.rst : releases and their release bars
 .. ============================================================================
 
-==========================
-Release 1.0 of Runoff-CAF
-==========================
+============================
+Releases of Runoff-CAF
+============================
 
-1. Layout and record
-====================
+1. Releases
+===========
+
+Each release is named by its commit on main. Both are made from one layout,
+that of commit 0014fd7 (``6_final.odb`` SHA-256 prefix 0d9df9a162287eee).
+
+=======  ========  ==========================================================
+Release  Commit    Content
+=======  ========  ==========================================================
+1.0      c14a8b0   the signed-off layout, its views and its record
+1.1      119b0be   corrected timing models, ``shift`` models, physical
+                   netlist, hand-off SDC named by the layout's hash, the
+                   sample counter wrap checks
+=======  ========  ==========================================================
+
+2. Release 1.0
+==============
+
+2.1 Layout and record
+---------------------
 
 Release 1.0 is made from the layout that ``make signoff`` built from a
 clean checkout of commit 0014fd7 (runs/fifth_layout.rst, section 4). That
@@ -18,8 +36,8 @@ constraints, RTL and scripts of the release are those of 0014fd7; the
 commits after it change only the record, the documents, the hand-off SDC
 files regenerated from this layout and the empty ``signoff/pending``.
 
-2. Release bars
-===============
+2.2 Release bars
+----------------
 
 ``signoff run signoff/caf.toml --release`` was run on the same layout, in
 that checkout brought to commit b9fd044 (which adds the record and empties
@@ -46,8 +64,8 @@ The ``record`` check compared the run's 16 figures with
 +0.014533 ns recorded as +0.014533 ns). The release run holds nothing
 open: ``signoff/pending`` is empty.
 
-3. What is signed off
-=====================
+2.3 What is signed off
+----------------------
 
 Signed off: every check of the sign-off command on the layout above, with
 and without the release bars, and the project's own checks on it (read
@@ -64,4 +82,89 @@ work, none of them a miss:
   clock lead 0.015 ns at fast.
 * The 32-bit sample counter's wrap has no bench run, for the reason given
   in runs/verification.rst.
+* The views leave out what the integration notes list in section 12.
+
+3. Release 1.1
+==============
+
+3.1 What changed
+----------------
+
+Release 1.1 is commit 119b0be. No input of a flow stage changed after
+0014fd7, so the layout, ``runs/signoff.csv`` and every figure of release 1.0
+stand. The changes are in the hand-off views and their check
+(runs/handoff_views.rst) and in verification (runs/verification.rst,
+section 3).
+
+* The timing models are corrected to the block's own port slacks under the
+  hand-off SDC. ``write_timing_model`` had left out the derates, so the
+  release 1.0 models were optimistic on every input, by up to 218 ps
+  (``det_ready`` setup, slow) and 1.8 ns on ``rst_n``. The delivered models
+  now lie within +0.41 ps of the block at every port.
+* ``shift`` models at both corners, with ``scan_en`` and ``test_mode``
+  free, and the model files renamed by mode (``caf_func_slow.lib``,
+  ``caf_func_fast.lib``, ``caf_shift_slow.lib``, ``caf_shift_fast.lib``).
+* A physical netlist, ``caf_physical.v``, with supplies and the 168
+  antenna diodes, checked against the final database's cells.
+* The hand-off SDC files name the layout by its database hash, so a rebuild
+  of the release leaves the checkout clean, and ``make signoff`` fails when
+  ``make views`` rewrites them (``make handoff-unchanged``, seen to fail on
+  an edited copy).
+* The sample counter and frame number wrap: a ring writer testbench and a
+  frame count proof in ``make wrap``, run in CI.
+
+3.2 Runs
+--------
+
+``make signoff SIGNOFF_FLAGS=--release`` was run at 119b0be in the
+stage-by-stage build folder of this machine, which already held every flow
+stage of the same inputs by content. No flow stage ran again: synth,
+floorplan, gplace, place, cts, grt, route, eco, eco_clock and final each
+reported ``up to date`` under the same keys as in release 1.0. ``make
+views`` rewrote the views (``check_views: 47 of 47 checks pass``) and left
+the committed hand-off SDC unchanged, the whole ``signoff run
+signoff/caf.toml --release`` ran, and the own checks passed. Its verdict::
+
+    SIGNOFF PASS caf: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
+
+===============  =============================================================
+Result           Checks
+===============  =============================================================
+pass             lock, design, size, structure, bench, crossings, equiv,
+                 parasitics, electrical, slack, corners, grid, antenna,
+                 placement, coverage, constrained, exceptions, clocks, sdc,
+                 power, macros, routing, gatesim, ir, lvs, mutants, rtl, drc,
+                 goals, record
+not applicable   frozen, rebuilt, levels, faults (as in release 1.0)
+===============  =============================================================
+
+The ``record`` check compared the run's 16 figures with ``runs/signoff.csv``
+and found each within its tolerance (setup +0.014533 ns, hold
++0.062617 ns, power 100.53 mW, as recorded). The own checks passed (read
+nets, outline, pin order, clock spread and SRAM leads at both corners, scan
+shift through 8 chains, four-state reset). The run took 23 min 51 s at 8
+threads, of which ``make views`` took about 10 min, and the checkout stayed
+clean. ``make views-check-fail`` on its views rejected each of the nine
+spoiled copies. A first run of the same kind at a37f771, whose scripts and
+views are the same but whose Makefile checked the hand-off SDC inline, gave
+the same verdict, figures and own checks in 26 min 28 s. CI (``.ci/run``
+on a clean clone, empty HOME) passed at a37f771 in 19 min 47 s.
+
+3.3 What is signed off
+----------------------
+
+Signed off: as in release 1.0, every check of the sign-off command and the
+project's own checks on the same layout, and the views of this release as
+``make views-check`` judges them. Not signed off: nothing is open. Recorded
+for the chip team and for later work, none of them a miss:
+
+* Thin margins: setup +0.015 ns at ``det_ready``, the clock-pin slew 147 of
+  150 ps, ``u_list``'s clock lead 0.015 ns at fast, and ``scan_out[3]``
+  output hold +0.045 ns in the fast ``shift`` model (-0.006 ns with the
+  hand-off SDC's derates on the model's arc; sign-off, which counts minimum
+  delays from an early reference arrival, passes it).
+* The wrap at block level has no run, and the ring writer's choice of
+  ``base`` is exact only while the two paths' last frames lie less than
+  2^28 frames apart (runs/verification.rst, section 3).
 * The views leave out what the integration notes list in section 12.

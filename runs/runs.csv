@@ -27,3 +27,6 @@ eco-clock-s5-a,2026-12-25,f7f2494,3,eco clock stage,55708,0.079,0,0.063,,,,"read
 eco-clock-s5-b,2026-12-25,0014fd7,3,eco clock stage,55708,0.079,0,0.063,,,,"split chosen by spanning tree estimate (24 nets); longest 349.0 um (own check); flow extraction"
 signoff-s5-b,2026-12-25,0014fd7,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"stage-by-stage build, not recorded: SIGNOFF PASS (30 passed); own checks pass"
 signoff-s5-clean,2026-12-25,0014fd7,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"clean-checkout make signoff --record: SIGNOFF PASS (28 passed, lock N/A there); own checks pass; layout identical to signoff-s5-b"
+views-s6,2026-12-25,a37f771,3,hand-off views,55708,,,,,,,"corrected func and shift models, physical netlist; views check 47/47, 9 spoiled copies rejected; layout unchanged"
+release-s6-a,2026-12-25,a37f771,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"make signoff --release in the stage build, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16; own checks pass; 26 min 28 s"
+release-s6-b,2026-12-25,119b0be,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"release 1.1: make signoff --release in the stage build, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16; own checks pass; views 47/47; 23 min 51 s"

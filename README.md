@@ -129,16 +129,21 @@ that `make signoff` builds from commit 0014fd7 (odb SHA-256 prefix
 | Release | Commit | What it adds | Record |
 |---|---|---|---|
 | 1.0 | c14a8b0 | the signed-off layout and its views | runs/release.rst, section 2 |
+| 1.1 | 119b0be | timing models corrected to the block's port slacks, `shift` models, a physical netlist, hand-off SDC named by the layout's hash, the wrap checks | runs/release.rst, section 3; runs/handoff_views.rst |
 
-- Release 1.0 is signed off: every check of `signoff run signoff/caf.toml`
-  (SIGNOFF PASS, 28 checks passed in the clean-checkout run, 30 with the
-  lock and the record in the `--release` run) and every own check (read
-  nets, outline, pin order, clock spread and SRAM leads, scan shift,
-  four-state reset).
-- The next release corrects the timing models, adds the `shift` models and
-  the physical netlist, names the layout in the hand-off SDC by its hash
-  and covers the sample counter wrap (runs/handoff_views.rst). Its release
-  run follows.
+- Both releases are signed off: every check of `signoff run
+  signoff/caf.toml` (SIGNOFF PASS, 28 checks passed in the clean-checkout
+  run of 0014fd7, 30 with the lock and the record in each `--release` run)
+  and every own check (read nets, outline, pin order, clock spread and SRAM
+  leads, scan shift, four-state reset).
+- Release 1.1 changes no input of a flow stage. Its `make signoff
+  SIGNOFF_FLAGS=--release` ran in a build folder that held every stage of
+  the same inputs, so no flow stage ran again; the views, the whole
+  sign-off and the own checks did.
+- Release 1.1 renames the timing models by mode (`caf_func_slow.lib`,
+  `caf_func_fast.lib`, `caf_shift_slow.lib`, `caf_shift_fast.lib`). Its
+  models differ from those of 1.0 on every input, by up to 218 ps at the
+  slow corner (integration notes, section 2.1).
 
 ## Tools
 
