@@ -151,6 +151,14 @@ views are the same but whose Makefile checked the hand-off SDC inline, gave
 the same verdict, figures and own checks in 26 min 28 s. CI (``.ci/run``
 on a clean clone, empty HOME) passed at a37f771 in 19 min 47 s.
 
+``make signoff SIGNOFF_FLAGS=--release`` was then run from a clean checkout
+of 119b0be, with an empty build folder and HOME and a lock folder beside it.
+It ran every flow stage and rebuilt the same final database (SHA-256 prefix
+0d9df9a162287eee), wrote the views (47 of 47 checks pass), left the
+checkout clean, and ended SIGNOFF PASS (30 passed, record 16 of 16, the
+same figures) with the own checks passing. It took 1 h 56 min at 8 threads,
+the sign-off DRC 10 min and LVS 9 min of it.
+
 3.3 What is signed off
 ----------------------
 

@@ -30,3 +30,4 @@ signoff-s5-clean,2026-12-25,0014fd7,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"
 views-s6,2026-12-25,a37f771,3,hand-off views,55708,,,,,,,"corrected func and shift models, physical netlist; views check 47/47, 9 spoiled copies rejected; layout unchanged"
 release-s6-a,2026-12-25,a37f771,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"make signoff --release in the stage build, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16; own checks pass; 26 min 28 s"
 release-s6-b,2026-12-25,119b0be,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"release 1.1: make signoff --release in the stage build, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16; own checks pass; views 47/47; 23 min 51 s"
+release-s6-clean,2026-12-25,119b0be,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"clean-checkout make signoff --release: same odb 0d9df9a162287eee, SIGNOFF PASS (30 passed), record 16/16, own checks pass, checkout clean; 1 h 56 min"

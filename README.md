@@ -139,7 +139,11 @@ that `make signoff` builds from commit 0014fd7 (odb SHA-256 prefix
 - Release 1.1 changes no input of a flow stage. Its `make signoff
   SIGNOFF_FLAGS=--release` ran in a build folder that held every stage of
   the same inputs, so no flow stage ran again; the views, the whole
-  sign-off and the own checks did.
+  sign-off and the own checks did. A `make signoff SIGNOFF_FLAGS=--release`
+  from a clean checkout of 119b0be (empty build folder and HOME) rebuilt
+  the same database (SHA-256 prefix 0d9df9a162287eee) in 1 h 56 min, ended
+  SIGNOFF PASS with 30 checks and the record 16 of 16, passed the own
+  checks and left the checkout clean.
 - Release 1.1 renames the timing models by mode (`caf_func_slow.lib`,
   `caf_func_fast.lib`, `caf_shift_slow.lib`, `caf_shift_fast.lib`). Its
   models differ from those of 1.0 on every input, by up to 218 ps at the
@@ -181,9 +185,10 @@ Main make targets: `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`,
 `route`, `eco`, `eco-clock`, `layout` (to GDS), `views`, `signoff`, `ci`,
 `lanes`, `scan-sim`, `reset-sim`, `wrap`. `make signoff SIGNOFF_FLAGS=--record`
 rebuilds every result from the committed files and writes the record. At 8
-threads a clean checkout takes from 2 h 23 min (this machine, commit
-0014fd7, DRC 33 min) to 4 h 11 min (reported for commit c14a8b0 on another
-machine of the same kind, DRC 62 min). Each flow stage runs again only when
+threads a clean checkout takes from 1 h 56 min (this machine, commit
+119b0be, sign-off DRC 10 min) and 2 h 23 min (commit 0014fd7) to 4 h
+11 min (reported for commit c14a8b0 on another machine of the same kind,
+DRC 62 min). Each flow stage runs again only when
 the content of its inputs changes, and `make signoff` fails when `make
 views` rewrites the committed hand-off SDC, that is, when the layout is not
 the committed one (`HANDOFF_UPDATE=1` accepts a new layout).
