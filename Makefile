@@ -6,9 +6,13 @@ SHELL       := /usr/bin/env bash
 .SHELLFLAGS := -o pipefail -c
 
 NUM_CORES ?= 8
-WORK      ?= build/flow
 RTL       ?= rtl
 VARIANT   ?= base
+
+# Layout base: 1.1 as released, or 1.2 with spare cells and decap. Each base
+# builds in a folder of its own.
+LAYOUT    ?= 1.1
+WORK      ?= $(if $(filter 1.1,$(LAYOUT)),build/flow,build/flow-$(LAYOUT))
 
 STAMPS  = $(WORK)/stamps
 RESULTS = $(WORK)/results/ihp-sg13g2/caf/$(VARIANT)
@@ -18,6 +22,7 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
     WORK_HOME=$(abspath $(WORK)) \
     FLOW_VARIANT=$(VARIANT) \
     NUM_CORES=$(NUM_CORES) \
+    CAF_LAYOUT=$(LAYOUT) \
     CAF_RTL=$(abspath $(RTL))
 
 # ------------------------------------------------------------------------------
@@ -32,13 +37,14 @@ FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floo
     flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/regions.tcl flow/pdn.tcl flow/check_grid.tcl flow/design_query.tcl
 GPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl \
-    flow/scan_chains.tcl $(wildcard constraints/*.sdc)
+    flow/scan_chains.tcl flow/spare_cells.tcl $(wildcard constraints/*.sdc) $(STAMPS)/layout.settings
 DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/repair_placed.tcl flow/buffer_chains.tcl
 CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/buffer_chains.tcl $(FLOW_SDC)
 GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl flow/buffer_chains.tcl
-ROUTE_INPUTS     = flow/config.mk
-ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl $(FLOW_SDC)
-ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl flow/read_net_split.tcl $(FLOW_SDC)
+ROUTE_INPUTS     = flow/config.mk flow/route_decap.tcl flow/decap.tcl
+ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/decap.tcl $(FLOW_SDC)
+ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl flow/read_net_split.tcl \
+    flow/decap.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -81,6 +87,7 @@ SYNTH_SETTINGS = ^export (DESIGN|PLATFORM|SRAM|VERILOG|SDC|SYNTH|ABC|ADDITIONAL_
 synth: $(SRAM_VIEWS)
 	@mkdir -p $(STAMPS)
 	@grep -E '$(SYNTH_SETTINGS)' flow/config.mk > $(STAMPS)/synth.settings
+	@echo "LAYOUT=$(LAYOUT)" > $(STAMPS)/layout.settings
 	$(call stage,synth,none,$(SYNTH_INPUTS), \
 	    $(FLOW_MAKE) clean_synth && $(FLOW_MAKE) synth && \
 	    cp $(RESULTS)/1_2_yosys.v $(RESULTS)/1_synth.v)
@@ -200,7 +207,7 @@ handoff: $(SRAM_VIEWS)
 
 	@echo "handoff: physical netlist"
 	@CAF_CDL="$(KIT_CDL)" CAF_LAYOUT_ODB=$(HANDOFF_ODB) CAF_PLACED_CELLS=$(HANDOFF)/placed_cells.txt \
-	    CAF_PHYSICAL=$(HANDOFF)/caf_physical.v \
+	    CAF_PHYSICAL=$(HANDOFF)/caf_physical.v CAF_SPARE_LIST=$(HANDOFF)/caf_spares.txt \
 	    $(HANDOFF_OPENROAD) scripts/write_physical.tcl > $(HANDOFF_LOGS)/write_physical.log 2>&1 \
 	    || { cat $(HANDOFF_LOGS)/write_physical.log; exit 1; }
 	@grep '^write_physical:' $(HANDOFF_LOGS)/write_physical.log
@@ -278,6 +285,50 @@ check-floorplan-fail:
 
 ci-flow: gplace
 	$(MAKE) --no-print-directory check-floorplan CHECK_ODB=$(RESULTS)/3_3_place_gp.odb
+ifneq ($(LAYOUT),1.1)
+	$(MAKE) --no-print-directory spares-check spares-check-fail SPARE_ODB=$(RESULTS)/3_3_place_gp.odb
+endif
+
+# ------------------------------------------------------------------------------
+# Spare cells and decap
+# ------------------------------------------------------------------------------
+
+# Both checks read the final layout by default. The spare check also runs on
+# the global placement in CI. Each -fail target spoils a copy (one spare group
+# or the decap west of the centre line taken out) and expects its check to
+# miss for that reason.
+SPARE_ODB   ?= $(RESULTS)/6_final.odb
+DECAP_CELLS  = $(shell sed -n 's/^export CAF_DECAP_CELLS *= *//p' flow/config.mk)
+KIT_MOS      = $(PDK_ROOT)/ihp-sg13g2/libs.tech/ngspice/models/sg13g2_moslv_parm.lib
+SPARE_WORK   = $(WORK)/spares
+
+.PHONY: spares-check spares-check-fail decap-check decap-check-fail
+
+spares-check:
+	CAF_SPARE_ODB=$(SPARE_ODB) CAF_SCAN_CHAINS=$(RESULTS)/scan_chains.tsv \
+	    $(OWN_OPENROAD) scripts/check_spares.tcl 2>&1 | $(OWN_FILTER)
+
+decap-check:
+	CAF_DECAP_ODB=$(SPARE_ODB) CAF_DECAP_CELLS="$(DECAP_CELLS)" CAF_CDL=$(word 1,$(KIT_CDL)) CAF_MOS_MODELS=$(KIT_MOS) \
+	    CAF_LEAKAGE_LIBS="$(addprefix $(PLATFORM_LIB_DIR)/,sg13g2_stdcell_typ_1p20V_25C.lib sg13g2_stdcell_slow_1p08V_125C.lib)" \
+	    $(OWN_OPENROAD) scripts/check_decap.tcl 2>&1 | $(OWN_FILTER)
+
+spares-check-fail decap-check-fail: %-check-fail:
+	@mkdir -p $(SPARE_WORK)
+	CAF_SPOIL=$* CAF_LAYOUT_ODB=$(SPARE_ODB) CAF_SPOILED_ODB=$(SPARE_WORK)/spoiled_$*.odb \
+	    CAF_DECAP_CELLS="$(DECAP_CELLS)" $(OWN_OPENROAD) scripts/spoil_spares.tcl > $(SPARE_WORK)/spoil_$*.log 2>&1
+	@grep '^spoil_spares:' $(SPARE_WORK)/spoil_$*.log
+	@log=$(SPARE_WORK)/check_$*_spoiled.log; \
+	if $(MAKE) --no-print-directory $*-check SPARE_ODB=$(SPARE_WORK)/spoiled_$*.odb > $$log 2>&1; then \
+	    echo "$*-check-fail: the check passed a spoiled layout"; exit 1; \
+	fi; \
+	grep 'MISS$$' $$log; \
+	case $* in spares) reason='^farthest site from a group' ;; decap) reason='^decap share of the whitespace' ;; esac; \
+	if grep -q "$$reason .*MISS$$" $$log; then \
+	    echo "$*-check-fail: the check rejected the spoiled layout, as expected"; \
+	else \
+	    echo "$*-check-fail: the check failed, but not on the planted fault, see $$log"; exit 1; \
+	fi
 
 # Setup at the slow corner in the sign-off mode and with the flow's
 # constraints, one session each: on the detailed placement by default, or on
@@ -442,6 +493,14 @@ own-checks: $(SRAM_VIEWS)
 	    | tee $(OWN_WORK)/check_clocks_$(corner).log | $(OWN_FILTER) || failed="$$failed check_clocks_$(corner)";) \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed reset-sim"; \
+	if [ "$(LAYOUT)" != 1.1 ]; then \
+	    $(MAKE) --no-print-directory spares-check SPARE_ODB=$(LAYOUT_ODB) > $(OWN_WORK)/check_spares.log 2>&1 \
+	        || failed="$$failed spares-check"; \
+	    grep -E '^(check_spares|farthest|share|groups)' $(OWN_WORK)/check_spares.log; \
+	    $(MAKE) --no-print-directory decap-check SPARE_ODB=$(LAYOUT_ODB) > $(OWN_WORK)/check_decap.log 2>&1 \
+	        || failed="$$failed decap-check"; \
+	    grep -E '^(check_decap|decap|fill runs)' $(OWN_WORK)/check_decap.log; \
+	fi; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 
@@ -485,7 +544,7 @@ signoff:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff-unchanged
 	@failed=""; \
-	signoff run signoff/caf.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run signoff/caf.toml -D flow=$(RESULTS) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS"

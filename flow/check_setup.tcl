@@ -15,8 +15,27 @@ sta::redirect_string_begin
 check_setup -verbose
 set report [sta::redirect_string_end]
 puts $report
-if {[regexp -line {^Warning: .*} $report line]} {
-    lappend failures "check_setup: $line"
+
+# Spare flops have their clock pins tied, so they are the only unclocked
+# registers that may stand.
+set warning ""
+set items {}
+foreach line [concat [split $report "\n"] [list "Warning: end"]] {
+    if {[regexp {^\s+(\S+)$} $line -> item] && $warning ne ""} {
+        lappend items $item
+        continue
+    }
+    if {$warning ne ""} {
+        set spares [llength [lsearch -all -regexp $items {^spare_g\d+_flop\d+/CLK$}]]
+        if {[string match "*unclocked register/latch pins*" $warning] && $spares == [llength $items]} {
+            puts "check_setup: $spares unclocked spare flops, as placed"
+        } else {
+            lappend failures "check_setup: $warning"
+        }
+    }
+    set warning ""
+    set items {}
+    if {[regexp {^Warning: .*} $line] && $line ne "Warning: end"} { set warning $line }
 }
 
 # ------------------------------------------------------------------------------

@@ -143,5 +143,22 @@ export PRE_GLOBAL_ROUTE_TCL = $(CAF_FLOW)/global_route.tcl
 # Fill without decap: decap cells break spacing to wires already routed.
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
+# ------------------------------------------------------------------------------
+# Spare cells and decap (layout base 1.2)
+# ------------------------------------------------------------------------------
+
+ifeq ($(CAF_LAYOUT),1.2)
+# Spare groups on a 130 um checkerboard lattice after global placement, more
+# where the macros leave sites farther than 140 um from every group
+export CAF_SPARE_PITCH = 130
+export CAF_SPARE_REACH = 140
+
+# Decap in every gap that takes one before detailed routing. Plain fill
+# takes the gaps narrower than sg13g2_decap_4 after routing.
+export CAF_DECAP_CELLS      = sg13g2_decap_8 sg13g2_decap_4
+export PRE_DETAIL_ROUTE_TCL = $(CAF_FLOW)/route_decap.tcl
+export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+endif
+
 # The router stops here with whatever markers remain, to bound the run.
 export DETAILED_ROUTE_END_ITERATION = 30

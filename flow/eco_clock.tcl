@@ -51,6 +51,13 @@ source $::env(FASTROUTE_TCL)
 source $::env(PRE_GLOBAL_ROUTE_TCL)
 set_dont_use $::env(DONT_USE_CELLS)
 
+# Decap as routed, to find the cells beside the decap that is placed anew
+set decap [info exists ::env(CAF_DECAP_CELLS)]
+if {$decap} {
+    source $::env(CAF_FLOW)/decap.tcl
+    set decap_before [caf_decap_sites]
+}
+
 remove_fillers
 global_route -start_incremental
 
@@ -194,6 +201,7 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }
+if {$decap} { caf_place_decap }
 
 # Wires of every net with a new, resized or moved cell on it are taken up
 set touched {}
@@ -209,6 +217,9 @@ foreach inst [$block getInsts] {
     }
 }
 foreach net $rerouted { dict set touched $net 1 }
+if {$decap} {
+    foreach net [caf_decap_neighbour_nets $decap_before] { dict set touched $net 1 }
+}
 foreach net [dict keys $touched] {
     set wire [$net getWire]
     if {$wire ne "NULL"} { odb::dbWire_destroy $wire }

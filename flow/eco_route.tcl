@@ -108,6 +108,12 @@ foreach inst [$block getInsts] {
 detailed_placement
 foreach inst $kept { $inst setPlacementStatus PLACED }
 
+# Decap back into the gaps, ahead of the routing
+if {[info exists ::env(CAF_DECAP_CELLS)]} {
+    source $::env(CAF_FLOW)/decap.tcl
+    caf_place_decap
+}
+
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_eco.rpt
 
 # Every wire is taken up and the design routed again on the new guides. Kept

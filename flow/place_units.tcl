@@ -557,4 +557,9 @@ caf_report_sram_crossings place_units
 source $::env(CAF_FLOW)/scan_chains.tcl
 caf_stitch_scan_chains $::env(RESULTS_DIR)/scan_chains.tsv
 
+# Spare cell groups on the free sites, after the chains so that none joins one
+if {[info exists ::env(CAF_SPARE_PITCH)]} {
+    source $::env(CAF_FLOW)/spare_cells.tcl
+}
+
 source $::env(CAF_FLOW)/check_setup.tcl

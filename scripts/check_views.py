@@ -769,6 +769,46 @@ def check_physical(views, netlist_bits):
               f"supplies" if faults else "") + "".join(f": {text}" for text in faults[:4]))
 
 
+def check_spares(views):
+    """The spare list against the placed cells and both netlists"""
+    try:
+        listed = {}
+        for number, line in enumerate((views / "caf_spares.txt").read_text().splitlines(), 1):
+            if line.startswith("#"):
+                continue
+            words = line.split()
+            if len(words) != 5:
+                raise Miss(f"caf_spares.txt:{number}: cannot read '{line}'")
+            listed[words[0]] = words[1]
+            float(words[2]), float(words[3])
+        placed = {}
+        for line in (views / "placed_cells.txt").read_text().splitlines():
+            words = line.split()
+            if line.startswith("#") or not words[0].startswith("spare_"):
+                continue
+            placed[words[0]] = (words[1], words[2])
+        physical, _ = read_instances(views / "caf_physical.v")
+        logical, _ = read_instances(views / "caf.v")
+    except (Miss, OSError, ValueError) as error:
+        report("spare list", False, str(error))
+        return
+    faults = []
+    if not listed:
+        faults.append("no spare cell is listed")
+    faults += [f"{name} is not in the list" for name in sorted(set(placed) - set(listed))[:2]]
+    faults += [f"{name} is not a spare cell of the database" for name in sorted(set(listed) - set(placed))[:2]]
+    for name, master in sorted(listed.items()):
+        if name in placed and placed[name] != (master, "FIRM"):
+            faults.append(f"{name} is {' '.join(placed[name])} in the database, {master} FIRM listed")
+        for netlist, label in ((physical, "caf_physical.v"), (logical, "caf.v")):
+            if netlist.get(name, (None,))[0] != master:
+                faults.append(f"{name} ({master}) is not in {label}")
+    groups = {name.split("_")[1] for name in listed}
+    report("spare list", not faults,
+           f"{len(listed)} cells in {len(groups)} groups, fixed, in both netlists"
+           if not faults else f"{len(faults)} faults: " + "; ".join(faults[:4]))
+
+
 # ------------------------------------------------------------------------------
 # Main
 # ------------------------------------------------------------------------------
@@ -820,6 +860,7 @@ def main():
         model_sets = check_against_block(views, work)
         check_shift_margins(views, model_sets, work)
     check_physical(views, netlist_bits)
+    check_spares(views)
 
     failed = results.count(False)
     print(f"check_views: {len(results) - failed} of {len(results)} checks pass"

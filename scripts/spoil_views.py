@@ -11,8 +11,8 @@ from pathlib import Path
 
 MODELS = tuple(f"caf_{mode}_{corner}.lib" for mode in ("func", "shift") for corner in ("slow", "fast"))
 SLACKS = tuple(f"port_slacks_{mode}_{corner}.txt" for mode in ("func", "shift") for corner in ("slow", "fast"))
-VIEWS  = ("caf.lef", "caf.v", "caf_physical.v", "placed_cells.txt", "caf.pins", "caf_func.sdc",
-          "caf_shift.sdc") + MODELS + SLACKS
+VIEWS  = ("caf.lef", "caf.v", "caf_physical.v", "placed_cells.txt", "caf_spares.txt", "caf.pins",
+          "caf_func.sdc", "caf_shift.sdc") + MODELS + SLACKS
 
 
 def substitute(text, pattern, replacement, label, flags=0):
@@ -73,6 +73,11 @@ def spoil_physical(text):
 
 
 # smp_sync is listed on the east edge.
+# One spare cell is left out of the spare list.
+def spoil_spares(text):
+    return substitute(text, r"^spare_\S+ .*\n", "", "spare entry", re.M)
+
+
 def spoil_pins(text):
     text = substitute(text, r"^(west\s+middle.*?) smp_sync ", r"\1 ", "pin order west", re.M)
     return substitute(text, r"^(east\s+below_list.*)$", r"\1 smp_sync", "pin order east", re.M)
@@ -97,6 +102,7 @@ SPOILS = {
     "liberty_arc":  ("caf_func_slow.lib", spoil_arc,   ["model vs block func slow"]),
     "liberty_shift": ("caf_shift_fast.lib", spoil_shift, ["model vs block shift fast"]),
     "physical":     ("caf_physical.v", spoil_physical, ["physical netlist"]),
+    "spares":       ("caf_spares.txt", spoil_spares,   ["spare list"]),
     "pin_order":    ("caf.pins",     spoil_pins,       ["pin edges"]),
     "sdc_helper":   ("caf_func.sdc", spoil_sdc_helper, ["SDC caf_func.sdc alone"]),
     "sdc_budget":   ("caf_func.sdc", spoil_sdc_budget, ["SDC budgets slow", "SDC budgets fast"]),

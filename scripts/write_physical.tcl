@@ -50,6 +50,21 @@ foreach inst [$block getInsts] {
 }
 close $out
 
+# Spare cells for metal-only changes, with their places
+set out [open $::env(CAF_SPARE_LIST) w]
+puts $out "# instance master x_um y_um orientation (lower left corner)"
+set spares 0
+foreach inst [$block getInsts] {
+    if {![string match spare_* [$inst getName]]} continue
+    lassign [$inst getLocation] x y
+    puts $out [format "%s %s %.3f %.3f %s" [$inst getName] [[$inst getMaster] getName] \
+        [expr {double($x) / [$block getDbUnitsPerMicron]}] [expr {double($y) / [$block getDbUnitsPerMicron]}] \
+        [$inst getOrient]]
+    incr spares
+}
+close $out
+puts "write_physical: $spares spare cells listed"
+
 set removed {}
 foreach master [lsort [dict keys $masters]] {
     if {$master ni $known} { error "write_physical: $master has no subcircuit in the kit's CDL" }
