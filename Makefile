@@ -348,10 +348,18 @@ stage-timing:
 
 LAYOUT_IMAGE ?= $(WORK)/caf_layout.png
 
+SPARE_MARKS   = $(LAYOUT_IMAGE:.png=_spares.txt)
+
+# A second copy marks each spare group with a red box, where there are any.
 layout-image:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/save_layout.tcl \
 	    RUN_LOG_NAME_STEM=save_layout CAF_CHECK_ODB=$(abspath $(CHECK_ODB)) \
-	    CAF_IMAGE=$(abspath $(LAYOUT_IMAGE))
+	    CAF_IMAGE=$(abspath $(LAYOUT_IMAGE)) CAF_SPARE_MARKS=$(abspath $(SPARE_MARKS))
+	@if [ -s $(SPARE_MARKS) ]; then \
+	    convert $(LAYOUT_IMAGE) -fill none -stroke '#ff3030' -strokewidth 3 \
+	        -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2, $$3, $$4, $$5}' $(SPARE_MARKS))" \
+	        $(LAYOUT_IMAGE:.png=_spares.jpg) && echo "layout-image: $(LAYOUT_IMAGE:.png=_spares.jpg)"; \
+	fi
 
 clean-flow:
 	rm -rf $(WORK)
@@ -378,7 +386,7 @@ function:
 	signoff run signoff/caf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 early: gplace
-	signoff run signoff/caf.toml --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run signoff/caf.toml -D flow=$(RESULTS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 ci:
 	scripts/ci.sh model-test vectors-check wrap function ci-flow early

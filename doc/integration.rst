@@ -533,3 +533,44 @@ reference register's arrival, early for the minimum delays and late for
 the maximum, about 5% of the arrival either side of the mean. The chip must
 not clock its capture registers of ``rpl_data``, ``det_data`` and
 ``scan_out`` later than the block's mean arrival.
+
+14. Spare cells and metal-only changes
+======================================
+
+From layout base 1.2 the block carries 85 groups of spare cells, each of two
+``sg13g2_inv_1``, two ``sg13g2_nand2_1``, two ``sg13g2_nor2_1``, one
+``sg13g2_o21ai_1``, one ``sg13g2_a21oi_1``, one ``sg13g2_mux2_1``, one
+``sg13g2_buf_8`` and one ``sg13g2_sdfrbpq_1``, with four ``sg13g2_tielo``
+holding their inputs low (specification section 13.1). Every standard-cell
+site lies within 150 um of a group. ``caf_spares.txt`` lists each spare cell
+with its master, the lower left corner of its cell in um and its
+orientation. The spare cells are in the GDS, in both netlists and in the
+SPEF's tie nets. Their outputs are open, so they add no load and no timing
+path, and the chip's STA sees the spare flops as unclocked registers.
+
+A metal-only change of the block is made as a scripted stage on the final
+database, in the order below, so that the base layers stay as they are.
+
+1. Find the change's cells in the new RTL's synthesis and the nearest spare
+   of each function in ``caf_spares.txt``. A spare flop joins the clock at a
+   leaf net of the tree near it. Its clock arrival and hold are then the
+   change's to check.
+2. In a copy of ``6_final.odb``, open an incremental global route
+   (``global_route -start_incremental``), clear the spare's ``dont_touch``,
+   disconnect its inputs from the tie net and connect them and its output
+   to the change's nets. Nets that lose a load or a driver are connected
+   anew in the same way. No cell is added, moved or resized.
+3. Take up the wires of every net touched (``odb::dbWire_destroy``), close
+   the global route (``global_route -end_incremental``) and route with
+   ``detailed_route``. Repeat antenna repair only with the diodes already
+   placed, since a new diode is a base-layer change.
+4. Write the result as ``6_1_fill.odb`` with its SDC in a flow variant of
+   its own, and run the flow's final report and GDS steps on it.
+5. Sign it off with a configuration of its own that holds the locked limits
+   and a ``[frozen]`` table on the released database that keeps
+   ``base_layers``: the same cells in the same places, fill and decap
+   included.
+
+The router may move wires of nets that were not touched, on any metal. The
+``[frozen]`` check judges only the base layers, so that is allowed, and the
+chip's own checks must then take the new block views as a whole.

@@ -872,3 +872,68 @@ layout the seven ``clk`` chains hold 1,160 or 1,161 flops each and chain 7 holds
 ``make scan-sim`` shifts a pattern through every chain of the final netlist
 with the kit's cell models, and ``make reset-sim`` checks in a four-state
 simulation that no control output is unknown after reset.
+
+13. Spare cells and decoupling
+==============================
+
+13.1 Spare cells
+----------------
+
+The layout carries groups of spare cells, so that a fault found after the
+masks are made can be mended by a change of the metal and via layers alone.
+A group holds the functions that such a change on this netlist needs most.
+The final netlist of the 0014fd7 layout uses 2-input NAND (13,138 cells),
+inverters (6,419), OAI (4,963), NOR (4,945), AOI (3,720) and 2:1 muxes (442)
+the most, and its registers are all ``sg13g2_sdfrbpq`` scan flops with reset.
+Each group therefore holds the cells below, abutted west to east in one row,
+50.88 um long.
+
+====================  =====  ==================================================
+Cell                  Count  Use
+====================  =====  ==================================================
+``sg13g2_inv_1``      2      inversion, a polarity fix
+``sg13g2_nand2_1``    2      2-input gating, with the inverters any 2-input
+                             function
+``sg13g2_nor2_1``     2      the same, of the other polarity
+``sg13g2_o21ai_1``    1      OAI, a gated term in one cell
+``sg13g2_a21oi_1``    1      AOI
+``sg13g2_mux2_1``     1      a select or a bypass
+``sg13g2_buf_8``      1      a boundary net or a long net, the next size above
+                             the ports' ``sg13g2_buf_4``
+``sg13g2_sdfrbpq_1``  1      a register of the design's kind, with reset
+``sg13g2_tielo``      4      holds every input of the group low, at most eight
+                             inputs each (the library's fanout limit)
+====================  =====  ==================================================
+
+Every input of a spare is tied low by a tie cell of its own group, and its
+output is left open. The spare flop's clock, data, scan and reset pins are
+tied low, so it holds reset, takes no clock and is in no scan chain. Spare
+cells are named ``spare_gNN_*`` (``spare_g07_nand1``, tie nets
+``spare_g07_tie0_net``) and are placed fixed. The gates and tie cells are
+held from repair (``dont_touch``). The flops are not, because the tree
+builder stops on a flop that it may not touch.
+
+A change may add a connection from a spare to any site of the standard-cell
+area, so every site must lie within 150 um (Manhattan) of a group. A
+checkerboard lattice of pitch p puts every point within p of a lattice
+point. ``flow/spare_cells.tcl`` runs such a lattice from edge to edge of the
+core with p at most 130 um (129.4 by 127.8 um, 17 by 11 points, 94 of them
+on the checkerboard). A lattice point on an SRAM, its 4 um halo or the 30 um
+pin channel in front of it gets no group, since the capture flops stand
+there. The script then puts a group at the sampled site farthest from every
+group, until none is farther than 140 um. On the placement of layout base
+1.2 this gives 63 groups on the lattice and 22 more along the SRAM pin
+channels, in the gaps between the ring SRAMs and on both sides of
+``u_list``: 85 groups of 11 spare cells, 935 in all, 1.68% of the 55,603
+other logic cells. The farthest site lies 131.5 um from a group. The 10 um
+between the flow's 140 um and the 150 um limit covers the sampling, ten
+sites apart.
+
+The longest connection that a change can add runs from the far end of a
+group to a site 150 um from its near end, 200.9 um. At the slow corner, with
+the placement estimate of the wire (0.8 ohm and 0.215 fF per um, 43 fF for
+the whole net), a spare ``sg13g2_nand2_1`` driving it into an
+``sg13g2_inv_1`` takes 0.34 ns (falling output, 0.43 ns slew) and a spare
+``sg13g2_inv_1`` 0.21 ns, for a step at the input. The wire's own delay is
+about 4 ps. ``scripts/spare_reach.tcl`` measures these figures on the
+placement.
