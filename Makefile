@@ -141,8 +141,8 @@ layout: final
 
 # make views builds the layout and writes its views. make handoff writes them
 # from a finished layout in RESULTS and runs no flow stage.
-HANDOFF         ?= build/handoff
-HANDOFF_SPOILED ?= build/handoff-spoiled
+HANDOFF         ?= $(if $(filter 1.1,$(LAYOUT)),build/handoff,build/handoff-$(LAYOUT))
+HANDOFF_SPOILED ?= $(HANDOFF)-spoiled
 HANDOFF_SDC_DIR ?= constraints/handoff
 HANDOFF_ODB     ?= $(RESULTS)/6_final.odb
 HANDOFF_SPEF    ?= $(RESULTS)/6_final.spef
