@@ -56,7 +56,7 @@ foreach inst [$block getInsts] {
     dict lappend by_row [$box yMin] [list [$box xMin] [$box xMax] $kind]
 }
 set whitespace [expr {$row_area - $cell_area}]
-set empty [expr {$whitespace - $decap_area - $fill_area}]
+set empty [expr {max(0.0, $whitespace - $decap_area - $fill_area)}]
 set share [expr {$whitespace > 0 ? 100.0 * $decap_area / $whitespace : 0.0}]
 
 figure "row area" [format "%.0f um2" $row_area] "reported" 1
