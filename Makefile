@@ -42,7 +42,8 @@ DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/
 CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/buffer_chains.tcl $(FLOW_SDC)
 GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl flow/buffer_chains.tcl
 ROUTE_INPUTS     = flow/config.mk flow/route_decap.tcl flow/decap.tcl
-ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/decap.tcl $(FLOW_SDC)
+ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/decap.tcl $(FLOW_SDC)
+ECO_SLEW_INPUTS  = flow/config.mk flow/set_rc.tcl flow/eco_slew.tcl flow/decap.tcl $(FLOW_SDC)
 ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl flow/read_net_split.tcl \
     flow/decap.tcl $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
@@ -61,7 +62,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace place cts grt route eco eco-clock final layout ci-flow check-floorplan check-floorplan-fail \
+.PHONY: synth floorplan gplace place cts grt route eco eco-slew eco-clock final layout ci-flow check-floorplan check-floorplan-fail \
     stage-timing layout-image clean-flow
 
 # ------------------------------------------------------------------------------
@@ -121,12 +122,19 @@ route: grt
 eco: route
 	$(call stage,eco,route,$(ECO_INPUTS), \
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_5_eco.odb)
+
+# Slew and load repair on the extraction of the ECO's result. With nothing to
+# repair the ECO's result goes on as it is.
+eco-slew: eco
+	$(call stage,eco_slew,eco,$(ECO_SLEW_INPUTS), \
+	    cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb && \
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew > /dev/null && \
 	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_6_eco.odb)
 
 # Early clock branches delayed on the routed layout, from the ECO's result
-eco-clock: eco
-	$(call stage,eco_clock,eco,$(ECO_CLOCK_INPUTS), \
+eco-clock: eco-slew
+	$(call stage,eco_clock,eco_slew,$(ECO_CLOCK_INPUTS), \
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock > /dev/null)
 
 final: eco-clock

@@ -937,3 +937,44 @@ the whole net), a spare ``sg13g2_nand2_1`` driving it into an
 ``sg13g2_inv_1`` 0.21 ns, for a step at the input. The wire's own delay is
 about 4 ps. ``scripts/spare_reach.tcl`` measures these figures on the
 placement.
+
+13.2 Decoupling capacitance
+---------------------------
+
+The switched capacitance per cycle follows from the workload's power. The
+whole sign-off run of layout base 1.2 (runs/sixth_layout.rst) gives
+@POWER@ mW at the typical corner (1.20 V) and 133.3 MHz, of which
+@LEAKAGE@ mW is leakage, so C = P / (V^2 f) = @CSW@ nF is charged and
+discharged each cycle.
+
+Every gap between cells holds decap, placed by ``flow/decap.tcl`` before
+detailed routing, since its Metal1 supply fingers break M1.b against wires
+routed without them. A gap takes ``sg13g2_decap_8`` cells (3.36 um) first
+and then ``sg13g2_decap_4`` cells (1.92 um), and what is left of it, less
+than 1.92 um, stays empty for the antenna diodes of the router's repair and
+then takes plain fill (``sg13g2_fill_1`` and ``sg13g2_fill_2``). No place
+is reserved otherwise. The ECO stages take the decap out with the fill,
+and put it back the same way before their own routing. The wires of the
+cells beside a decap that an ECO stage places anew are routed again.
+
+The decap's capacitance is estimated from the kit's devices as the gate
+oxide capacitance of its MOS devices, the drawn W x L from the kit's CDL
+times eps_ox / tox with tox from the kit's MOS models (2.24 nm for
+``sg13_lv_nmos``, 1.97 nm for ``sg13_lv_pmos``). This is the value in
+strong inversion, which both devices are in, and so an upper estimate.
+
+==================  ================  ================  ============  ===========
+Cell                NMOS W x L (um)   PMOS W x L (um)   Estimate      Cells
+==================  ================  ================  ============  ===========
+``sg13g2_decap_8``  0.84 x 1.0        2.0 x 1.0         48.0 fF       @N8@
+``sg13g2_decap_4``  0.42 x 1.0        1.0 x 1.0         24.0 fF       @N4@
+==================  ================  ================  ============  ===========
+
+On the final layout of base 1.2 the decap covers @SHARE@% of the
+whitespace (@DECAP_AREA@ of @WHITESPACE@ um2), against a goal of at least
+80%, and its estimated capacitance is @CDECAP@ nF, @RATIO@ times the
+switched capacitance. ``scripts/check_decap.tcl`` reports both on the
+final layout and fails below 80% or where plain fill stands in a gap as
+wide as a decap. The decap cells add @LEAK_TYP@ mW of leakage at the
+typical corner by their Liberty values. They hold no signal pin, so the
+logical netlist and the power analysis do not contain them.

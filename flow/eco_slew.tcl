@@ -9,7 +9,7 @@
 # nets whose pins changed. It starts from the written database, because the
 # extraction in eco_route.tcl drops the routed wires' patches.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_1_fill.odb 6_1_fill.sdc
+load_design 5_5_eco.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
@@ -64,7 +64,10 @@ close $handle
 set nets {}
 foreach line [split $text "\n"] {
     if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
-    set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+    # A bracket is a bus bit on a macro pin and part of the name elsewhere
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} { set pin [get_pins -quiet [string map {[ \\[ ] \\]} $name]] }
+    if {$pin eq ""} { error "eco_slew: no pin $name" }
     dict set nets [get_full_name [get_nets -of_objects $pin]] [get_nets -of_objects $pin]
 }
 set buffer_master [[ord::get_db] findMaster sg13g2_buf_8]
