@@ -124,12 +124,16 @@ eco: route
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_route.tcl RUN_LOG_NAME_STEM=5_5_eco > /dev/null && \
 	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_5_eco.odb)
 
-# Slew and load repair on the extraction of the ECO's result. With nothing to
-# repair the ECO's result goes on as it is.
+# Slew and load repair on the extraction of the ECO's result, in two rounds,
+# the second on the first one's extraction. A round with nothing to repair
+# passes its start on as it is.
 eco-slew: eco
 	$(call stage,eco_slew,eco,$(ECO_SLEW_INPUTS), \
 	    cp $(RESULTS)/5_5_eco.odb $(RESULTS)/6_1_fill.odb && \
 	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew > /dev/null && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_6_eco_round1.odb && \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_slew.tcl RUN_LOG_NAME_STEM=5_6_eco_slew2 \
+	        CAF_SLEW_ROUND=2 > /dev/null && \
 	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_6_eco.odb)
 
 # Early clock branches delayed on the routed layout, from the ECO's result

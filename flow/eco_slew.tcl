@@ -8,15 +8,23 @@
 # reads the second extraction, repairs slew and load, and routes only the
 # nets whose pins changed. It starts from the written database, because the
 # extraction in eco_route.tcl drops the routed wires' patches.
+#
+# A second round (CAF_SLEW_ROUND 2) reads the first round's result and
+# extraction. Where a net still misses, the wire is what remains, so its new
+# buffer stands at the centre of the loads that it takes over, not at the
+# driver.
+set round [expr {[info exists ::env(CAF_SLEW_ROUND)] ? $::env(CAF_SLEW_ROUND) : 1}]
+set start_db   [expr {$round == 1 ? "5_5_eco.odb" : "5_6_eco_round1.odb"}]
+set start_spef [expr {$round == 1 ? "5_5_eco_after" : "5_6_eco_slew"}]
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_5_eco.odb 6_1_fill.sdc
+load_design $start_db 6_1_fill.sdc
 set_propagated_clock [all_clocks]
 
 set block [ord::get_db_block]
 define_process_corner -ext_model_index 0 X
 
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${start_spef}_$corner.spef
 }
 report_check_types -max_slew -max_capacitance -violators -digits 3
 set before_count [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
@@ -94,8 +102,8 @@ dict for {name net} $nets {
     }
     set inst [sta::sta_to_db_inst $cell]
     set dbnet [sta::sta_to_db_net $net]
-    set buffer [odb::dbInst_create $block $buffer_master "eco_slew_buffer_$buffered"]
-    set branch [odb::dbNet_create $block "eco_slew_net_$buffered"]
+    set buffer [odb::dbInst_create $block $buffer_master "eco_slew${round}_buffer_$buffered"]
+    set branch [odb::dbNet_create $block "eco_slew${round}_net_$buffered"]
     foreach iterm [$dbnet getITerms] {
         if {[$iterm isInputSignal]} {
             $iterm disconnect
@@ -109,10 +117,23 @@ dict for {name net} $nets {
     [$buffer findITerm A] connect $dbnet
     [$buffer findITerm X] connect $branch
     lassign [$inst getLocation] x y
+    if {$round > 1} {
+        set xs {}
+        set ys {}
+        foreach iterm [$branch getITerms] {
+            if {$iterm eq [$buffer findITerm X]} continue
+            lassign [$iterm getAvgXY] found ix iy
+            if {$found} { lappend xs $ix; lappend ys $iy }
+        }
+        if {[llength $xs]} {
+            set x [expr {round([tcl::mathop::+ {*}$xs] / double([llength $xs]))}]
+            set y [expr {round([tcl::mathop::+ {*}$ys] / double([llength $ys]))}]
+        }
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr buffered
-    puts "eco_slew: $name driven by [get_full_name $cell] ($master), behind eco_slew_buffer_[expr {$buffered - 1}]"
+    puts "eco_slew: $name driven by [get_full_name $cell] ($master), behind [$buffer getName]"
 }
 puts "eco_slew: [dict size $nets] nets, $sized drivers sized, $buffered buffers"
 global_connect
@@ -121,7 +142,7 @@ global_connect
 # repair stops on the parasitics' state (EST-0104).
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_5_eco_after_$corner.spef
+    read_spef -corner $corner $::env(RESULTS_DIR)/${start_spef}_$corner.spef
 }
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -verbose
