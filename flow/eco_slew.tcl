@@ -201,6 +201,10 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_slew_antennas.log
 
+# The filler placer reuses the grid of the last legalisation, which lacks
+# the decap placed since and overlapped it (DPL-0005). Checking the placement
+# reads the database again.
+check_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
