@@ -9,9 +9,10 @@ NUM_CORES ?= 8
 RTL       ?= rtl
 VARIANT   ?= base
 
-# Layout base: 1.1 as released, or 1.2 with spare cells and decap. Each base
-# builds in a folder of its own.
-LAYOUT    ?= 1.1
+# Layout base: 1.2 with spare cells and decap, or 1.1 without them. Each
+# base builds in a folder of its own. Release 1.1's own layout is rebuilt
+# from its commit.
+LAYOUT    ?= 1.2
 WORK      ?= $(if $(filter 1.1,$(LAYOUT)),build/flow,build/flow-$(LAYOUT))
 
 STAMPS  = $(WORK)/stamps

@@ -930,21 +930,36 @@ between the flow's 140 um and the 150 um limit covers the sampling, ten
 sites apart.
 
 The longest connection that a change can add runs from the far end of a
-group to a site 150 um from its near end, 200.9 um. At the slow corner, with
-the placement estimate of the wire (0.8 ohm and 0.215 fF per um, 43 fF for
-the whole net), a spare ``sg13g2_nand2_1`` driving it into an
-``sg13g2_inv_1`` takes 0.34 ns (falling output, 0.43 ns slew) and a spare
-``sg13g2_inv_1`` 0.21 ns, for a step at the input. The wire's own delay is
-about 4 ps. ``scripts/spare_reach.tcl`` measures these figures on the
-placement.
+group to a site 150 um from its near end, 200.9 um. The table below gives
+the delay of each spare driving such a net into an ``sg13g2_inv_1`` at the
+slow corner, for a step at its input, with the placement estimate of the
+wire (0.8 ohm and 0.215 fF per um, 43 fF for the whole net). The wire's
+own delay is about 4 ps. ``scripts/spare_reach.tcl`` measured them on the
+final layout of base 1.2.
+
+====================  ===========  ============
+Spare                 Delay (ns)   Slew (ns)
+====================  ===========  ============
+``sg13g2_a21oi_1``    0.465        0.596
+``sg13g2_nor2_1``     0.458        0.596
+``sg13g2_mux2_1``     0.346        0.300
+``sg13g2_o21ai_1``    0.345        0.438
+``sg13g2_nand2_1``    0.338        0.426
+``sg13g2_inv_1``      0.213        0.292
+``sg13g2_buf_8``      0.107        0.053
+====================  ===========  ============
+
+A change through a spare gate therefore costs up to about 0.5 ns of a
+path's slack at the slow corner, and a long net is better driven through
+the group's ``sg13g2_buf_8``.
 
 13.2 Decoupling capacitance
 ---------------------------
 
 The switched capacitance per cycle follows from the workload's power. The
 whole sign-off run of layout base 1.2 (runs/sixth_layout.rst) gives
-@POWER@ mW at the typical corner (1.20 V) and 133.3 MHz, of which
-@LEAKAGE@ mW is leakage, so C = P / (V^2 f) = @CSW@ nF is charged and
+99.71 mW at the typical corner (1.20 V) and 133.3 MHz, of which
+0.070 mW is leakage, so C = (P - P_leak) / (V^2 f) = 0.519 nF is charged and
 discharged each cycle.
 
 Every gap between cells holds decap, placed by ``flow/decap.tcl`` before
@@ -966,15 +981,15 @@ strong inversion, which both devices are in, and so an upper estimate.
 ==================  ================  ================  ============  ===========
 Cell                NMOS W x L (um)   PMOS W x L (um)   Estimate      Cells
 ==================  ================  ================  ============  ===========
-``sg13g2_decap_8``  0.84 x 1.0        2.0 x 1.0         48.0 fF       @N8@
-``sg13g2_decap_4``  0.42 x 1.0        1.0 x 1.0         24.0 fF       @N4@
+``sg13g2_decap_8``  0.84 x 1.0        2.0 x 1.0         48.0 fF       60,161
+``sg13g2_decap_4``  0.42 x 1.0        1.0 x 1.0         24.0 fF       12,405
 ==================  ================  ================  ============  ===========
 
-On the final layout of base 1.2 the decap covers @SHARE@% of the
-whitespace (@DECAP_AREA@ of @WHITESPACE@ um2), against a goal of at least
-80%, and its estimated capacitance is @CDECAP@ nF, @RATIO@ times the
+On the final layout of base 1.2 the decap covers 89.8% of the
+whitespace (854,123 of 950,707 um2), against a goal of at least
+80%, and its estimated capacitance is 3.19 nF, 6.1 times the
 switched capacitance. ``scripts/check_decap.tcl`` reports both on the
 final layout and fails below 80% or where plain fill stands in a gap as
-wide as a decap. The decap cells add @LEAK_TYP@ mW of leakage at the
-typical corner by their Liberty values. They hold no signal pin, so the
-logical netlist and the power analysis do not contain them.
+wide as a decap. By their Liberty values the decap cells leak 0.053 mW at
+the typical corner, and the sign-off power analysis, which counts them,
+reads 0.070 mW of leakage against 0.018 mW on base 1.1.

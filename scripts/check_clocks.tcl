@@ -10,7 +10,7 @@ proc setting {name default} {
 }
 
 set corner   [setting CAF_CORNER slow]
-set database [setting CAF_CLOCK_ODB build/flow/results/ihp-sg13g2/caf/base/6_final.odb]
+set database [setting CAF_CLOCK_ODB build/flow-1.2/results/ihp-sg13g2/caf/base/6_final.odb]
 set sdc      [setting CAF_CLOCK_SDC constraints/caf_func.sdc]
 set spef     [setting CAF_SPEF ""]
 set set_rc   [setting CAF_SET_RC [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 setRC.tcl]]

@@ -158,9 +158,7 @@ figure "decap capacitance (estimate)" [format "%.2f nF" [expr {$total_cap * 1e9}
 # Leakage
 # ------------------------------------------------------------------------------
 
-# The decap cells hold no signal pin, so they are not in the logical netlist
-# that the power analysis reads. Their leakage is the Liberty cell leakage
-# times their count, at each corner given.
+# Liberty cell leakage times the count, at each corner given
 foreach lib $::env(CAF_LEAKAGE_LIBS) {
     set text [read_file $lib]
     if {![regexp {leakage_power_unit\s*:\s*"1pW"} $text]} { error "check_decap: $lib does not give leakage in pW" }

@@ -11,7 +11,7 @@ proc setting {name default} {
     return $default
 }
 
-set database  [setting CAF_LAYOUT_ODB build/flow/results/ihp-sg13g2/caf/base/6_final.odb]
+set database  [setting CAF_LAYOUT_ODB build/flow-1.2/results/ihp-sg13g2/caf/base/6_final.odb]
 set pin_order [setting CAF_PIN_ORDER flow/caf.pins]
 
 # The guides give a length only as an estimate, so they are read only on

@@ -7,7 +7,7 @@ design  = "design.json"
 patience = 4
 
 [vars]
-flow = "build/flow/results/ihp-sg13g2/caf/base"
+flow = "build/flow-1.2/results/ihp-sg13g2/caf/base"
 
 [files]
 synth = "$flow/1_synth.v"

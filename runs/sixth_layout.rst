@@ -1,0 +1,116 @@
+.. ============================================================================
+.. sixth_layout.rst : layout base 1.2, spare cells and decap
+.. ============================================================================
+
+==============================================================
+Sixth layout: base 1.2 with spare cells and decap
+==============================================================
+
+1. Change
+=========
+
+Layout base 1.1 (commit 0014fd7) held no spare cells, so a fault found
+after the masks would have needed every layer again, and its whitespace,
+about 0.97 mm2 of row area, held only fill cells without devices. Base 1.2
+(``make ... LAYOUT=1.2``, built in ``build/flow-1.2``) adds both with the
+RTL, the floorplan and the constraints unchanged (specification section
+13).
+
+* ``flow/spare_cells.tcl`` runs at the end of the global placement hook,
+  after the scan chains are stitched, and places 85 groups of 11 spare
+  cells and 4 tie cells, fixed, on free sites.
+* ``flow/decap.tcl`` fills each gap with ``sg13g2_decap_8`` and
+  ``sg13g2_decap_4`` before detailed routing (the route stage's
+  ``PRE_DETAIL_ROUTE_TCL``) and again in each ECO stage before its own
+  routing.
+* ``scripts/check_spares.tcl`` and ``scripts/check_decap.tcl`` judge the
+  result, in ``make own-checks`` and, for the spares, in CI's floorplan
+  step.
+
+2. Runs and faults
+==================
+
+The runs below were made at 8 threads in the stage build and in a clean
+checkout side by side. The route stage's database came out the same in
+both (SHA-1 prefix fd09906b14fbb025 of ``5_2_route.odb``).
+
+2.1 Global placement hook
+-------------------------
+
+The first global placement stopped in the hook::
+
+    Error: global_place.tcl, 78 can't read "block": no such variable
+
+The flow sources a hook inside a procedure, so the variables that the
+spare script's own procedures shared were local to it. They now live in a
+namespace of their own. A first version also named each tie net as its tie
+cell, which the netlist reader of sign-off rejected on a probe database
+(``Cannot add cell `\spare_g00_tie0' because a signal with the same name
+was already created``). The nets are now ``spare_gNN_tieN_net``.
+
+The flow's own setup check after global placement then warned::
+
+    Warning: There are 85 unclocked register/latch pins.
+
+These are the spare flops' tied clock pins. ``flow/check_setup.tcl`` now
+passes the warning only when every pin it lists is a spare flop's clock.
+A copy with one design flop's clock pin cut still failed (86 unclocked
+pins and 5 unconstrained endpoints).
+
+2.2 Route stage
+---------------
+
+The first route stage placed decap with the flow's filler placer, which
+fills every site, and stopped in the antenna repair after detailed
+routing::
+
+    [ERROR DPL-0036] Detailed placement failed.
+
+Its diodes found no free site. ``flow/decap.tcl`` now places the decap by
+row: each gap takes the wide decap first, then the narrow one, and the
+remainder, less than 1.92 um, stays empty until the fill after routing.
+On the 1.1 placement it gave the same 73,775 decap cells as the filler
+placer. The second route stage passed, in 58 min 13 s against 30 min 30 s
+for base 1.1: after the first routing the antenna repair inserted 33
+diodes and then 2 and 2 more, and each round routed the design again.
+
+2.3 ECO stages
+--------------
+
+The ECO stage's slew round stopped on its first violator, an SRAM data
+pin::
+
+    [WARNING STA-0363] pin 'u_list/u_mem/A_DIN\[39\]' not found.
+
+The script escaped every bracket, which serves instance names with
+brackets but not a macro's bus bit. It now tries the plain name first. The
+slew round became a stage of its own (``make eco-slew``), which reads the
+ECO route's result (``5_5_eco.odb``), so a change to it no longer routes
+the whole design again.
+
+The first slew round then left 3 of its 7 misses on its own extraction::
+
+    u_list/u_mem/A_DIN[39]                  0.380    0.452   -0.072 (VIOLATED)
+    u_list_ctrl/u_stream/queue[0][60]$_DFFE_PP_/D    0.750    0.788   -0.038 (VIOLATED)
+    eco_slew: 3 slew and load violations after, 7 before
+
+The SRAM pin's net was already driven by a ``buf_16``, so what remained
+was the wire. A second round (``CAF_SLEW_ROUND=2``) reads the first one's
+extraction, and where a driver has no stronger form its new ``buf_8``
+stands at the centre of the loads that it takes over.
+
+The ECO clock stage stopped in its last placement check::
+
+    [INFO DPL-0001] Placed 272466 filler instances.
+    [WARNING DPL-0005] Overlap check failed (240842).
+
+The filler placer used the grid of the stage's last legalisation, which
+did not hold the decap placed after it. The same steps on the ECO route's
+result gave 272,845 fill cells and the same error, and with a
+``check_placement`` before the fill, which reads the database again, 36,359
+fill cells and no overlap, as the route stage had. The slew and clock
+stages now check the placement before the fill. The ECO route stage
+escaped it on this layout because its antenna repair legalised 17 diodes
+on a fresh grid after the decap, and it is left unchanged so that its
+result stands. Should it meet a layout that needs no diode, its placement
+check stops it.

@@ -11,10 +11,11 @@ north edge, in its own clock domain, configures the block.
 
 ![Routed layout of caf](runs/pictures/layout_small.jpg)
 
-The routed layout of commit 0014fd7 (2,105 x 1,316 um): the four sample
-rings in the corners, the detection list in the middle band at the east end
-with its pins facing south, the power grid's vertical TopMetal1 straps,
-west sample pins and east stream pins.
+The routed layout of layout base 1.2 (commit @RELEASE@, 2,105 x 1,316 um):
+the four sample rings in the corners, the detection list in the middle band
+at the east end with its pins facing south, the power grid's vertical
+TopMetal1 straps, west sample pins and east stream pins.
+`runs/pictures/sixth_spares.jpg` marks its 85 spare cell groups.
 
 ## Targets and results
 
