@@ -15,13 +15,20 @@ west edge, and the recorder and host interface, which lie east of it across
 a routing channel. The register ring enters and leaves on the north edge,
 and the core clock, the core reset and the test ports on the south edge.
 The outline is a rectangle at 1.6:1 with the long side east-west. On the
-layout of commit 0014fd7 it is 2105.36 x 1315.85 um. The outline is fixed
-at RTL freeze and until then moves with the netlist (specification section
-9.1).
+layout of release 1.2 (layout base 1.2) it is 2105.36 x 1315.85 um. The
+outline is fixed at RTL freeze and until then moves with the netlist
+(specification section 9.1).
 
 Every figure below names the layout it was read from. Figures of the
-0014fd7 layout come from its views and its whole sign-off run, made by
-``make signoff`` from a clean checkout (runs/fifth_layout.rst).
+0014fd7 layout (base 1.1, releases 1.0 and 1.1) come from its views and
+its whole sign-off run, made by ``make signoff`` from a clean checkout
+(runs/fifth_layout.rst). Base 1.2 differs from it by its spare cells and
+decap (section 14) and by what the flow rebuilt around them. Its views
+pass the same views check, and its figures are given where the release
+changed them: the netlists (section 2.2), power (section 8), the model
+comparison (section 12) and the margins (section 13), from the record run
+of runs/sixth_layout.rst. The port budget tables and clock arrivals named
+0014fd7 below were not measured again on base 1.2.
 
 2. Views
 ========
@@ -116,15 +123,19 @@ reading of 2.61 ns took the table at 20 fF without the pin's capacitance.
 ------------
 
 ``caf.v`` is the netlist for the chip's STA and gate-level simulation. It
-leaves out the 168 antenna diodes, which the SPEF still names, so a read of
-``caf.v`` with ``caf.spef`` warns on them (1,036 warnings on the 0014fd7
-layout, and no other). ``caf_physical.v`` is the netlist for a chip LVS
-that flattens the block. It holds every instance of the final database
-whose cell has a device in the kit's CDL, with ``VDD`` and ``VSS``
-connected, and leaves out only the fill cells ``sg13g2_fill_1``,
-``sg13g2_fill_2``, ``sg13g2_fill_4`` and ``sg13g2_fill_8`` (106,078
-instances on the 0014fd7 layout), whose CDL subcircuits are empty. It holds
-72,431 instances. The layout's LVS stays with sign-off.
+leaves out the antenna diodes (227 on base 1.2, 168 on the 0014fd7
+layout), which the SPEF still names, so a read of ``caf.v`` with
+``caf.spef`` warns on them (1,036 warnings on the 0014fd7 layout, and no
+other). It also leaves out the decap cells, which have no signal pin, and
+it holds the spare cells with their tie nets. ``caf_physical.v`` is the
+netlist for a chip LVS that flattens the block. It holds every instance of
+the final database whose cell has a device in the kit's CDL, with ``VDD``
+and ``VSS`` connected, and leaves out only the fill cells, whose CDL
+subcircuits are empty. On base 1.2 it holds 146,301 instances, the 72,566
+decap cells among them, and leaves out 36,331 fill cells
+(``sg13g2_fill_1`` and ``sg13g2_fill_2``). On the 0014fd7 layout it held
+72,431 instances and left out 106,078 fill cells. The layout's LVS stays
+with sign-off.
 
 2.3 Views check
 ---------------
@@ -374,20 +385,21 @@ VSS      0.101% (1.22 mV)    3.4%
 8. Power
 ========
 
-The same sign-off run gives the power below on the workload
+The sign-off runs give the power below on the workload
 (``test=workload``, seed 4, 307.6 us) in the ``func`` mode at the typical
-corner (1.20 V, 25 C).
+corner (1.20 V, 25 C), for base 1.2 and the 0014fd7 layout. The leakage of
+base 1.2 holds that of its decap cells, about 0.05 mW.
 
-=======================  ==========
-Part                     Power (mW)
-=======================  ==========
-total                    100.53
-internal                 73.25
-switching                27.26
-leakage                  0.018
-of which clock network   38.04
-of which SRAMs           4.82
-=======================  ==========
+=======================  ==========  ==========
+Part                     Base 1.2    0014fd7
+=======================  ==========  ==========
+total (mW)               99.71       100.53
+internal                 72.54       73.25
+switching                27.10       27.26
+leakage                  0.070       0.018
+of which clock network   37.11       38.04
+of which SRAMs           4.82        4.82
+=======================  ==========  ==========
 
 9. Obstructions and TopMetal2
 =============================
@@ -506,33 +518,42 @@ The views do not contain the following.
   its own extraction at each corner, hence the differences in section 3.1.
 
 The models were compared with the block's own STA on the same SPEF and
-hand-off SDC at every port (section 2.3). On the 0014fd7 layout the
-largest optimism of a delivered model is +0.14 ps (``func``, slow),
-+0.04 ps (``func``, fast), +0.41 ps (``shift``, slow) and +0.07 ps
-(``shift``, fast), and the largest pessimism is 0.01 ps, all on output
-hold or setup, against a tolerance of 1 ps.
+hand-off SDC at every port (section 2.3). On base 1.2 the largest
+optimism of a delivered model is +0.14 ps (``func``, slow), +0.13 ps
+(``func``, fast), +0.42 ps (``shift``, slow) and +0.14 ps (``shift``,
+fast), and the largest pessimism is 0.01 ps, all on output hold or setup,
+against a tolerance of 1 ps. On the 0014fd7 layout they were +0.14, +0.04,
++0.41 and +0.07 ps.
 
 13. Status and margins
 ======================
 
-The block is signed off: the whole sign-off run of the 0014fd7 layout
-(runs/fifth_layout.rst) ends SIGNOFF PASS and the project's own checks
+The block is signed off: the whole sign-off run of the base 1.2 layout
+(runs/sixth_layout.rst) ends SIGNOFF PASS and the project's own checks
 pass, with nothing in ``signoff/pending``. The items below are margins
-that the chip team should know.
+that the chip team should know, with those of the 0014fd7 layout.
 
-The worst setup path in the sign-off run is ``det_ready`` to the list
-count, +0.015 ns at the slow corner, and the slow model leaves that input
-+0.140 ns. The chip must therefore deliver ``det_ready`` within its 3.75 ns
-budget with no margin to spare.
+The worst setup path in the sign-off run is ``u_cfar/scale[6]`` to
+``u_cfar/partial[3][24]``, +0.026 ns at the slow corner, inside the block.
+``det_ready``, whose path to the list count was the worst on the 0014fd7
+layout (+0.015 ns), has +0.253 ns in the slow model (+0.140 ns on 0014fd7),
+so the chip should still deliver it within its 3.75 ns budget with little
+to spare.
 
 Output hold at the east edge has the least margin at the fast corner:
-+0.068 ns in the fast model, at ``rpl_data[46]``, and in the ``shift``
-mode ``scan_out[3]`` has +0.045 ns (-0.006 ns with the SDC's derates on
-the model's arc). The project's constraints count each budget from one
-reference register's arrival, early for the minimum delays and late for
-the maximum, about 5% of the arrival either side of the mean. The chip must
-not clock its capture registers of ``rpl_data``, ``det_data`` and
-``scan_out`` later than the block's mean arrival.
++0.085 ns in the fast model, at ``rpl_data[7]`` (+0.068 ns at
+``rpl_data[46]`` on 0014fd7), and in the ``shift`` mode ``scan_out[3]``
+has +0.057 ns (+0.005 ns with the SDC's derates on the model's arc;
++0.045 and -0.006 ns on 0014fd7). The project's constraints count each
+budget from one reference register's arrival, early for the minimum delays
+and late for the maximum, about 5% of the arrival either side of the mean.
+The chip must not clock its capture registers of ``rpl_data``,
+``det_data`` and ``scan_out`` later than the block's mean arrival.
+
+Inside the block, the clock of ``u_list`` leads the registers' mean
+arrival by only 0.009 ns at the fast corner (0.015 ns on 0014fd7), against
+the allowed 0 to 0.5 ns, and the registers' arrivals spread over 0.473 ns
+at the slow corner against 0.5 ns (0.437 ns on 0014fd7).
 
 14. Spare cells and metal-only changes
 ======================================

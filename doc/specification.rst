@@ -832,19 +832,21 @@ limits at placement, after the tree and at global routing, so that the
 growth of long nets when routed stays within the limit. Clock pins are
 held to sign-off's 150 ps at typical.
 
-The whole sign-off run on the routed layout of the flow of commit 0014fd7
-(extracted parasitics, 5% OCV, propagated clocks) gives the figures below
-and ends SIGNOFF PASS (runs/fifth_layout.rst).
+The whole sign-off run on the routed layout of base 1.2 (extracted
+parasitics, 5% OCV, propagated clocks) gives the figures below and ends
+SIGNOFF PASS (runs/sixth_layout.rst). On base 1.1 (commit 0014fd7) the
+worst setup path was ``det_ready`` to ``u_list_ctrl/list_count[3]`` at
++0.015 ns (runs/fifth_layout.rst).
 
 =====================================  ======================================
 Path                                   Slack
 =====================================  ======================================
-worst setup path in ``func``, slow     +0.015 ns, ``det_ready`` to
-                                       ``u_list_ctrl/list_count[3]``
-``shift`` mode, slow, including the    +2.315 ns
+worst setup path in ``func``, slow     +0.026 ns, ``u_cfar/scale[6]`` to
+                                       ``u_cfar/partial[3][24]``
+``shift`` mode, slow, including the    +2.347 ns
 crossings under their 7.5 ns bound
-worst hold path, fast                  +0.063 ns
-port registers' clock arrival          0.230 ns from the mean, against
+worst hold path, fast                  +0.064 ns
+port registers' clock arrival          0.256 ns from the mean, against
                                        0.5 ns
 =====================================  ======================================
 

@@ -9,8 +9,10 @@ Releases of Runoff-CAF
 1. Releases
 ===========
 
-Each release is named by its commit on main. Both are made from one layout,
-that of commit 0014fd7 (``6_final.odb`` SHA-256 prefix 0d9df9a162287eee).
+Each release is named by its commit on main. Releases 1.0 and 1.1 are made
+from the layout of commit 0014fd7 (``6_final.odb`` SHA-256 prefix
+0d9df9a162287eee), release 1.2 from layout base 1.2 (SHA-256 prefix
+dd5064d633c56757).
 
 =======  ========  ==========================================================
 Release  Commit    Content
@@ -19,6 +21,8 @@ Release  Commit    Content
 1.1      119b0be   corrected timing models, ``shift`` models, physical
                    netlist, hand-off SDC named by the layout's hash, the
                    sample counter wrap checks
+1.2      147fa40   layout base 1.2 with spare cells and decap, the spare
+                   list in the hand-off
 =======  ========  ==========================================================
 
 2. Release 1.0
@@ -176,3 +180,37 @@ for the chip team and for later work, none of them a miss:
   ``base`` is exact only while the two paths' last frames lie less than
   2^28 frames apart (runs/verification.rst, section 3).
 * The views leave out what the integration notes list in section 12.
+
+4. Release 1.2
+==============
+
+4.1 What changed
+----------------
+
+Release 1.2 is commit 147fa40. It makes layout base 1.2 the default of
+``make`` (``LAYOUT=1.2``, built in ``build/flow-1.2``), with 85 spare cell
+groups placed after global placement and decap placed before detailed
+routing (runs/sixth_layout.rst, specification section 13). The RTL, the
+floorplan, the constraints and the locked limits are those of release 1.1.
+The hand-off adds ``caf_spares.txt``, checked by the views check, and the
+integration notes a section on the spare cells and the steps of a
+metal-only change.
+
+4.2 Record
+----------
+
+``make signoff LAYOUT=1.2 SIGNOFF_FLAGS=--record HANDOFF_UPDATE=1`` ran
+from a clean checkout with an empty build folder and HOME and a lock folder
+beside it (runs/sixth_layout.rst, section 3). It wrote ``runs/signoff.csv``
+and the hand-off SDC files of commit 147fa40, built and checked the views
+(48 of 48), and ended SIGNOFF PASS (29 checks passed, the record not yet
+applicable) with the own checks passing. The checkout was started at
+a11222c and brought forward to 389c732 between the fixes of that record;
+147fa40 changes no input of a flow stage after 389c732, only the default
+layout, the sign-off configuration's build folder, the record and the
+documents.
+
+4.3 Release bars
+----------------
+
+@RELEASE_RUN@

@@ -31,3 +31,8 @@ views-s6,2026-12-25,a37f771,3,hand-off views,55708,,,,,,,"corrected func and shi
 release-s6-a,2026-12-25,a37f771,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"make signoff --release in the stage build, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16; own checks pass; 26 min 28 s"
 release-s6-b,2026-12-25,119b0be,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"release 1.1: make signoff --release in the stage build, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16; own checks pass; views 47/47; 23 min 51 s"
 release-s6-clean,2026-12-25,119b0be,3,sign-off,55708,0.015,0,0.063,0,0,1179991,"clean-checkout make signoff --release: same odb 0d9df9a162287eee, SIGNOFF PASS (30 passed), record 16/16, own checks pass, checkout clean; 1 h 56 min"
+route-1.2-a,2026-12-25,725b87d,3,detailed route,55708,,,,,,,"base 1.2 first route: decap by the filler placer left no site for antenna diodes (DPL-0036); decap placed by row since"
+grt-1.2,2026-12-25,584eab6,3,global route,55708,0.189,0,0.062,0,,,"base 1.2 with 85 spare groups: flow's own repair view at global route (1.1: 0.201); 5,366,930 um guides"
+eco-1.2-a,2026-12-25,584eab6,3,ECO,55708,-0.006,-0.006,0.062,0,0,,"ECO route passed; slew round stopped on the SRAM bus pin name (STA-0363); split into its own stage"
+eco-1.2-b,2026-12-25,d93b75a,3,ECO,55708,-0.009,-0.009,0.062,0,0,,"slew round left 3 of 7 misses; ECO clock stage's fill overlapped the decap (DPL-0005): second slew round and placement read before fill"
+record-1.2,2026-12-25,389c732,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"clean-checkout make signoff LAYOUT=1.2 --record: SIGNOFF PASS (29 passed), own checks incl. spares and decap pass, views 48/48; odb dd5064d633c56757"

@@ -114,3 +114,103 @@ escaped it on this layout because its antenna repair legalised 17 diodes
 on a fresh grid after the decap, and it is left unchanged so that its
 result stands. Should it meet a layout that needs no diode, its placement
 check stops it.
+
+3. Result
+=========
+
+``make signoff LAYOUT=1.2 SIGNOFF_FLAGS=--record HANDOFF_UPDATE=1`` ran in
+a clean checkout with an empty build folder and HOME. It was started at
+a11222c and brought, between the stages that failed above, to 389c732; the
+build folder kept the finished stages, whose keys the fixes did not touch.
+It ran in 1 h 40 min after the last restart (6,000 s, from the slew stage
+on) and ended::
+
+    figures: ... cell_area_um2=1.1953e+06 wire_length_um=4.1407e+06
+    power_mw=99.707 period_ns=7.5 setup_slack_ns=0.025806
+    hold_slack_ns=0.063602 ...
+    SIGNOFF PASS caf: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+    check_spares: PASS
+    check_decap: PASS
+    own-checks: PASS
+    signoff: PASS
+
+The final database has the SHA-256 prefix dd5064d633c56757, and the views
+check passed 48 of 48 (``spare list  1275 cells in 85 groups, fixed, in
+both netlists  PASS``). The stage build of this checkout gave the same
+route and ECO route databases (SHA-1 prefixes fd09906b14fbb025 and
+cc5e2873dd7e49e2).
+
+The table below compares the sign-off figures with those of base 1.1, from
+the ``--release`` run of 119b0be on the 0014fd7 layout. DRC and LVS times
+are wall times of one check while the others ran beside it at 8 jobs, so
+they vary with the load: the 1.2 run above ran the kit's extra DRC rules,
+which a ``--release`` run leaves out (section 4 gives the ``--release``
+times).
+
+=================================  ===============  ===============
+Figure                             Base 1.1         Base 1.2
+=================================  ===============  ===============
+placed cells (no fill or decap)    72,426           73,730
+cell area (um2)                    1,179,991        1,195,292
+utilization (cells and macros)     62.24%           62.82%
+wire length (um)                   4,123,595        4,140,712
+vias                               492,901          496,058
+setup slack, slow (ns)             +0.015           +0.026
+hold slack, fast (ns)              +0.063           +0.064
+power (mW)                         100.53           99.71
+of which leakage (mW)              0.018            0.070
+of which clock network (mW)        38.04            37.11
+static IR drop                     0.101%           0.091%
+clock-pin slew, typical (ps)       147              99
+port registers' clock skew (ns)    0.230            0.256
+DRC, ``--release`` (min)           13.8             @DRC@
+LVS, ``--release`` (min)           10.2             @LVS@
+decap cells                        0                72,566
+spare cells, ties aside            0                935
+antenna diodes                     168              227
+=================================  ===============  ===============
+
+Of the 1,304 placed cells more than on base 1.1, 1,275 are the spare
+groups, which take 16,348 um2, so the other cells' area fell by 1,047 um2.
+The worst setup path moved from ``det_ready`` to the list count
+(+0.015 ns) to ``u_cfar/scale[6]`` to ``u_cfar/partial[3][24]``
+(+0.026 ns). The leakage grew by 0.052 mW, close to the decap's Liberty
+value of 0.053 mW. The detailed routing took 58 min against 30 min, since
+each of its three antenna rounds routed the design again.
+
+4. Margins of the integration notes
+===================================
+
+The thin margins of the integration notes (section 13) on base 1.2,
+from the same run:
+
+==================================  ==============  ==============
+Margin                              Base 1.1        Base 1.2
+==================================  ==============  ==============
+worst setup path, slow              +0.015 ns       +0.026 ns
+``det_ready`` setup in the model    +0.140 ns       +0.253 ns
+east output hold in the fast model  +0.068 ns       +0.085 ns
+``scan_out[3]`` hold, fast shift    +0.045 ns       +0.057 ns
+model (SDC derates on the arc)      (-0.006 ns)     (+0.005 ns)
+clock-pin slew at typical           147 of 150 ps   99 of 150 ps
+``u_list`` clock lead at fast       0.015 ns        0.009 ns
+==================================  ==============  ==============
+
+Every margin is held or wider but ``u_list``'s clock lead at the fast
+corner, which is 6 ps thinner. The post-tree hook picks the SRAM clock's
+tap by its lead at the slow corner, 0.248 ns on this layout against the
+0.25 ns target, and the lead at fast follows from the tap's branch. The
+check allows 0 to 0.5 ns, so 0.009 ns passes with 9 ps to spare.
+
+5. Not checked
+==============
+
+* The spare cells have not been used in a change. The steps of a
+  metal-only change (integration notes, section 14) were written from the
+  tools' documented behaviour and have not been run.
+* The decap's capacitance is an estimate from the gate oxide; no
+  extraction of the supply network or dynamic drop analysis was run.
+* The ECO route stage keeps the fill step that missed the decap in the
+  clock stage (section 2.3), since its antenna repair refreshed the grid
+  on this layout.

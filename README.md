@@ -11,7 +11,7 @@ north edge, in its own clock domain, configures the block.
 
 ![Routed layout of caf](runs/pictures/layout_small.jpg)
 
-The routed layout of layout base 1.2 (commit @RELEASE@, 2,105 x 1,316 um):
+The routed layout of layout base 1.2 (release 1.2, commit 147fa40, 2,105 x 1,316 um):
 the four sample rings in the corners, the detection list in the middle band
 at the east end with its pins facing south, the power grid's vertical
 TopMetal1 straps, west sample pins and east stream pins.
@@ -21,50 +21,53 @@ TopMetal1 straps, west sample pins and east stream pins.
 
 The table gives each target of the specification against the result.
 Sign-off figures come from the whole `signoff run signoff/caf.toml` that
-`make signoff` ran from a clean checkout of commit 0014fd7, recorded in
-`runs/signoff.csv`; own-check figures come from the project's scripts in
-the same run (runs/fifth_layout.rst). Bench figures come from the bench
-group of the same run. No file that the layout depends on has changed since
-0014fd7.
+`make signoff LAYOUT=1.2 SIGNOFF_FLAGS=--record` ran from a clean checkout
+(commits a11222c to 389c732, whose layout inputs are those of release 1.2,
+commit 147fa40), recorded in `runs/signoff.csv`; own-check figures come
+from the project's scripts in the same run (runs/sixth_layout.rst). Bench
+figures come from the bench group of the same run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.015 ns | sign-off `slack` |
-| `shift` mode at 40 ns | slack >= 0 | +2.315 ns | sign-off `slack` |
-| Hold, every corner and mode | slack >= 0 | +0.063 ns (fast) | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.230 ns at slow in `func` | sign-off `clocks` |
-| Register clock arrival spread | <= 0.5 ns at slow | 0.437 ns | `scripts/check_clocks.tcl` |
-| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.215 to 0.322 ns at slow, 0.015 to 0.140 ns at fast | `scripts/check_clocks.tcl` |
-| Clock-pin slew at typical | <= 150 ps | 147 ps | sign-off `clocks` |
+| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.026 ns | sign-off `slack` |
+| `shift` mode at 40 ns | slack >= 0 | +2.347 ns | sign-off `slack` |
+| Hold, every corner and mode | slack >= 0 | +0.064 ns (fast) | sign-off `slack` |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.256 ns at slow in `func` | sign-off `clocks` |
+| Register clock arrival spread | <= 0.5 ns at slow | 0.473 ns | `scripts/check_clocks.tcl` |
+| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.201 to 0.319 ns at slow, 0.009 to 0.144 ns at fast | `scripts/check_clocks.tcl` |
+| Clock-pin slew at typical | <= 150 ps | 99 ps | sign-off `clocks` |
 | Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | met | sign-off `electrical` |
 | Channelizer latency | <= 42 cycles, every frame the same | 27 cycles on every frame | bench `chan`, `chan_coef` |
 | Dwell at the largest promised D | <= 40,000 cycles | 39,848 at D = 128 (LANES = 3) | bench `workload` |
-| Window read-port nets | <= 400 um routed | 242.8 um | `scripts/check_layout.tcl` |
-| Window read address nets | <= 400 um routed | 349.0 um | `scripts/check_layout.tcl` |
+| Window read-port nets | <= 400 um routed | 268.4 um | `scripts/check_layout.tcl` |
+| Window read address nets | <= 400 um routed | 349.8 um | `scripts/check_layout.tcl` |
 | Outline | 1.6:1, long side east-west, frozen | 2,105.36 x 1,315.85 um, 1.6000 | `scripts/check_layout.tcl`, sign-off `goals` |
-| Starting utilization | 53% | 53.3% sized, 62.2% routed | flow, sign-off `placement` |
+| Starting utilization | 53% | 53.3% sized, 62.8% routed | flow, sign-off `placement` |
 | Edges and pin order | west samples, east streams, north ring | 257 of 257 pins in place | `scripts/check_layout.tcl` |
 | Layers | signals Metal1 to Metal5, no TopMetal2 | met | sign-off `routing` |
-| Static IR drop | <= 3% per rail | 0.101% (fed at the TopMetal1 pins) | sign-off `ir` |
+| Static IR drop | <= 3% per rail | 0.091% (fed at the TopMetal1 pins) | sign-off `ir` |
 | Cells | ceiling 64,000 (estimate 32,000) | 55,708 logic cells | sign-off `size` |
 | Macro area | >= 465,000 um2 | 465,903 um2 | sign-off `goals` |
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
 | Coverage | >= 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off `mutants` |
 | Scan shift, four-state reset | every chain shifts, no X after reset | 8 chains, no X | `make scan-sim`, `make reset-sim` |
-| Power on the workload | reported | 100.5 mW | sign-off `power` |
+| Spare cells | 1 to 2% of logic cells, every site within 150 um of a group | 935 in 85 groups (1.67%), farthest site 131.5 um | `scripts/check_spares.tcl` |
+| Decap | at least 80% of the whitespace | 89.8%, about 3.19 nF (estimate) | `scripts/check_decap.tcl` |
+| Power on the workload | reported | 99.7 mW (leakage 0.070 mW) | sign-off `power` |
 
 Every target is met. The SRAMs have slow, typical and fast Liberty views
-from the kit, so no figure above rests on a typical-only model.
+from the kit, so no figure above rests on a typical-only model. The decap
+capacitance is an estimate from the kit's device sizes (specification
+section 13.2).
 
 ## Status
 
-The block is **signed off**: `make signoff` from a clean checkout of commit
-0014fd7 rebuilt the layout and its views, the whole sign-off run on it ends
-SIGNOFF PASS, and the project's own checks pass (runs/fifth_layout.rst).
-`signoff/pending` is empty. The `--release` runs on the same layout also
-end SIGNOFF PASS (runs/release.rst), and releases 1.0 and 1.1 are made
-from it.
+The block is **signed off** on layout base 1.2: `make signoff` from a
+clean checkout rebuilt the layout and its views, the whole sign-off run on
+it ends SIGNOFF PASS, and the project's own checks pass
+(runs/sixth_layout.rst). `signoff/pending` is empty. Release 1.2 is made
+from this layout (runs/release.rst, section 4).
 
 Closed:
 
@@ -90,18 +93,32 @@ Closed:
   ECO stage that delays early branches (specification section 10).
 - The window read address nets held to 400 um: the ECO clock stage splits
   each one longer than 350 um by a buffer (specification section 5.3).
+- Spare cells for metal-only changes: 85 groups of two inverters, two
+  NAND2, two NOR2, an OAI, an AOI, a 2:1 mux, a `buf_8` and a scan flop
+  with reset, fixed and tied, placed by `flow/spare_cells.tcl` after global
+  placement; checked in CI's floorplan step and in `make own-checks`, and
+  seen to fail with one group removed (specification section 13.1).
+  Sign-off's structure check reports nothing on them, so no `[[allow]]`
+  entry is needed. The hand-off lists them (`caf_spares.txt`), and the
+  integration notes (section 14) give the steps of a metal-only change.
+- Decap in every gap of at least 1.92 um, placed before detailed routing
+  and again by each ECO stage: 89.8% of the whitespace, about 3.19 nF
+  against 0.52 nF switched per cycle (estimate); checked in `make
+  own-checks` and seen to fail with half of it removed (specification
+  section 13.2).
 - Setup, hold, slew, capacitance, fanout, port skew, clock slew, DRC, LVS,
   antennas, routing, grid, IR, power, equivalence, crossings and gatesim
-  in sign-off, and every own check, on the 0014fd7 layout.
+  in sign-off, and every own check, on the base 1.2 layout.
 - Hand-off views: `make views` writes GDS, LEF, a logical and a physical
   netlist, SPEF, Liberty models of the `func` and `shift` modes at the slow
   and fast corners, stand-alone SDC files by mode (`constraints/handoff`,
-  generated from the layout and naming it by its database hash) and the pin
-  order into `build/handoff`, and checks them (47 of 47 pass on the 0014fd7
-  layout; `make views-check-fail` shows the check rejecting each of nine
-  spoiled copies). Each model is corrected to the block's own port slacks
-  and compared with them port by port, within 0.41 ps of 1 ps allowed
-  (integration notes, section 2; runs/handoff_views.rst).
+  generated from the layout and naming it by its database hash), the pin
+  order and the spare list into `build/handoff-1.2`, and checks them (48 of
+  48 pass on the base 1.2 layout; `make views-check-fail` shows the check
+  rejecting each of ten spoiled copies). Each model is corrected to the
+  block's own port slacks and compared with them port by port, within
+  0.42 ps of 1 ps allowed (integration notes, section 2;
+  runs/handoff_views.rst).
 - The sample counter and frame number wrap: a ring writer testbench (41
   cases across the wrap) and a proof that the frame count wraps with the
   sample counter, with their faults, in `make wrap` (runs/verification.rst,
@@ -109,11 +126,14 @@ Closed:
 
 Open:
 
-- Thin margins: setup +0.015 ns at `det_ready`, clock-pin slew 147 of
-  150 ps, `u_list`'s clock lead at fast 0.015 ns, and `scan_out[3]` output
-  hold in the `shift` model at fast, +0.045 ns (-0.006 ns with the hand-off
-  SDC's derates on the model's arc, which sign-off's reference arrival
-  does not count; integration notes, section 13).
+- Thin margins: setup +0.026 ns (`u_cfar/scale[6]` to
+  `u_cfar/partial[3][24]`), `u_list`'s clock lead at fast 0.009 ns (6 ps
+  thinner than on base 1.1), the register clock spread 0.473 of 0.5 ns,
+  and `scan_out[3]` output hold in the `shift` model at fast, +0.057 ns
+  (+0.005 ns with the hand-off SDC's derates on the model's arc;
+  integration notes, section 13; runs/sixth_layout.rst, section 4).
+- The spare cells have not been used in a change, and the steps of a
+  metal-only change have not been run.
 - The wrap at block level (`SAMPLE_HI`, `TIME` and the record's timestamp
   across 2^32 samples) has no run, and the ring writer's choice of `base`
   is exact only while the two paths' last frames lie less than 2^28 frames
@@ -122,29 +142,26 @@ Open:
 
 ## Releases
 
-Each release is named by its commit on main. The layout of both is the one
-that `make signoff` builds from commit 0014fd7 (odb SHA-256 prefix
-0d9df9a162287eee), from which every figure above comes; the commits after
-0014fd7 change no input of a flow stage.
+Each release is named by its commit on main. Releases 1.0 and 1.1 are made
+from the layout that `make signoff` builds from commit 0014fd7 (odb SHA-256
+prefix 0d9df9a162287eee) and are rebuilt from their own commits. Release
+1.2 is made from layout base 1.2 (odb SHA-256 prefix dd5064d633c56757),
+from which every figure above comes.
 
 | Release | Commit | What it adds | Record |
 |---|---|---|---|
 | 1.0 | c14a8b0 | the signed-off layout and its views | runs/release.rst, section 2 |
 | 1.1 | 119b0be | timing models corrected to the block's port slacks, `shift` models, a physical netlist, hand-off SDC named by the layout's hash, the wrap checks | runs/release.rst, section 3; runs/handoff_views.rst |
+| 1.2 | 147fa40 | a new base layout with 85 spare cell groups and decap in 89.8% of the whitespace, the spare list in the hand-off | runs/release.rst, section 4; runs/sixth_layout.rst |
 
-- Both releases are signed off: every check of `signoff run
-  signoff/caf.toml` (SIGNOFF PASS, 28 checks passed in the clean-checkout
-  run of 0014fd7, 30 with the lock and the record in each `--release` run)
-  and every own check (read nets, outline, pin order, clock spread and SRAM
-  leads, scan shift, four-state reset).
-- Release 1.1 changes no input of a flow stage. Its `make signoff
-  SIGNOFF_FLAGS=--release` ran in a build folder that held every stage of
-  the same inputs, so no flow stage ran again; the views, the whole
-  sign-off and the own checks did. A `make signoff SIGNOFF_FLAGS=--release`
-  from a clean checkout of 119b0be (empty build folder and HOME) rebuilt
-  the same database (SHA-256 prefix 0d9df9a162287eee) in 1 h 56 min, ended
-  SIGNOFF PASS with 30 checks and the record 16 of 16, passed the own
-  checks and left the checkout clean.
+- Every release is signed off: every check of `signoff run
+  signoff/caf.toml` ends SIGNOFF PASS in a `--release` run, and every own
+  check passes (read nets, outline, pin order, clock spread and SRAM leads,
+  scan shift, four-state reset, and from 1.2 the spare and decap checks).
+- Release 1.2 changes the layout: setup +0.026 ns (+0.015 ns on 1.1), hold
+  +0.064 ns, power 99.7 mW (100.5 mW), and the integration figures of its
+  views. Its hand-off adds `caf_spares.txt`, and its physical netlist holds
+  the 72,566 decap cells. Its views are built into `build/handoff-1.2`.
 - Release 1.1 renames the timing models by mode (`caf_func_slow.lib`,
   `caf_func_fast.lib`, `caf_shift_slow.lib`, `caf_shift_fast.lib`). Its
   models differ from those of 1.0 on every input, by up to 218 ps at the
@@ -183,13 +200,20 @@ database.
 | `runs/` | run table, run records and layout pictures |
 
 Main make targets: `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`,
-`route`, `eco`, `eco-clock`, `layout` (to GDS), `views`, `signoff`, `ci`,
-`lanes`, `scan-sim`, `reset-sim`, `wrap`. `make signoff SIGNOFF_FLAGS=--record`
-rebuilds every result from the committed files and writes the record. At 8
-threads a clean checkout takes from 1 h 56 min (this machine, commit
-119b0be, sign-off DRC 10 min) and 2 h 23 min (commit 0014fd7) to 4 h
-11 min (reported for commit c14a8b0 on another machine of the same kind,
-DRC 62 min). Each flow stage runs again only when
-the content of its inputs changes, and `make signoff` fails when `make
-views` rewrites the committed hand-off SDC, that is, when the layout is not
-the committed one (`HANDOFF_UPDATE=1` accepts a new layout).
+`route`, `eco`, `eco-slew`, `eco-clock`, `layout` (to GDS), `views`,
+`signoff`, `ci`, `lanes`, `scan-sim`, `reset-sim`, `wrap`,
+`spares-check`, `decap-check`. `LAYOUT=1.2` (the default) builds layout
+base 1.2 in `build/flow-1.2`; `LAYOUT=1.1` builds the flow without spare
+cells and decap in `build/flow` (release 1.1's own layout is rebuilt from
+its commit). `make signoff SIGNOFF_FLAGS=--record` rebuilds every result
+from the committed files and writes the record. A clean checkout of base
+1.2 was not timed in one run, because the record run was restarted after
+each fix: its flow stages took 3 h 6 min at 8 threads, 60 min of it in
+detailed routing and 44 min in the two slew rounds, and the views,
+sign-off (DRC 31 min) and own checks about 50 min more. Base 1.1 took from
+1 h 56 min (commit 119b0be) to 2 h 23 min (commit 0014fd7) here and 4 h
+11 min on another machine of the same kind (commit c14a8b0). Each flow
+stage runs again only when the content of its inputs changes, and `make
+signoff` fails when `make views` rewrites the committed hand-off SDC, that
+is, when the layout is not the committed one (`HANDOFF_UPDATE=1` accepts a
+new layout).
