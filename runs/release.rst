@@ -213,4 +213,32 @@ documents.
 4.3 Release bars
 ----------------
 
-@RELEASE_RUN@
+``make signoff SIGNOFF_FLAGS=--release`` was then run in the same checkout
+brought to 147fa40. Every flow stage reported ``up to date``, ``make
+views`` rewrote the views (``check_views: 48 of 48 checks pass``) and left
+the committed hand-off SDC unchanged, and the own checks passed, the spare
+and decap checks among them. The checkout stayed clean. Its verdict::
+
+    SIGNOFF PASS caf: 30 passed; not applicable: frozen, rebuilt, levels,
+    faults
+
+===============  =============================================================
+Result           Checks
+===============  =============================================================
+pass             lock, design, size, structure, crossings, equiv, placement,
+                 antenna, grid, bench, macros, coverage, power, parasitics,
+                 electrical, corners, slack, lvs, ir, clocks, constrained,
+                 sdc, exceptions, gatesim, drc, mutants, rtl, routing, goals,
+                 record
+not applicable   frozen, rebuilt, levels, faults (as in release 1.0)
+===============  =============================================================
+
+The ``record`` check found the run's 16 figures within their tolerance of
+``runs/signoff.csv`` (setup +0.025806 ns, hold +0.063602 ns, power
+99.71 mW, as recorded). The run took 26 min 15 s at 8 threads, the DRC
+11.8 min and the LVS 9.9 min of it. ``make views-check-fail`` on its views
+rejected each of the ten spoiled copies, the spare list with one cell left
+out among them (``spare list  1 faults: spare_g41_tie0 is not in the list
+MISS``). CI (``.ci/run`` on a clean clone of 147fa40, empty HOME) passed in
+16 min 45 s, with the spare check and its spoiled copy in the floorplan
+step.

@@ -36,3 +36,4 @@ grt-1.2,2026-12-25,584eab6,3,global route,55708,0.189,0,0.062,0,,,"base 1.2 with
 eco-1.2-a,2026-12-25,584eab6,3,ECO,55708,-0.006,-0.006,0.062,0,0,,"ECO route passed; slew round stopped on the SRAM bus pin name (STA-0363); split into its own stage"
 eco-1.2-b,2026-12-25,d93b75a,3,ECO,55708,-0.009,-0.009,0.062,0,0,,"slew round left 3 of 7 misses; ECO clock stage's fill overlapped the decap (DPL-0005): second slew round and placement read before fill"
 record-1.2,2026-12-25,389c732,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"clean-checkout make signoff LAYOUT=1.2 --record: SIGNOFF PASS (29 passed), own checks incl. spares and decap pass, views 48/48; odb dd5064d633c56757"
+release-1.2,2026-12-25,147fa40,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"release 1.2: make signoff --release in the clean checkout of the record, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16, own checks pass, views 48/48, checkout clean; 26 min 15 s"

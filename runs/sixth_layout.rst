@@ -164,8 +164,8 @@ of which clock network (mW)        38.04            37.11
 static IR drop                     0.101%           0.091%
 clock-pin slew, typical (ps)       147              99
 port registers' clock skew (ns)    0.230            0.256
-DRC, ``--release`` (min)           13.8             @DRC@
-LVS, ``--release`` (min)           10.2             @LVS@
+DRC, ``--release`` (min)           13.8             11.8
+LVS, ``--release`` (min)           10.2             9.9
 decap cells                        0                72,566
 spare cells, ties aside            0                935
 antenna diodes                     168              227
@@ -176,7 +176,10 @@ groups, which take 16,348 um2, so the other cells' area fell by 1,047 um2.
 The worst setup path moved from ``det_ready`` to the list count
 (+0.015 ns) to ``u_cfar/scale[6]`` to ``u_cfar/partial[3][24]``
 (+0.026 ns). The leakage grew by 0.052 mW, close to the decap's Liberty
-value of 0.053 mW. The detailed routing took 58 min against 30 min, since
+value of 0.053 mW. The decap's 145,132 devices left the DRC and LVS times
+within the spread of the load: DRC 11.8 against 13.8 min and LVS 9.9
+against 10.2 min in the ``--release`` runs, and DRC with the extra rules
+31 min against 33 min in the record runs (runs/fifth_layout.rst). The detailed routing took 58 min against 30 min, since
 each of its three antenna rounds routed the design again.
 
 4. Margins of the integration notes

@@ -158,6 +158,12 @@ from which every figure above comes.
   signoff/caf.toml` ends SIGNOFF PASS in a `--release` run, and every own
   check passes (read nets, outline, pin order, clock spread and SRAM leads,
   scan shift, four-state reset, and from 1.2 the spare and decap checks).
+- Release 1.2's `make signoff SIGNOFF_FLAGS=--release` ran in the clean
+  checkout of its record, brought to 147fa40, where every flow stage was up
+  to date: SIGNOFF PASS with 30 checks and the record 16 of 16, the own
+  checks passing, the hand-off SDC unchanged and the checkout clean, in
+  26 min 15 s. `make views-check-fail` rejected all ten spoiled copies, and
+  CI passed on 147fa40 in 16 min 45 s (runs/release.rst, section 4).
 - Release 1.2 changes the layout: setup +0.026 ns (+0.015 ns on 1.1), hold
   +0.064 ns, power 99.7 mW (100.5 mW), and the integration figures of its
   views. Its hand-off adds `caf_spares.txt`, and its physical netlist holds
