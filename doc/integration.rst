@@ -34,7 +34,7 @@ of runs/sixth_layout.rst. The port budget tables and clock arrivals named
 ========
 
 The hand-off consists of the views below. ``make views`` builds the final
-layout and writes them into ``build/handoff``. ``make handoff`` writes them
+layout and writes them into ``build/handoff-1.2``. ``make handoff`` writes them
 from a finished layout without running a flow stage. Only the two SDC files
 are committed, in ``constraints/handoff``, and each names the layout it was
 measured on by the SHA-256 prefix of its ``6_final.odb``, so a rebuild of
@@ -63,7 +63,10 @@ pin order           by edge, as in section 6                    ``caf.pins``
 
 Two more files serve the views check and are delivered as records: the
 block's own port slacks of each mode and corner (``port_slacks_*.txt``) and
-the list of the final database's instances (``placed_cells.txt``).
+the list of the final database's instances (``placed_cells.txt``). From
+release 1.2 the views include the spare cell list (``caf_spares.txt``,
+section 14), which the views check compares with the placed cells and both
+netlists.
 
 2.1 Timing models
 -----------------
@@ -155,10 +158,13 @@ this layout), so 1 ps bounds what a correct model can show. It checks the
 ``shift`` models' arcs on ``scan_en``, ``test_mode`` and both resets and
 their margins against the shift budgets, and it checks that the physical
 netlist holds exactly the final database's cells with devices, by name and
-master, each with both supplies. ``make views-check-fail`` plants one fault
+master, each with both supplies, and that the spare list names exactly the
+database's fixed spare cells, each in both netlists with its master.
+``make views-check-fail`` plants one fault
 in a copy of each view (among them a clock-to-output arc made 50 ps faster,
-a ``scan_en`` hold value made 50 ps smaller and one antenna diode left out
-of the physical netlist) and expects the check to reject it.
+a ``scan_en`` hold value made 50 ps smaller, one antenna diode left out
+of the physical netlist and one spare cell left out of the spare list) and
+expects the check to reject it.
 
 3. Clocks
 =========
