@@ -187,8 +187,8 @@ It runs the model's tests, checks that the committed vectors are what the
 generator writes, runs the wrap testbench and proof (`make wrap`), runs
 `signoff run signoff/caf.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement with the
-floorplan check (`make ci-flow`), and runs `signoff run --early` on the placed
-database.
+floorplan check and the spare cell check with its spoiled copy (`make
+ci-flow`), and runs `signoff run --early` on the placed database.
 
 ## Layout
 
@@ -200,7 +200,7 @@ database.
 | `tests/` | model tests, generated cases, the lanes bench, own cell models |
 | `constraints/` | SDC by mode (`func`, `shift`) and the flow's SDC |
 | `flow/` | OpenROAD-flow-scripts configuration and hooks |
-| `scripts/` | floorplan check, scan and reset simulations, CI runner |
+| `scripts/` | floorplan, layout, clock, spare and decap checks, scan and reset simulations, views, CI runner |
 | `signoff/` | sign-off configuration, locked limits, pending items |
 | `doc/` | specification, interface, integration notes, plan review |
 | `runs/` | run table, run records and layout pictures |
