@@ -33,12 +33,13 @@ FLOW_MAKE = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 # The tree's repair reads only these. Placement also checks the shift mode's.
 FLOW_SDC = constraints/caf_func.sdc constraints/caf_flow.sdc
 
-SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc constraints/caf_flow.sdc $(STAMPS)/synth.settings
+SYNTH_INPUTS     = $(sort $(wildcard $(RTL)/*.sv)) constraints/caf_func.sdc constraints/caf_flow.sdc $(STAMPS)/synth.settings \
+    $(if $(filter 1.3,$(LAYOUT)),flow/synth_gated.tcl)
 FLOORPLAN_INPUTS = $(RESULTS)/1_2_yosys.v flow/config.mk flow/caf.pins flow/floorplan_size.tcl \
     flow/make_tracks.tcl flow/fastroute.tcl flow/pins.tcl flow/macros.tcl flow/tapcell.tcl \
     flow/regions.tcl flow/pdn.tcl flow/check_grid.tcl flow/design_query.tcl
 GPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_setup.tcl flow/design_query.tcl flow/place_units.tcl \
-    flow/scan_chains.tcl flow/spare_cells.tcl $(wildcard constraints/*.sdc) $(STAMPS)/layout.settings
+    flow/scan_chains.tcl flow/spare_cells.tcl flow/gate_placement.tcl $(wildcard constraints/*.sdc) $(STAMPS)/layout.settings
 DPLACE_INPUTS    = flow/config.mk flow/set_rc.tcl flow/check_placement.tcl flow/repair_placed.tcl flow/buffer_chains.tcl
 CTS_INPUTS       = flow/config.mk flow/set_rc.tcl flow/cts_macros.tcl flow/post_cts.tcl flow/clock_balance.tcl flow/buffer_chains.tcl $(FLOW_SDC)
 GRT_INPUTS       = flow/config.mk flow/set_rc.tcl flow/fastroute.tcl flow/global_route.tcl flow/buffer_chains.tcl
@@ -438,6 +439,45 @@ lanes:
 	    fi; \
 	done; \
 	exit $$status
+
+# ------------------------------------------------------------------------------
+# Clock gating analysis (specification, section 14)
+# ------------------------------------------------------------------------------
+
+# Synthesis with a gate on every bank (smallest bank 1) in a folder of its
+# own, the banks behind each gate, the share of edges that each gate passes
+# on the workload run, and the estimate against base 1.2's tree power, read
+# from its final layout and its sign-off power report by cell.
+GATE_WORK       ?= build/gate-analysis
+GATE_BASE_ODB   ?= build/flow-1.2/results/ihp-sg13g2/caf/base/6_final.odb
+GATE_BASE_POWER ?= build/signoff/caf/power/instances.tsv
+GATE_TABLE      ?= runs/clock_gating_estimate.tsv
+KIT_LIBS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
+
+.PHONY: gate-analysis
+
+gate-analysis:
+	@for file in $(GATE_BASE_ODB) $(GATE_BASE_POWER); do \
+	    [ -f $$file ] || { echo "gate-analysis: $$file is missing (base 1.2 layout and its sign-off)"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory synth LAYOUT=1.3 WORK=$(GATE_WORK) CAF_GATE_MIN_BANK=1
+	yosys -q -p "read_liberty -lib $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib; \
+	    read_liberty -lib $(KIT_LIBS)/sg13g2_sram/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_typ_1p20V_25C.lib; \
+	    read_verilog $(GATE_WORK)/results/ihp-sg13g2/caf/$(VARIANT)/1_2_yosys.v; hierarchy -top caf; \
+	    setattr -mod -unset keep_hierarchy *; flatten; opt_clean -purge; write_verilog -noattr $(GATE_WORK)/flat.v"
+	CAF_NETLIST=$(GATE_WORK)/flat.v CAF_BANKS=$(GATE_WORK)/banks.tsv \
+	    sta -exit -no_splash scripts/clock_gate_banks.tcl > $(GATE_WORK)/banks.log 2>&1 \
+	    || { cat $(GATE_WORK)/banks.log; exit 1; }
+	@grep '^clock_gate_banks:' $(GATE_WORK)/banks.log
+	scripts/gate_activity --netlist $(GATE_WORK)/results/ihp-sg13g2/caf/$(VARIANT)/1_2_yosys.v \
+	    --out $(GATE_WORK)/activity --jobs $(NUM_CORES)
+	CAF_LAYOUT_ODB=$(GATE_BASE_ODB) CAF_TREE_CELLS=$(GATE_WORK)/tree_base.tsv \
+	    openroad -exit -no_splash -threads 1 scripts/clock_tree_cells.tcl > $(GATE_WORK)/tree.log 2>&1 \
+	    || { cat $(GATE_WORK)/tree.log; exit 1; }
+	python3 scripts/gate_estimate.py --banks $(GATE_WORK)/banks.tsv \
+	    --activity $(GATE_WORK)/activity/gate_activity.tsv --tree $(GATE_WORK)/tree_base.tsv \
+	    --power $(GATE_BASE_POWER) --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+	    --table $(GATE_TABLE) | tee $(GATE_WORK)/estimate.txt
 
 # ------------------------------------------------------------------------------
 # Scan chains and reset, on gate netlists

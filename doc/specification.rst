@@ -995,3 +995,169 @@ final layout and fails below 80% or where plain fill stands in a gap as
 wide as a decap. By their Liberty values the decap cells leak 0.053 mW at
 the typical corner, and the sign-off power analysis, which counts them,
 reads 0.070 mW of leakage against 0.018 mW on base 1.1.
+
+14. Clock gating
+================
+
+Layout base 1.3 gates the clock of every register bank whose load enable
+synthesis finds, to recover clock power. This section gives the analysis
+that chose the banks, made before base 1.3 was built. Its power figures
+are estimates, marked as such, from ``make gate-analysis``
+(``scripts/gate_estimate.py``); the measured figures of base 1.3 are in its
+run record.
+
+14.1 Banks and their enables
+----------------------------
+
+The flow's synthesis of the RTL with Yosys's ``clockgate`` pass ahead of
+flop mapping and no smallest bank (``flow/synth_gated.tcl`` with
+``CAF_GATE_MIN_BANK=1``) finds 167 enables beside the RTL's seven gates:
+every set of flops that shares a clock and a load enable inside one unit.
+Flat synthesis would merge equal enables across units; the flow keeps the
+units' hierarchy, so each unit's enable gets a gate of its own.
+``scripts/clock_gate_banks.tcl`` lists the registers behind each gate,
+and ``scripts/gate_activity`` runs the bench's workload run (``+test=workload
++seed=4`` at 7.5 ns, the run whose activity sign-off's power check uses) on
+that netlist with a gate model that counts, for each gate, the clock edges
+it sees and those it passes (the enable's share of active cycles).
+``runs/clock_gating_estimate.tsv`` (written by ``make gate-analysis``) lists
+every bank: unit, bank, width, enable net, share of clock edges reaching
+it, duty, and the estimate below. By unit, for the banks of 8 or more:
+
+================  =====  =========  ==========  =============================
+Unit              Gates  Registers  Mean duty   Largest banks
+================  =====  =========  ==========  =============================
+``u_fft``         13     956        0.027       held bins (2 x 192), rotations
+``u_pfb``         2      960        0.072       filter history of each path
+``u_search``      37     670        0.276       lane stages, window control
+``u_regs``        39     621        0.000       configuration and status
+``u_list_ctrl``   6      274        0.000       detection record
+``u_writer``      8      274        0.010       ring frame words (128)
+``u_replay``      6      224        0.000       read words, behind its RTL gate
+``u_cfar``        3      115        0.511       sums and stage, behind its RTL gate
+``u_list``        1      64         0.000       SRAM read data
+``u_ring_a0/a1``  2      128        0.412       SRAM read data
+``u_ring_b0/b1``  2      128        0.416       SRAM read data
+``u_ingress``     1      32         0.072       input sample pair
+``u_ring_node``   5      57         0.013       ring access (``ring_clk``)
+================  =====  =========  ==========  =============================
+
+The mean duty is weighted by width. Registers behind one of the RTL's gates
+(``u_replay``, ``u_cfar``, the coefficient bank of ``u_regs``) see only
+the edges that gate passes, so their banks save little more. 1,545 of the
+8,350 synthesised registers have no load enable (pipelines that load every
+cycle, synchronisers, counters) and stay on the free clock.
+
+14.2 Saving and cost of a gate
+------------------------------
+
+Power is estimated at the typical corner (1.20 V, 25 C) and 133.3 MHz, as
+sign-off's power check reads it. For a bank of n registers whose clock
+reaches it on a share r of the cycles and whose gate passes a share d of
+those:
+
+* saving in the clock network: n x 3.92 uW x r x (1 - d). 3.92 uW is the
+  power of base 1.2's free-running leaf buffers per register they drive
+  (19.80 mW for 5,052 registers, sign-off's power report by cell on the
+  base 1.2 record run, ``scripts/clock_tree_cells.tcl`` on its layout). It
+  counts the leaf buffer's internal power and the switching of its net,
+  register clock pins included.
+* saving in the registers: n x 2.95 uW x r x (1 - d), the scan flop's
+  clock-pin internal energy (0.0221 pJ a cycle, ``sg13g2_sdfrbpq_1``,
+  typical Liberty) at the clock rate.
+* cost of the gate: 2.02 uW x r for its clock pin (0.0151 pJ a cycle) and
+  1.91 uW x r x d for its output (0.0143 pJ a cycle), 30.84 um2 of area,
+  and a branch of the tree.
+
+The estimate leaves out the enable multiplexers that gating removes (the
+synthesised area falls from 1,334,966 to 1,249,711 um2, macros included,
+and the cell count from 59,236 to 47,924), the upper tree, which loses
+the leaf buffers now below gates as sinks but still toggles every cycle,
+and the enable's own switching. The first two lower power further.
+
+Base 1.2's clock network, by sign-off's report by cell (35.23 of its
+37.11 mW lies in tree cells; the rest is the port nets):
+
+=====================================================  =====  ==========
+Tree cells                                             Cells  Power (mW)
+=====================================================  =====  ==========
+Leaf buffers on the free clock                         747    19.797
+Upper tree buffers                                     428    11.444
+Leaf buffers behind the RTL's seven gates              510    3.247
+Levelling buffers (post-tree hook and ECO clock stage)  44    0.528
+SRAM tap buffers                                       5      0.189
+Clock gates                                            7      0.028
+=====================================================  =====  ==========
+
+The buffers that level the arrivals (``flow/clock_balance.tcl``'s round
+and delay buffers and the fanout splits; the ECO clock stage added none on
+base 1.2) draw 0.53 mW, 1.5% of the tree.
+
+14.3 Chosen banks
+-----------------
+
+By width of bank, for the 167 enables (estimates):
+
+==========  =====  ==========  ======================  ==================
+Width       Banks  Mean duty   Saving a gate (uW)      Cost a gate (uW)
+==========  =====  ==========  ======================  ==================
+1           24     0.051       3.01                    1.05
+2-3         13     0.069       9.72                    1.38
+4-7         5      0.505       10.48                   1.80
+8-15        15     0.005       51.45                   1.56
+16-31       78     0.059       61.73                   1.15
+32-63       15     0.206       124.91                  1.74
+64 and up   17     0.149       856.51                  2.13
+==========  =====  ==========  ======================  ==================
+
+By the estimate, even a single register pays for its gate. It does not
+once the tree is counted: a bank below 8 registers shares its leaf buffer
+(the tree's clusters are 8 sinks) with free-running registers, so that
+buffer keeps toggling and the bank saves only its pins' 2.95 uW a register
+at most, against the gate's 2.02 uW, its area and a tree branch that must
+be levelled within the 0.5 ns spread (section 10). The 42 banks below 8
+registers save 0.19 mW together by the estimate. The smallest bank gated
+is therefore 8 registers, one leaf cluster, the smallest whose gate takes
+a whole leaf buffer's load off the free tree (``CAF_GATE_MIN_BANK`` in
+``flow/synth_gated.tcl``): 125 gates, 4,503 registers. Four of them do not
+pay by the estimate, since their enable is active in over 97% of the cycles
+(the three lanes' ``valid_2`` stage, 42 registers each, and one 16-register
+bank of ``u_search``); synthesis cannot leave out single enables, and the
+four cost 0.02 mW together.
+
+Expected on the workload at the typical corner (estimates):
+
+===========================  ============  ============  ============
+Figure                       Base 1.2      Change        Base 1.3
+===========================  ============  ============  ============
+Clock network (mW)           37.11         -12.57 +0.18  24.7
+Registers' clock pins (mW)   part of 38.21 -9.45         
+Total (mW)                   99.71         -21.85        77.9
+===========================  ============  ============  ============
+
+Both lie inside the targets of base 1.3: at most 31.5 mW of clock network
+and 94.0 mW in all, from sign-off's power check on the final layout.
+
+14.4 Gates in the layout
+------------------------
+
+* Each new gate's test enable ``SCE`` is tied low by synthesis and joined
+  to ``scan_en`` at the floorplan (``flow/floorplan_size.tcl``), as the
+  RTL's gates have it, so shift clocks every register. The chains, their
+  count and their order rules are unchanged (section 12), and no spare flop
+  is gated or clocked.
+* Sign-off's equivalence proves the gates as load enables against the
+  synthesised netlist, and its RTL check against the RTL, which is
+  unchanged.
+* Each gate goes to the mean place of the registers it clocks after global
+  placement (``flow/gate_placement.tcl``), so the tree below it starts
+  among its loads.
+* A gate's clock arrives before its registers', by the tree below it, so
+  its enable has less time than a register's data. The enable's setup at
+  the gate is timed at slow with OCV and uncertainty as at every other
+  endpoint.
+* The SRAM taps are chosen against both corners on base 1.3: a tap whose
+  lead at fast falls below 0.15 ns (``CAF_SRAM_FAST_LEAD``) weighs 1,000 um
+  of wire for each 0.1 ns short, and the ECO clock stage moves a tap whose
+  lead at fast falls below half of that, so that every SRAM leads by at
+  least 0.05 ns at fast on the final layout.

@@ -121,6 +121,19 @@ proc cb_arrivals {} {
     return $all
 }
 
+# Mean register arrival at the fast corner: the earliest arrival of each
+# register of the last walk, which is the fast corner's with both loaded
+proc cb_mean_fast {} {
+    set values {}
+    foreach net $::cb_nets {
+        foreach iterm $::cb_loads($net) {
+            if {[info exists ::cb_input([$iterm getInst])]} continue
+            lappend values [get_property [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
+        }
+    }
+    return [cb_mean $values]
+}
+
 proc cb_mean {values} {
     return [expr {[tcl::mathfunc::double [::tcl::mathop::+ {*}$values]] / [llength $values]}]
 }

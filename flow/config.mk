@@ -144,10 +144,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(CAF_FLOW)/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
 
 # ------------------------------------------------------------------------------
-# Spare cells and decap (layout base 1.2)
+# Spare cells and decap (layout bases 1.2 and 1.3)
 # ------------------------------------------------------------------------------
 
-ifeq ($(CAF_LAYOUT),1.2)
+ifneq ($(filter 1.2 1.3,$(CAF_LAYOUT)),)
 # Spare groups on a 130 um checkerboard lattice after global placement, more
 # where the macros leave sites farther than 140 um from every group
 export CAF_SPARE_PITCH = 130
@@ -158,6 +158,21 @@ export CAF_SPARE_REACH = 140
 export CAF_DECAP_CELLS      = sg13g2_decap_8 sg13g2_decap_4
 export PRE_DETAIL_ROUTE_TCL = $(CAF_FLOW)/route_decap.tcl
 export FILL_CELLS           = sg13g2_fill_1 sg13g2_fill_2
+endif
+
+# ------------------------------------------------------------------------------
+# Clock gates inserted by synthesis (layout base 1.3)
+# ------------------------------------------------------------------------------
+
+# The platform's synthesis script with Yosys's clockgate ahead of flop
+# mapping; the smallest bank gated is set in the script. The floorplan hook
+# joins each new gate's test enable to scan_en.
+ifeq ($(CAF_LAYOUT),1.3)
+  export SYNTH_SCRIPT = $(CAF_FLOW)/synth_gated.tcl
+  # Each gate goes to its bank after global placement.
+  export CAF_GATE_PLACEMENT = 1
+  # SRAM taps are chosen to lead at fast by this much too (ns).
+  export CAF_SRAM_FAST_LEAD = 0.15
 endif
 
 # The router stops here with whatever markers remain, to bound the run.

@@ -38,6 +38,7 @@ cb_setup
 cb_walk clk
 set all [cb_arrivals]
 set mean [cb_mean $all]
+set mean_fast [cb_mean_fast]
 set high [tcl::mathfunc::max {*}$all]
 puts [format "eco_clock: %s, %.3f min %.3f mean %.3f max ns at the registers" $stem \
     [tcl::mathfunc::min {*}$all] $mean $high]
@@ -145,7 +146,16 @@ foreach sram_inst [$block getInsts] {
     set load [lindex [lmap iterm [$output getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }] 0]
     set pin_arrival [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_max_rise]
     set lead [expr {$mean - $pin_arrival}]
-    if {$lead >= 0.20} continue
+    # Where CAF_SRAM_FAST_LEAD is set (base 1.3), a lead at fast below half
+    # of it moves the tap too.
+    set short_fast 0
+    if {[info exists ::env(CAF_SRAM_FAST_LEAD)]} {
+        set pin_fast [get_property [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] arrival_min_rise]
+        set lead_fast [expr {$mean_fast - $pin_fast}]
+        set short_fast [expr {$lead_fast < 0.5 * $::env(CAF_SRAM_FAST_LEAD)}]
+        puts [format "eco_clock: %s leads by %.3f ns slow, %.3f ns fast" [$sram_inst getName] $lead $lead_fast]
+    }
+    if {$lead >= 0.20 && !$short_fast} continue
     set input [$sram_inst findITerm A]
     set parent [$input getNet]
     set parent_arrival [cb_net_arrival $parent]

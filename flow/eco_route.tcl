@@ -157,6 +157,11 @@ for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
 }
 check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
+# The filler placer reuses the grid of the last legalisation, which lacks
+# the decap placed since (DPL-0005 in the clock stage of base 1.2); only the
+# antenna repair happened to refresh it there. Checking the placement reads
+# the database again, as in the slew and clock stages.
+check_placement
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

@@ -35,6 +35,38 @@ foreach inst [$block getInsts] {
 }
 puts "floorplan_size: $swapped scan flops on scan_en, chains not stitched"
 
+# Clock gates that synthesis inserts (layout base 1.3) come with the test
+# enable tied low. It goes onto scan_en, as the RTL's own gates have it, so
+# that shift clocks every register. A tie cell left without loads goes.
+set joined 0
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "sg13g2_slgcp_1"} continue
+    set enable [$inst findITerm SCE]
+    set net [$enable getNet]
+    if {$net ne "NULL" && [$net getName] eq "scan_en"} continue
+    set driver "NULL"
+    if {$net ne "NULL"} {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} { set driver [$iterm getInst] }
+        }
+    }
+    if {$driver eq "NULL" || [[$driver getMaster] getName] ne "sg13g2_tielo"} {
+        error "floorplan_size: test enable of [$inst getName] is neither on scan_en nor tied low"
+    }
+    $enable disconnect
+    $enable connect $scan_en
+    incr joined
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads == 0} {
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+    }
+}
+puts "floorplan_size: $joined clock gates of synthesis with their test enable on scan_en"
+
 # ------------------------------------------------------------------------------
 # Die and core
 # ------------------------------------------------------------------------------

@@ -553,6 +553,11 @@ puts [format "place_units: registers nets %.0f um placed, %.0f um in the box" \
     $register_length [caf_net_length $registers]]
 caf_report_sram_crossings place_units
 
+# Clock gates at their banks (layout base 1.3)
+if {[info exists ::env(CAF_GATE_PLACEMENT)]} {
+    source $::env(CAF_FLOW)/gate_placement.tcl
+}
+
 # Scan chains by location, now that the flops have their places
 source $::env(CAF_FLOW)/scan_chains.tcl
 caf_stitch_scan_chains $::env(RESULTS_DIR)/scan_chains.tsv

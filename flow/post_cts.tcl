@@ -116,11 +116,18 @@ cb_round
 # budget allows.
 set ::tap_delay 0.15
 
+# On base 1.2 the taps were chosen by their lead at slow alone, and u_list's
+# ended 0.009 ns ahead at fast. Where CAF_SRAM_FAST_LEAD is set (base 1.3),
+# a tap whose lead at fast falls short of it weighs 1000 um of wire for each
+# 0.1 ns short.
+
 proc tap_srams {} {
     set block [ord::get_db_block]
     estimate_parasitics -placement
     cb_walk clk
     set mean [cb_mean [cb_arrivals]]
+    set mean_fast [cb_mean_fast]
+    set fast_lead [expr {[info exists ::env(CAF_SRAM_FAST_LEAD)] ? $::env(CAF_SRAM_FAST_LEAD) : ""}]
     set roots [lsort -unique [lmap entry $::caf_sram_clock_pins { lindex $entry 1 }]]
     set pending [lmap name $roots { $block findNet $name }]
     set taps {}
@@ -137,12 +144,14 @@ proc tap_srams {} {
                 if {[llength [$out getITerms]] > 8} continue
                 set arrival [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_max_rise]
                 if {$arrival < $mean - 0.70 || $arrival > $mean - 0.10} continue
+                set arrival_fast [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] arrival_min_rise]
                 lassign [$inst getLocation] x y
-                lappend taps [list $out [caf_um $x] [caf_um $y] $arrival]
+                lappend taps [list $out [caf_um $x] [caf_um $y] $arrival $arrival_fast]
             }
         }
     }
-    puts [format "post_cts: register mean %.3f ns, %d taps within the window" $mean [llength $taps]]
+    puts [format "post_cts: register mean %.3f ns slow, %.3f ns fast, %d taps within the window" \
+        $mean $mean_fast [llength $taps]]
 
     foreach entry $::caf_sram_clock_pins {
         lassign $entry iterm old_net
@@ -153,25 +162,32 @@ proc tap_srams {} {
         set sram [lindex [split [[$iterm getInst] getName] /] 0]
         set buffer [$block findInst "clkbuf_tap_$sram"]
         set delay $::tap_delay
+        set delay_fast [expr {0.5 * $::tap_delay}]
         if {$buffer ne "NULL"} {
             set delay [expr {[get_property [get_pins [[$iterm getInst] getName]/A_CLK] arrival_max_rise] -
                 [get_property [get_pins clkbuf_tap_$sram/A] arrival_max_rise]}]
+            set delay_fast [expr {[get_property [get_pins [[$iterm getInst] getName]/A_CLK] arrival_min_rise] -
+                [get_property [get_pins clkbuf_tap_$sram/A] arrival_min_rise]}]
         }
         set target [expr {$mean - $::env(CAF_SRAM_CLOCK_LEAD) - $delay}]
         set best {}
         set best_cost 1e9
         foreach tap $taps {
-            lassign $tap net x y arrival
+            lassign $tap net x y arrival arrival_fast
             if {[llength [$net getITerms]] > 8} continue
             # 0.1 ns off the target weighs as much as 300 um of wire
             set cost [expr {[cb_way $x $y $pin_x $pin_y] + 3000.0 * abs($arrival - $target)}]
+            if {$fast_lead ne ""} {
+                set short [expr {$fast_lead - ($mean_fast - $arrival_fast - $delay_fast)}]
+                set cost [expr {$cost + 10000.0 * max(0.0, $short)}]
+            }
             if {$cost < $best_cost} {
                 set best_cost $cost
                 set best $tap
             }
         }
         if {![llength $best]} { error "post_cts: no clock tap for [[$iterm getInst] getName]" }
-        lassign $best net x y arrival
+        lassign $best net x y arrival arrival_fast
         if {$buffer eq "NULL"} {
             set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] "clkbuf_tap_$sram"]
             set branch [odb::dbNet_create $block "clknet_tap_$sram"]
@@ -184,8 +200,8 @@ proc tap_srams {} {
         [$buffer findITerm A] connect $net
         $buffer setLocation [caf_dbu $x] [caf_dbu $y]
         $buffer setPlacementStatus PLACED
-        puts [format "post_cts: %s on %s, driver at %.3f ns, %.0f um away" [[$iterm getInst] getName] \
-            [$net getName] $arrival [cb_way $x $y $pin_x $pin_y]]
+        puts [format "post_cts: %s on %s, driver at %.3f ns slow, %.3f ns fast, %.0f um away" \
+            [[$iterm getInst] getName] [$net getName] $arrival $arrival_fast [cb_way $x $y $pin_x $pin_y]]
     }
     global_connect
     detailed_placement
@@ -202,11 +218,13 @@ tap_srams
 estimate_parasitics -placement
 cb_walk clk
 set mean [cb_mean [cb_arrivals]]
+set mean_fast [cb_mean_fast]
 foreach entry $::caf_sram_clock_pins {
     set iterm [lindex $entry 0]
     set pin [get_pins [[$iterm getInst] getName]/A_CLK]
-    puts [format "post_cts: %s clock leads the register mean by %.3f ns" [[$iterm getInst] getName] \
-        [expr {$mean - [get_property $pin arrival_max_rise]}]]
+    puts [format "post_cts: %s clock leads the register mean by %.3f ns slow, %.3f ns fast" \
+        [[$iterm getInst] getName] [expr {$mean - [get_property $pin arrival_max_rise]}] \
+        [expr {$mean_fast - [get_property $pin arrival_min_rise]}]]
 }
 
 # ------------------------------------------------------------------------------
