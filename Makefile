@@ -14,6 +14,8 @@ VARIANT   ?= base
 # from its commit.
 LAYOUT    ?= 1.2
 WORK      ?= $(if $(filter 1.1,$(LAYOUT)),build/flow,build/flow-$(LAYOUT))
+# Base 1.3 has a sign-off configuration of its own, with its power goal.
+SIGNOFF_CONFIG ?= $(if $(filter 1.3,$(LAYOUT)),signoff/caf-1.3.toml,signoff/caf.toml)
 
 STAMPS  = $(WORK)/stamps
 RESULTS = $(WORK)/results/ihp-sg13g2/caf/$(VARIANT)
@@ -400,7 +402,7 @@ function:
 	signoff run signoff/caf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
 
 early: gplace
-	signoff run signoff/caf.toml -D flow=$(RESULTS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 ci:
 	scripts/ci.sh model-test vectors-check wrap function ci-flow early
@@ -605,7 +607,7 @@ signoff:
 	$(MAKE) --no-print-directory views
 	$(MAKE) --no-print-directory handoff-unchanged
 	@failed=""; \
-	signoff run signoff/caf.toml -D flow=$(RESULTS) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
+	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) -j $(NUM_CORES) $(SIGNOFF_FLAGS) || failed="$$failed signoff"; \
 	$(MAKE) --no-print-directory own-checks || failed="$$failed own-checks"; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL:$$failed"; exit 1; fi; \
 	echo "signoff: PASS"
