@@ -530,6 +530,8 @@ reset-sim-fail:
 
 OWN_WORK       ?= build/ownchecks
 LAYOUT_ODB     ?= $(RESULTS)/6_final.odb
+# Base 1.3: every SRAM clock leads the registers by 0.05 ns at fast too
+SRAM_MIN_FAST_LEAD ?= $(if $(filter 1.3,$(LAYOUT)),0.05,0.0)
 FINAL_NETLIST  ?= $(RESULTS)/6_final.v
 FINAL_SPEF     ?= $(RESULTS)/6_final.spef
 OWN_OPENROAD    = openroad -exit -no_splash -threads 4
@@ -552,7 +554,7 @@ own-checks: $(SRAM_VIEWS)
 	if [ -f $(FINAL_SPEF) ] && [ ! $(FINAL_SPEF) -ot $(LAYOUT_ODB) ]; then spef=$(FINAL_SPEF); fi; \
 	$(foreach corner,slow fast, \
 	CAF_CORNER=$(corner) CAF_LIBS="$(CLOCK_LIBS_$(corner))" CAF_SPEF=$$spef CAF_CLOCK_ODB=$(LAYOUT_ODB) \
-	    $(OWN_OPENROAD) scripts/check_clocks.tcl 2>&1 \
+	    CAF_SRAM_MIN_FAST_LEAD=$(SRAM_MIN_FAST_LEAD) $(OWN_OPENROAD) scripts/check_clocks.tcl 2>&1 \
 	    | tee $(OWN_WORK)/check_clocks_$(corner).log | $(OWN_FILTER) || failed="$$failed check_clocks_$(corner)";) \
 	$(MAKE) --no-print-directory scan-sim SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed scan-sim"; \
 	$(MAKE) --no-print-directory reset-sim SCAN_NETLIST=$(FINAL_NETLIST) || failed="$$failed reset-sim"; \

@@ -254,6 +254,12 @@ proc cb_level {} {
         set high [tcl::mathfunc::max {*}$all]
         puts [format "clock_balance: round %d, %d registers, %.3f min %.3f mean %.3f max ns" \
             $round [llength $all] $low $mean $high]
+        # Every register the first walk found must stay on the tree.
+        if {$round == 0} {
+            set registers [llength $all]
+        } elseif {[llength $all] != $registers} {
+            error "clock_balance: round $round reaches [llength $all] registers, round 0 reached $registers"
+        }
 
         # Branches wholly off the mean, the highest of each chain only
         set candidates {}
@@ -276,7 +282,10 @@ proc cb_level {} {
         set touched {}
         foreach candidate [lsort -real -decreasing -index 0 $candidates] {
             lassign $candidate size inst net parent shift
-            if {[dict exists $touched $parent]} continue
+            # A branch moved in this round, or one under it, stays: the walk's
+            # lists of what lies below are stale for it (two moves of one
+            # round closed a loop of two tree buffers on base 1.3).
+            if {[dict exists $touched $parent] || [dict exists $touched $net]} continue
             lassign [cb_pin_xy $::cb_input($inst)] ux uy
             set parent_arrival [cb_net_arrival $parent]
             set below $::cb_below($net)
@@ -312,6 +321,7 @@ proc cb_level {} {
                 $buffer setPlacementStatus PLACED
                 incr ::cb_delays
                 dict set touched $parent 1
+                foreach under $below { dict set touched $under 1 }
                 incr moved
                 puts [format "clock_balance: %s (%d registers, %+.3f ns to the mean) behind %s" \
                     [$inst getName] [llength $::cb_arrival($net)] $shift $name]
@@ -329,6 +339,7 @@ proc cb_level {} {
             $iterm connect $best
             dict set touched $parent 1
             dict set touched $best 1
+            foreach under $below { dict set touched $under 1 }
             incr moved
             puts [format "clock_balance: %s (%d registers, %+.3f ns to the mean) from %s to %s" \
                 [$inst getName] [llength $::cb_arrival($net)] $shift [$parent getName] [$best getName]]

@@ -15,6 +15,8 @@ set sdc      [setting CAF_CLOCK_SDC constraints/caf_func.sdc]
 set spef     [setting CAF_SPEF ""]
 set set_rc   [setting CAF_SET_RC [file join [setting FLOW_HOME /opt/orfs/flow] platforms ihp-sg13g2 setRC.tcl]]
 set clocks   [setting CAF_CLOCKS {clk ring_clk}]
+# Least lead of an SRAM clock at the fast corner (base 1.3: 0.05 ns)
+set fast_lead [setting CAF_SRAM_MIN_FAST_LEAD 0.0]
 
 # ------------------------------------------------------------------------------
 # Design and parasitics
@@ -130,6 +132,8 @@ foreach name $clocks {
         set arrival [get_property $pin arrival_max_rise]
         if {$arrival eq "" || $arrival eq "INF"} continue
         set master [[sta::sta_to_db_inst [get_cells -of_objects $pin]] getMaster]
+        # A clock gate's latch is no register of the spread.
+        if {[string match *lgcp* [$master getName]]} continue
         if {[$master getType] eq "BLOCK"} {
             dict set macros [get_full_name $pin] $arrival
         } else {
@@ -154,10 +158,12 @@ foreach name $clocks {
     # The SRAM read path leaves about 1.4 ns, so an SRAM clock may lead the
     # registers by up to 0.5 ns, taken from its address and data slack, and
     # never lag them.
+    # At the fast corner the lead must be at least CAF_SRAM_MIN_FAST_LEAD.
+    set least [expr {$corner eq "fast" ? $fast_lead : 0.0}]
     dict for {pin arrival} $macros {
         set offset [expr {$arrival - $mean}]
         figure "$name at [lindex [split $pin /] 0]" [format "%+.3f ns from the register mean" $offset] \
-            "-0.500 to 0.000 ns" [expr {$offset >= -0.5 && $offset <= 0.0}]
+            [format "-0.500 to %.3f ns" [expr {-$least}]] [expr {$offset >= -0.5 && $offset <= -$least}]
     }
 
     # Slew at every pin of the tree, late
@@ -192,6 +198,36 @@ foreach name $clocks {
         }
     }
     puts "    worst slew at $worst_pin"
+}
+
+# ------------------------------------------------------------------------------
+# Clock gate enables
+# ------------------------------------------------------------------------------
+
+# A gate's clock arrives before its registers', so its enable has less time
+# than their data. The worst setup slack at the gates' enable pins, with the
+# SDC's uncertainty and derates, must not be negative.
+set enables [get_pins -quiet -of_objects [get_cells -quiet -hierarchical -filter "ref_name =~ *lgcp*"] \
+    -filter "lib_pin_name == GATE"]
+if {[llength $enables]} {
+    set worst ""
+    set worst_pin ""
+    foreach pin $enables {
+        set slack [get_property $pin slack_max]
+        if {$slack eq "" || $slack eq "INF"} continue
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+            set worst_pin [get_full_name $pin]
+        }
+    }
+    if {$worst eq ""} {
+        figure "clock gate enables" "[llength $enables] gates, none timed" "timed" 0
+    } else {
+        figure "clock gate enables" [format "%.3f ns worst setup of %d gates" $worst [llength $enables]] \
+            ">= 0.000 ns" [expr {$worst >= 0.0}]
+        puts "    worst enable at $worst_pin"
+        report_checks -to $worst_pin -path_delay max -format end
+    }
 }
 
 # ------------------------------------------------------------------------------
