@@ -451,12 +451,17 @@ lanes:
 # on the workload run, and the estimate against base 1.2's tree power, read
 # from its final layout and its sign-off power report by cell.
 GATE_WORK       ?= build/gate-analysis
-GATE_BASE_ODB   ?= build/flow-1.2/results/ihp-sg13g2/caf/base/6_final.odb
-GATE_BASE_POWER ?= build/signoff/caf/power/instances.tsv
+# Base 1.2's final layout and the power report by cell and activity of its
+# sign-off run, saved where the next run does not empty them
+GATE_BASE_ODB   ?= build/gate-base/6_final_base12.odb
+GATE_BASE_POWER ?= build/gate-base/power/instances.tsv
 GATE_TABLE      ?= runs/clock_gating_estimate.tsv
 KIT_LIBS         = $(PDK_ROOT)/ihp-sg13g2/libs.ref
 
-.PHONY: gate-analysis
+GATE_BASE_ACTIVITY ?= $(dir $(GATE_BASE_POWER))../activity/activity.tcl
+GATE_SIGNOFF       ?= build/signoff/caf
+
+.PHONY: gate-analysis gating-report
 
 gate-analysis:
 	@for file in $(GATE_BASE_ODB) $(GATE_BASE_POWER); do \
@@ -480,6 +485,23 @@ gate-analysis:
 	    --activity $(GATE_WORK)/activity/gate_activity.tsv --tree $(GATE_WORK)/tree_base.tsv \
 	    --power $(GATE_BASE_POWER) --liberty $(KIT_LIBS)/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
 	    --table $(GATE_TABLE) | tee $(GATE_WORK)/estimate.txt
+
+# The effect of the gating on the final layout, from this layout's sign-off
+# run (GATE_SIGNOFF) against base 1.2's (GATE_BASE_*): gates, register
+# clock-pin toggles removed on the workload, power by group.
+gating-report:
+	@mkdir -p $(GATE_WORK)
+	CAF_LAYOUT_ODB=$(GATE_BASE_ODB) CAF_INSTANCE_KINDS=$(GATE_WORK)/kinds_base.tsv \
+	    openroad -exit -no_splash -threads 1 scripts/instance_kinds.tcl > $(GATE_WORK)/kinds_base.log 2>&1 \
+	    || { cat $(GATE_WORK)/kinds_base.log; exit 1; }
+	CAF_LAYOUT_ODB=$(LAYOUT_ODB) CAF_INSTANCE_KINDS=$(GATE_WORK)/kinds.tsv \
+	    openroad -exit -no_splash -threads 1 scripts/instance_kinds.tcl > $(GATE_WORK)/kinds.log 2>&1 \
+	    || { cat $(GATE_WORK)/kinds.log; exit 1; }
+	python3 scripts/gating_report.py \
+	    --before-kinds $(GATE_WORK)/kinds_base.tsv --before-activity $(GATE_BASE_ACTIVITY) \
+	    --before-power $(GATE_BASE_POWER) \
+	    --after-kinds $(GATE_WORK)/kinds.tsv --after-activity $(GATE_SIGNOFF)/activity/activity.tcl \
+	    --after-power $(GATE_SIGNOFF)/power/instances.tsv | tee $(GATE_WORK)/gating_report.txt
 
 # ------------------------------------------------------------------------------
 # Scan chains and reset, on gate netlists

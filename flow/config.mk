@@ -169,8 +169,10 @@ endif
 # joins each new gate's test enable to scan_en.
 ifeq ($(CAF_LAYOUT),1.3)
   export SYNTH_SCRIPT = $(CAF_FLOW)/synth_gated.tcl
-  # Each gate goes to its bank after global placement.
+  # Each gate goes to its bank after global placement; a bank wider or
+  # taller than CAF_GATE_SPAN um is split, with a copy of its gate a part.
   export CAF_GATE_PLACEMENT = 1
+  export CAF_GATE_SPAN      = 300
   # SRAM taps are chosen to lead at fast by this much too (ns).
   export CAF_SRAM_FAST_LEAD = 0.15
 endif
