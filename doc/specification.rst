@@ -1151,7 +1151,37 @@ and 94.0 mW in all, from sign-off's power check on the final layout.
   unchanged.
 * Each gate goes to the mean place of the registers it clocks after global
   placement (``flow/gate_placement.tcl``), so the tree below it starts
-  among its loads.
+  among its loads. Some banks lie in parts far apart: the ring writer's
+  frame words beside the SRAMs at both ends of the die (1,919 um), an
+  SRAM's read data along its 763 um pin edge. On the first tree of base 1.3
+  one gate in the middle of such a bank took a subtree of three or four
+  levels, and its registers came 0.2 to 0.37 ns after the register mean;
+  after levelling the arrivals still spread 0.69 ns at the placement
+  estimate. A bank wider or taller than 300 um (``CAF_GATE_SPAN``) is
+  therefore split at its widest gap along its longer side (at its middle
+  where no gap exceeds 50 um) until each part fits, and each further part
+  gets a copy of the gate on the same clock, enable and test enable, which
+  keeps the function. On base 1.3 this makes 115 copies: 247 gates in all,
+  with synthesis's 125 and the RTL's seven, and the spread after
+  levelling falls to 0.31 ns at the estimate.
+* The tree builder treats the gates' clock pins as sinks of a tree of their
+  own and balances its latency against the registers' tree with delay
+  buffers (311 on base 1.3, ``sg13g2_buf_16``). They raise the mean
+  insertion delay from 2.52 ns (base 1.2) to about 4.2 ns at the estimate
+  and run on every edge, so they take back part of the saving of section
+  14.3. Neither ``-delay_buffer_derate 0`` nor ``-balance_levels`` changed
+  their count; ``-no_insertion_delay`` removed them but left the arrivals
+  spread over 2.3 ns (2.03 to 4.35 ns), beyond what the levelling hook can
+  take up. The flow keeps the builder's balancing. Sizing the delay
+  buffers down to ``sg13g2_buf_4`` and ``buf_8`` after the builder (281 and
+  21 of 311) left the arrivals spread 0.59 ns after levelling and the
+  setup slack at -0.06 ns at the estimate, so that was dropped too.
+* A clock gate is a weak driver. On the first routed tree of base 1.3,
+  levelling and the branches round the SRAMs had left eight gates driving
+  nets of 115 to 320 um; one took 1.86 ns at the global route's estimate,
+  round an SRAM, and its registers missed hold by 0.89 ns. After levelling,
+  a gate whose output net spans more than 40 um drives it through a
+  ``sg13g2_buf_16`` of its own beside it (``flow/post_cts.tcl``).
 * A gate's clock arrives before its registers', by the tree below it, so
   its enable has less time than a register's data. The enable's setup at
   the gate is timed at slow with OCV and uncertainty as at every other

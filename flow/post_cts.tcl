@@ -207,11 +207,58 @@ proc tap_srams {} {
     detailed_placement
 }
 
+# ------------------------------------------------------------------------------
+# Drivers for clock gates with long outputs (base 1.3)
+# ------------------------------------------------------------------------------
+
+# A clock gate (sg13g2_slgcp_1) is a weak driver. On the first routed tree
+# of base 1.3, levelling and the branches round the SRAMs had left eight
+# gates driving nets of 115 to 320 um, and one of them took 1.86 ns at the
+# global route's estimate, round an SRAM. A gate whose output net spans
+# more than 40 um now drives it through a buf_16 of its own beside it:
+# before levelling, so that levelling counts the drivers, and after it for
+# the nets that levelling gave a gate.
+set ::caf_gate_drivers 0
+proc caf_drive_gate_outputs {} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster sg13g2_buf_16]
+    set added 0
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+        set output [$inst findITerm GCLK]
+        set net [$output getNet]
+        if {$net eq "NULL" || [caf_net_hpwl $net] <= 40.0} continue
+        set name "clkbuf_gate_$::caf_gate_drivers"
+        set buffer [odb::dbInst_create $block $master $name]
+        set stub [odb::dbNet_create $block "clknet_gate_$::caf_gate_drivers"]
+        $stub setSigType CLOCK
+        $output disconnect
+        $output connect $stub
+        [$buffer findITerm A] connect $stub
+        [$buffer findITerm X] connect $net
+        lassign [$inst getLocation] x y
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        puts [format "post_cts: %s drives %s (%.0f um) through %s" [$inst getName] [$net getName] \
+            [caf_net_hpwl $net] $name]
+        incr added
+        incr ::caf_gate_drivers
+    }
+    if {$added} {
+        global_connect
+        detailed_placement
+    }
+    puts "post_cts: $added clock gates with a driver of their own"
+}
+
 # Levelling moves whole branches, and with them the taps' arrivals, so the
 # taps are chosen again once it is done.
+if {[info exists ::env(CAF_GATE_PLACEMENT)]} { caf_drive_gate_outputs }
 tap_srams
 cb_level
+if {[info exists ::env(CAF_GATE_PLACEMENT)]} { caf_drive_gate_outputs }
 tap_srams
+
 
 # The lead as the SRAM pin sees it, with the tap's wire, against the mean
 # after levelling
