@@ -365,12 +365,20 @@ stage-timing:
 LAYOUT_IMAGE ?= $(WORK)/caf_layout.png
 
 SPARE_MARKS   = $(LAYOUT_IMAGE:.png=_spares.txt)
+GATE_MARKS    = $(LAYOUT_IMAGE:.png=_gates.txt)
 
-# A second copy marks each spare group with a red box, where there are any.
+# A second copy marks each spare group with a red box, and a third each
+# clock gate with a blue one, where there are any.
 layout-image:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/save_layout.tcl \
 	    RUN_LOG_NAME_STEM=save_layout CAF_CHECK_ODB=$(abspath $(CHECK_ODB)) \
-	    CAF_IMAGE=$(abspath $(LAYOUT_IMAGE)) CAF_SPARE_MARKS=$(abspath $(SPARE_MARKS))
+	    CAF_IMAGE=$(abspath $(LAYOUT_IMAGE)) CAF_SPARE_MARKS=$(abspath $(SPARE_MARKS)) \
+	    CAF_GATE_MARKS=$(abspath $(GATE_MARKS))
+	@if [ -s $(GATE_MARKS) ]; then \
+	    convert $(LAYOUT_IMAGE) -fill none -stroke '#30a0ff' -strokewidth 2 \
+	        -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2, $$3, $$4, $$5}' $(GATE_MARKS))" \
+	        $(LAYOUT_IMAGE:.png=_gates.jpg) && echo "layout-image: $(LAYOUT_IMAGE:.png=_gates.jpg)"; \
+	fi
 	@if [ -s $(SPARE_MARKS) ]; then \
 	    convert $(LAYOUT_IMAGE) -fill none -stroke '#ff3030' -strokewidth 3 \
 	        -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2, $$3, $$4, $$5}' $(SPARE_MARKS))" \

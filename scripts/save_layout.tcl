@@ -34,3 +34,22 @@ if {[info exists ::env(CAF_SPARE_MARKS)]} {
     close $file
     puts "save_layout: [dict size $groups] spare groups marked"
 }
+
+# Clock gates as pixel boxes of the picture, for a marked copy
+if {[info exists ::env(CAF_GATE_MARKS)] && $::env(CAF_GATE_MARKS) ne ""} {
+    set file [open $::env(CAF_GATE_MARKS) w]
+    set height [expr {[$die yMax] / double($scale) / $resolution}]
+    set count 0
+    foreach inst [$block getInsts] {
+        if {![string match *lgcp* [[$inst getMaster] getName]]} continue
+        set box [$inst getBBox]
+        set x0 [expr {[$box xMin] / double($scale) / $resolution}]
+        set x1 [expr {[$box xMax] / double($scale) / $resolution}]
+        set y0 [expr {$height - [$box yMax] / double($scale) / $resolution}]
+        set y1 [expr {$height - [$box yMin] / double($scale) / $resolution}]
+        puts $file [format "%s %.0f %.0f %.0f %.0f" [$inst getName] [expr {$x0 - 5}] [expr {$y0 - 5}] [expr {$x1 + 5}] [expr {$y1 + 5}]]
+        incr count
+    }
+    close $file
+    puts "save_layout: $count clock gates marked"
+}
