@@ -368,14 +368,14 @@ SPARE_MARKS   = $(LAYOUT_IMAGE:.png=_spares.txt)
 GATE_MARKS    = $(LAYOUT_IMAGE:.png=_gates.txt)
 
 # A second copy marks each spare group with a red box, and a third each
-# clock gate with a blue one, where there are any.
+# clock gate with a white one, where there are any.
 layout-image:
 	$(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/scripts/save_layout.tcl \
 	    RUN_LOG_NAME_STEM=save_layout CAF_CHECK_ODB=$(abspath $(CHECK_ODB)) \
 	    CAF_IMAGE=$(abspath $(LAYOUT_IMAGE)) CAF_SPARE_MARKS=$(abspath $(SPARE_MARKS)) \
 	    CAF_GATE_MARKS=$(abspath $(GATE_MARKS))
 	@if [ -s $(GATE_MARKS) ]; then \
-	    convert $(LAYOUT_IMAGE) -fill none -stroke '#30a0ff' -strokewidth 2 \
+	    convert $(LAYOUT_IMAGE) -fill none -stroke '#ffffff' -strokewidth 3 \
 	        -draw "$$(awk '{printf "rectangle %d,%d %d,%d ", $$2, $$3, $$4, $$5}' $(GATE_MARKS))" \
 	        $(LAYOUT_IMAGE:.png=_gates.jpg) && echo "layout-image: $(LAYOUT_IMAGE:.png=_gates.jpg)"; \
 	fi
