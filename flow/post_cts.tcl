@@ -118,7 +118,7 @@ set ::tap_delay 0.15
 
 # On base 1.2 the taps were chosen by their lead at slow alone, and u_list's
 # ended 0.009 ns ahead at fast. Where CAF_SRAM_FAST_LEAD is set (base 1.3),
-# a tap whose lead at fast falls short of it weighs 1000 um of wire for each
+# a tap whose lead at fast falls short of it weighs 500 um of wire for each
 # 0.1 ns short.
 
 proc tap_srams {} {
@@ -172,14 +172,21 @@ proc tap_srams {} {
         set target [expr {$mean - $::env(CAF_SRAM_CLOCK_LEAD) - $delay}]
         set best {}
         set best_cost 1e9
-        foreach tap $taps {
+        # Taps within 450 um only, where there are any: on base 1.3 the fast
+        # lead's weight chose one 807 um away, whose slew the ECO then split
+        # with a buffer, and the SRAM's clock came 0.4 ns earlier.
+        set near [lsearch -all -inline -not -exact [lmap tap $taps {
+            expr {[cb_way [lindex $tap 1] [lindex $tap 2] $pin_x $pin_y] <= 450.0 ? $tap : ""}
+        }] ""]
+        if {![llength $near]} { set near $taps }
+        foreach tap $near {
             lassign $tap net x y arrival arrival_fast
             if {[llength [$net getITerms]] > 8} continue
             # 0.1 ns off the target weighs as much as 300 um of wire
             set cost [expr {[cb_way $x $y $pin_x $pin_y] + 3000.0 * abs($arrival - $target)}]
             if {$fast_lead ne ""} {
                 set short [expr {$fast_lead - ($mean_fast - $arrival_fast - $delay_fast)}]
-                set cost [expr {$cost + 10000.0 * max(0.0, $short)}]
+                set cost [expr {$cost + 5000.0 * max(0.0, $short)}]
             }
             if {$cost < $best_cost} {
                 set best_cost $cost
