@@ -240,6 +240,8 @@ proc cb_round {} {
 # off. An early branch with no such net gets a buffer in front of it. Each
 # round estimates again. Called after the SRAM taps, whose long nets slow
 # the other loads of the net they join.
+set ::cb_keep_moved [info exists ::env(CAF_GATE_PLACEMENT)]
+
 proc cb_level {} {
     set block [ord::get_db_block]
     set buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
@@ -284,8 +286,11 @@ proc cb_level {} {
             lassign $candidate size inst net parent shift
             # A branch moved in this round, or one under it, stays: the walk's
             # lists of what lies below are stale for it (two moves of one
-            # round closed a loop of two tree buffers on base 1.3).
-            if {[dict exists $touched $parent] || [dict exists $touched $net]} continue
+            # round closed a loop of two tree buffers on base 1.3). Base 1.2
+            # keeps its released tree, which had no such loop, so the rule
+            # holds where CAF_GATE_PLACEMENT is set (base 1.3).
+            if {[dict exists $touched $parent]} continue
+            if {$::cb_keep_moved && [dict exists $touched $net]} continue
             lassign [cb_pin_xy $::cb_input($inst)] ux uy
             set parent_arrival [cb_net_arrival $parent]
             set below $::cb_below($net)
@@ -321,7 +326,7 @@ proc cb_level {} {
                 $buffer setPlacementStatus PLACED
                 incr ::cb_delays
                 dict set touched $parent 1
-                foreach under $below { dict set touched $under 1 }
+                if {$::cb_keep_moved} { foreach under $below { dict set touched $under 1 } }
                 incr moved
                 puts [format "clock_balance: %s (%d registers, %+.3f ns to the mean) behind %s" \
                     [$inst getName] [llength $::cb_arrival($net)] $shift $name]
@@ -339,7 +344,7 @@ proc cb_level {} {
             $iterm connect $best
             dict set touched $parent 1
             dict set touched $best 1
-            foreach under $below { dict set touched $under 1 }
+            if {$::cb_keep_moved} { foreach under $below { dict set touched $under 1 } }
             incr moved
             puts [format "clock_balance: %s (%d registers, %+.3f ns to the mean) from %s to %s" \
                 [$inst getName] [llength $::cb_arrival($net)] $shift [$parent getName] [$best getName]]

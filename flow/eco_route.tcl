@@ -159,9 +159,10 @@ check_antennas -report_file $::env(REPORTS_DIR)/eco_antennas.log
 
 # The filler placer reuses the grid of the last legalisation, which lacks
 # the decap placed since (DPL-0005 in the clock stage of base 1.2); only the
-# antenna repair happened to refresh it there. Checking the placement reads
-# the database again, as in the slew and clock stages.
-check_placement
+# antenna repair happened to refresh it there. On base 1.3 checking the
+# placement reads the database again, as in the slew and clock stages; base
+# 1.2 keeps its released steps.
+if {[info exists ::env(CAF_GATE_PLACEMENT)]} { check_placement }
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement

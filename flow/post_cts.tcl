@@ -172,13 +172,16 @@ proc tap_srams {} {
         set target [expr {$mean - $::env(CAF_SRAM_CLOCK_LEAD) - $delay}]
         set best {}
         set best_cost 1e9
-        # Taps within 450 um only, where there are any: on base 1.3 the fast
+        # Base 1.3: taps within 450 um only, where there are any; the fast
         # lead's weight chose one 807 um away, whose slew the ECO then split
         # with a buffer, and the SRAM's clock came 0.4 ns earlier.
-        set near [lsearch -all -inline -not -exact [lmap tap $taps {
-            expr {[cb_way [lindex $tap 1] [lindex $tap 2] $pin_x $pin_y] <= 450.0 ? $tap : ""}
-        }] ""]
-        if {![llength $near]} { set near $taps }
+        set near $taps
+        if {$fast_lead ne ""} {
+            set near [lsearch -all -inline -not -exact [lmap tap $taps {
+                expr {[cb_way [lindex $tap 1] [lindex $tap 2] $pin_x $pin_y] <= 450.0 ? $tap : ""}
+            }] ""]
+            if {![llength $near]} { set near $taps }
+        }
         foreach tap $near {
             lassign $tap net x y arrival arrival_fast
             if {[llength [$net getITerms]] > 8} continue
