@@ -1191,3 +1191,21 @@ and 94.0 mW in all, from sign-off's power check on the final layout.
   of wire for each 0.1 ns short, and the ECO clock stage moves a tap whose
   lead at fast falls below half of that, so that every SRAM leads by at
   least 0.05 ns at fast on the final layout.
+
+14.5 Measured on the best layout of base 1.3
+--------------------------------------------
+
+The best layout of base 1.3 (runs/seventh_layout.rst, section 4) draws
+79.60 mW on the workload at the typical corner by sign-off's power check
+(base 1.2: 99.71 mW), of which the clock network is 31.51 mW (37.11 mW),
+the sequential cells 23.80 mW (38.21 mW) and the combinational cells
+19.48 mW (19.57 mW). The gates stop 56.1% of the register clock-pin
+toggles (``scripts/gating_report.py``). Against the estimate of section
+14.3, the registers saved more (14.4 against 9.45 mW) and the clock network
+much less (4.9 against 12.6 mW by the tree's cells), because the tree
+builder's delay buffers and the deeper tree run on every edge. The total
+meets its target of 94.0 mW; the clock network misses its target of
+31.5 mW by 0.015 mW. That layout is not signed off: setup misses by
+0.479 ns at an SRAM's address, the register arrivals spread 0.669 ns, one
+clock pin has 185.7 ps of slew and one SRAM leads by 0.028 ns at fast
+(runs/seventh_layout.rst, section 4.2).

@@ -37,3 +37,4 @@ eco-1.2-a,2026-12-25,584eab6,3,ECO,55708,-0.006,-0.006,0.062,0,0,,"ECO route pas
 eco-1.2-b,2026-12-25,d93b75a,3,ECO,55708,-0.009,-0.009,0.062,0,0,,"slew round left 3 of 7 misses; ECO clock stage's fill overlapped the decap (DPL-0005): second slew round and placement read before fill"
 record-1.2,2026-12-25,389c732,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"clean-checkout make signoff LAYOUT=1.2 --record: SIGNOFF PASS (29 passed), own checks incl. spares and decap pass, views 48/48; odb dd5064d633c56757"
 release-1.2,2026-12-25,147fa40,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"release 1.2: make signoff --release in the clean checkout of the record, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16, own checks pass, views 48/48, checkout clean; 26 min 15 s"
+best-1.3,2026-12-26,ee82b6f,3,final (partial sign-off),,-0.479,-2.945,0.048,0,,1178533,"layout base 1.3 stage build: signoff --only power,slack,clocks,electrical,goals: power 79.60 mW (clock 31.51), setup -0.479 at u_ring_b1 A_ADDR, clock-pin slew 185.7 ps; check_clocks spread 0.669 ns, u_ring_b1 fast lead 0.028 ns: not signed off; cell area of placed logic cells from the final odb"

@@ -120,3 +120,151 @@ bad2040, each buffer weighted by the duty of the gates above it
 the 24.7 mW of section 2, whose estimate did not know of the delay
 buffers. This walk was a one-off script, not kept; the measured figures
 are in section 4.
+
+3.3 Routing and the ECO stages
+------------------------------
+
+The figures of this section come from the stage build (``build/flow-1.3``
+of main, the flow of commit ee82b6f), whose tree and routed database were
+the same as the clean checkout's.
+
+* Route: the first detailed routing ended with no marker; the antenna
+  repair found 10 and then 1 violation and routed twice more, in 50 min
+  49 s beside the other runs.
+* ECO route, on the extraction: setup -0.392 ns and hold -0.094 ns before
+  repair; 172 cells added or resized, 63,017 wires taken up (most of them
+  the neighbours of decap placed anew) and three antenna rounds, about
+  50 min. After it setup -0.076 ns at ``det_ready`` to
+  ``u_list_ctrl/u_stream/credit[1]``, through two hold delay cells
+  (``sg13g2_dlygate4sd3_1``, 0.715 and 0.801 ns at slow), and hold
+  +0.039 ns.
+* ECO slew, first round: 12 slew and load violations, among them the
+  807 um net from ``u_ring_b1``'s tap, which got a buffer. After it setup
+  -0.494 ns at ``u_ring_b1/u_mem/A_ADDR[2]`` from ``u_writer/count_b[1]``,
+  through six hold delay cells (4.1 ns at slow), and that path's hold at
+  fast had 0.872 ns to spare: the delay cells were placed while the long
+  tap net held the SRAM's clock late, and the split net brought it early.
+  The second round had 2 violations and added 2 buffers.
+* ECO clock, on the slew round's extraction: register arrivals 3.462 to
+  4.467 ns at slow, a spread of 1.005 ns around a mean of 3.885 ns, where
+  the tree's estimate after the post-tree hook had 3.829 to 4.310 ns. The
+  stage put 62 buffer stages in front of early branches and moved the taps
+  of ``u_ring_b0`` (lead 0.093 ns slow, 0.041 ns fast) and ``u_ring_b1``
+  (0.163 and 0.067 ns) to earlier nets.
+
+The placement estimate, on which the post-tree hook levels, has missed the
+routed arrivals of this deeper tree by far more than on base 1.2 (0.444 ns
+estimated, 0.473 ns final); the late end, which no ECO stage pulls in, is
+what breaks the spread budget.
+
+4. Result
+=========
+
+The final database of the stage build (``build/flow-1.3``, flow of commit
+ee82b6f, 194 min from the tree to GDS at 8 threads beside the clean
+checkout's run) was judged by ``signoff run signoff/caf-1.3.toml --only
+power,slack,clocks,electrical,goals`` (``--out build/signoff-s13``) and
+by ``scripts/check_clocks.tcl`` at both corners. It ended::
+
+    FAIL  slack  41 of 42 items passed
+      fail setup/func/slow_1p08V_125C: -0.47889 ns (at least 0),
+      u_writer/cap_busy$_DFFE_PN0P_/Q to u_ring_b1/u_mem/A_ADDR[2];
+      12 of 17285 endpoints miss, by 2.945 ns in all
+    PASS  power  4 of 4 items passed
+    FAIL  clocks 14 of 16 items passed
+      fail slew/func/typ_1p20V_25C: 185.7 ps (at most 150),
+      u_search/issue_base[4]$_DFFE_PN0P_/CLK; 1 of 8336 pins over
+    figures: power_mw=79.597 period_ns=7.5 setup_slack_ns=-0.47889
+      hold_slack_ns=0.048022
+
+(``goals`` reported only the figures that the partial run did not make;
+the power goal itself, 79.6 of at most 94.0 mW, holds.) The own clock
+check gave::
+
+    clk skew at registers   0.669 ns   <= 0.500 ns          MISS   (slow)
+    clk at u_ring_b1        -0.028 ns  -0.500 to -0.050 ns  MISS   (fast)
+    clock gate enables      0.710 ns worst setup of 247 gates    ok
+        worst enable at u_list_ctrl/u_stream/_841__part3/GATE
+
+So base 1.3 is **not** signed off. Against base 1.2's record run:
+
+=================================  ===============  ===============
+Figure                             Base 1.2         Base 1.3 (best)
+=================================  ===============  ===============
+power, workload, typical (mW)      99.71            79.60
+of which clock network (mW)        37.11            31.51
+of which sequential (mW)           38.21            23.80
+of which combinational (mW)        19.57            19.48
+of which SRAMs (mW)                4.82             4.80
+leakage (mW)                       0.070            0.074
+clock gates                        7                247
+placed logic cells (no fill,       73,503           64,673
+decap, taps or diodes)
+their area (um2)                   1,194,057        1,178,533
+hold delay cells (dlygate)         380              1,722
+clock buffers                      1,734            2,778
+design area, utilization (flow)    1,661,195, 63%   1,645,317, 62%
+setup slack, slow (ns)             +0.026           -0.479
+hold slack, fast (ns)              +0.064           +0.048
+worst gate enable setup, slow      +1.312 (7)       +0.710 (247)
+mean clock insertion, slow (ns)    2.139            3.839
+register arrival spread, slow      0.473            0.669
+SRAM leads, slow (ns)              0.201 to 0.319   0.097 to 0.437
+SRAM leads, fast (ns)              0.009 to 0.144   0.028 to 0.202
+clock-pin slew, typical (ps)       99               185.7
+=================================  ===============  ===============
+
+The cell counts, areas and buffer counts are read from the two final
+databases (``6_final.odb``); the leads, spread and enables from
+``scripts/check_clocks.tcl``; the rest from sign-off. Wire length, IR
+drop, DRC and LVS come from the clean checkout's whole run (section 5)
+where it finished.
+
+4.1 The gating's effect
+-----------------------
+
+``make gating-report`` (``scripts/gating_report.py`` on both final
+databases, sign-off's workload activity and its power report by instance)
+gave::
+
+    gating_report: clock gates 7 -> 247, area 215.9 -> 7618.7 um2
+    gating_report: registers 8336 -> 8336 (spares left out)
+    gating_report: register clock-pin toggles per clock toggle 5714.5 -> 2507.0, 56.1% removed
+    gating_report: power by group (mW), before, after, change
+      clock network     35.234   30.363   -4.871
+      registers         38.208   23.797  -14.410
+      logic             21.391   20.580   -0.811
+      SRAMs              4.822    4.802   -0.020
+      physical           0.053    0.055   +0.002
+      leakage (all)      0.070    0.074   +0.003
+      total             99.707   79.597  -20.110
+
+Its clock network is the tree's buffers and gates (sign-off's clock group
+also holds the clock nets' own switching, 37.11 and 31.51 mW). The
+registers saved 14.4 mW against 9.45 mW estimated, and the logic 0.8 mW
+that the estimate left out (the enable multiplexers). The clock network
+saved 4.9 mW against 12.6 mW estimated: the tree builder's 311 delay
+buffers and the deeper tree (mean insertion 3.839 against 2.139 ns at slow) run on
+every edge. The total is 20.1 mW lower, 79.6 mW against the target of at
+most 94.0 mW; the clock network, at 31.51 mW by sign-off, misses its
+target of at most 31.5 mW by 0.015 mW.
+
+The report was seen to fail on a bad input: with the activity file cut
+short it stopped with ``no activity for u_cfar.sum[23]$_DFF_P_.CLK``.
+
+4.2 Why it is not signed off
+----------------------------
+
+* Setup, -0.479 ns at ``u_ring_b1``'s address: the tap 807 um away, its
+  slew buffer and the hold delay cells left behind (section 3.3). Commit
+  cb7f397 keeps the taps within 450 um; on the same placement the taps lie
+  64 to 226 um away. Hold delay cells with room to spare are not removed
+  by any stage yet.
+* Register arrival spread, 0.669 ns at slow, and one clock pin at 185.7 ps
+  of slew (``u_search/issue_base[4]``, behind the gate whose bank straddles
+  ``u_list``): the routed arrivals of the deeper tree differ from the
+  placement estimate on which the post-tree hook levels, and no ECO stage
+  pulls a late branch in.
+* ``u_ring_b1``'s clock leads by only 0.028 ns at fast, below the 0.05 ns
+  that base 1.3 asks.
+* The clock network's 31.51 mW, 0.015 mW above its target.

@@ -140,6 +140,54 @@ Open:
   apart, which holds while both paths deliver samples (specification
   section 5.2, runs/verification.rst).
 
+### Layout base 1.3 (clock gating): not signed off
+
+Base 1.3 gates the clock of every register bank of 8 or more with a load
+enable, by Yosys's `clockgate` in the flow's synthesis, to recover clock
+power (specification section 14; runs/seventh_layout.rst). It is built by
+`make ... LAYOUT=1.3` and is **not** signed off; release 1.2 stays the
+default and the released design.
+
+Closed for base 1.3:
+
+- The analysis before any layout run (`make gate-analysis`,
+  `runs/clock_gating_estimate.tsv`, specification section 14): 167
+  enables, each bank's width, enable net and duty on the workload run,
+  saving and cost per bank, and the choice of banks of 8 or more (125
+  gates, 4,503 registers).
+- The flow: gates from synthesis with their test enable on `scan_en`,
+  banks split into parts of at most 300 um with a copy of the gate each
+  (247 gates), gates at their banks, drivers for gates with long outputs,
+  SRAM taps chosen against the fast corner too, the ECO route's fill after
+  a placement check, a fix of a loop that levelling could close, and the
+  clock check judging the fast SRAM lead (0.05 ns) and the gates' enable
+  setup; `signoff/caf-1.3.toml` with the total power goal of 94.0 mW.
+- On the best layout (stage build of commit ee82b6f, judged by
+  `signoff run signoff/caf-1.3.toml --only
+  power,slack,clocks,electrical,goals` and the own clock check): power
+  79.60 mW on the workload (base 1.2: 99.71 mW), of which the clock network
+  31.51 mW (37.11 mW); 56.1% of the register clock-pin toggles removed;
+  hold +0.048 ns; worst gate enable setup +0.710 ns; electrical clean
+  (`make gating-report`, runs/seventh_layout.rst section 4).
+
+Open for base 1.3 (why):
+
+- Setup -0.479 ns at `u_ring_b1`'s SRAM address: its clock tap was chosen
+  807 um away, the slew round split that net, the SRAM clock came earlier,
+  and hold delay cells placed before that stayed (0.872 ns of hold to
+  spare). Taps are now kept within 450 um (commit cb7f397), not yet taken
+  through routing.
+- Register arrival spread 0.669 ns against 0.5 ns, and one clock pin at
+  185.7 ps against 150 ps: the routed arrivals of the deeper tree (mean
+  insertion 3.84 ns against 2.14 ns) differ from the placement estimate on
+  which the post-tree hook levels, and no stage pulls a late branch in.
+- `u_ring_b1`'s clock leads by 0.028 ns at fast against the 0.05 ns asked.
+- The clock network at 31.51 mW misses its 31.5 mW target by 0.015 mW;
+  the tree builder balances the gates' subtrees with 311 delay buffers that
+  run on every edge.
+- No clean-checkout record of base 1.3 ends SIGNOFF PASS, so there is no
+  release 1.3, no views of base 1.3 and no `--release` run.
+
 ## Releases
 
 Each release is named by its commit on main. Releases 1.0 and 1.1 are made
@@ -208,10 +256,17 @@ ci-flow`), and runs `signoff run --early` on the placed database.
 Main make targets: `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`,
 `route`, `eco`, `eco-slew`, `eco-clock`, `layout` (to GDS), `views`,
 `signoff`, `ci`, `lanes`, `scan-sim`, `reset-sim`, `wrap`,
-`spares-check`, `decap-check`. `LAYOUT=1.2` (the default) builds layout
-base 1.2 in `build/flow-1.2`; `LAYOUT=1.1` builds the flow without spare
-cells and decap in `build/flow` (release 1.1's own layout is rebuilt from
-its commit). `make signoff SIGNOFF_FLAGS=--record` rebuilds every result
+`spares-check`, `decap-check`, `gate-analysis`, `gating-report`,
+`layout-image`. `LAYOUT=1.2` (the default) builds layout base 1.2 in
+`build/flow-1.2`; `LAYOUT=1.3` builds base 1.3, with clock gates from
+synthesis, in `build/flow-1.3` and signs it off with
+`signoff/caf-1.3.toml` (not signed off yet, see Status); `LAYOUT=1.1`
+builds the flow without spare cells and decap in `build/flow` (release
+1.1's own layout is rebuilt from its commit). `make gate-analysis` repeats
+the clock gating analysis of specification section 14; `make
+gating-report` compares a base 1.3 sign-off run with base 1.2's saved
+one (`build/gate-base`, from base 1.2's record run), which neither a clean
+checkout nor CI has. `make signoff SIGNOFF_FLAGS=--record` rebuilds every result
 from the committed files and writes the record. A clean checkout of base
 1.2 was not timed in one run, because the record run was restarted after
 each fix: its flow stages took 3 h 6 min at 8 threads, 60 min of it in
