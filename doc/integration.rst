@@ -30,6 +30,13 @@ comparison (section 12) and the margins (section 13), from the record run
 of runs/sixth_layout.rst. The port budget tables and clock arrivals named
 0014fd7 below were not measured again on base 1.2.
 
+Layout base 1.3, with clock gates from synthesis (specification section
+14), is not signed off and has no views; nothing in these notes comes from
+it. Should it be released, its clock insertion delay (about 3.8 ns at slow
+against 2.1 ns on base 1.2, runs/seventh_layout.rst) changes the latency
+that the chip's tree must allow for (section 3.1), and its power falls to
+about 80 mW on the workload (section 8).
+
 2. Views
 ========
 
