@@ -1187,10 +1187,13 @@ and 94.0 mW in all, from sign-off's power check on the final layout.
   the gate is timed at slow with OCV and uncertainty as at every other
   endpoint.
 * The SRAM taps are chosen against both corners on base 1.3: a tap whose
-  lead at fast falls below 0.15 ns (``CAF_SRAM_FAST_LEAD``) weighs 1,000 um
-  of wire for each 0.1 ns short, and the ECO clock stage moves a tap whose
-  lead at fast falls below half of that, so that every SRAM leads by at
-  least 0.05 ns at fast on the final layout.
+  lead at fast falls below 0.15 ns (``CAF_SRAM_FAST_LEAD``) weighs 500 um
+  of wire for each 0.1 ns short, among the taps within 450 um where there
+  are any, and the ECO clock stage moves a tap whose lead at fast falls
+  below half of that, so that every SRAM should lead by at least 0.05 ns at
+  fast on the final layout. With 1,000 um a 0.1 ns and no distance limit
+  (commit ee82b6f) the choice put ``u_ring_b1``'s tap 807 um away, and its
+  lead at fast ended at 0.028 ns (runs/seventh_layout.rst, section 4.2).
 
 14.5 Measured on the best layout of base 1.3
 --------------------------------------------
