@@ -268,3 +268,38 @@ short it stopped with ``no activity for u_cfar.sum[23]$_DFF_P_.CLK``.
 * ``u_ring_b1``'s clock leads by only 0.028 ns at fast, below the 0.05 ns
   that base 1.3 asks.
 * The clock network's 31.51 mW, 0.015 mW above its target.
+
+5. Clean-checkout run
+=====================
+
+``make signoff SIGNOFF_FLAGS=--record HANDOFF_UPDATE=1`` ran in a clean
+checkout of the release candidate (branch ``release-1.3`` at e80aa41: the
+flow of ee82b6f with base 1.3 as the default) with an empty build folder,
+at 8 threads beside the stage build, started at 02:26:57 and not
+restarted. A first such run, from an earlier candidate (79f7011, before
+the gate drivers), was stopped in its routing when the global route showed
+the weak gate outputs (section 3.2).
+
+Its flow stages finished at 05:55, 3 h 28 min, with the stage logs'
+times (the stage build ran beside it throughout):
+
+==========================  ==========
+Stage (log)                 Ended
+==========================  ==========
+synthesis                   02:28
+floorplan                   02:28
+global placement            02:38
+detailed placement          02:42
+clock tree                  02:46
+global route                02:57
+detailed route              03:48
+ECO route                   04:42
+ECO slew, first round       05:10
+ECO slew, second round      05:24
+ECO clock                   05:50
+final, GDS                  05:55
+==========================  ==========
+
+Its final database is the stage build's (SHA-1 prefix
+aabff26339ed5cef30c3, SHA-256 prefix 428c2b57d988f350), so section 4
+holds for it.
