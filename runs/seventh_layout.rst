@@ -303,3 +303,29 @@ final, GDS                  05:55
 Its final database is the stage build's (SHA-1 prefix
 aabff26339ed5cef30c3, SHA-256 prefix 428c2b57d988f350), so section 4
 holds for it.
+
+``make views`` then built the hand-off views of base 1.3 in the clean
+checkout, and their check stopped the run at 06:06 (3 h 40 min in all)::
+
+    east inputs setup slow       worst -0.008 ns at det_ready, 2 pins  MISS
+    check_views: 47 of 48 checks pass, 1 MISS
+
+``det_ready`` to the list stream's credit count is the path of section 3.3
+that the ECO route left at -0.076 ns; the ECO clock stage brought it to
+-0.008 ns in the model. Other margins of the integration notes' section 13
+on these views, against base 1.2:
+
+==================================  ==============  ==============
+Margin                              Base 1.2        Base 1.3 (best)
+==================================  ==============  ==============
+``det_ready`` setup in the model    +0.253 ns       -0.008 ns
+east output hold in the fast model  +0.085 ns       +0.035 ns
+shift output hold, fast             +0.057 ns       +0.035 ns
+model (SDC derates on the arc)      (+0.005 ns)     (-0.051 ns)
+shift output hold, slow, derated    not read        (-0.093 ns)
+==================================  ==============  ==============
+
+All of them narrowed: every path into and out of the block now crosses a
+tree 1.7 ns deeper at slow, whose 5% derates weigh more. Because the views
+check failed, ``make signoff`` did not start the sign-off run; it was run
+by hand on the same final database (section 6).
