@@ -185,8 +185,14 @@ Open for base 1.3 (why):
 - The clock network at 31.51 mW misses its 31.5 mW target by 0.015 mW;
   the tree builder balances the gates' subtrees with 311 delay buffers that
   run on every edge.
-- No clean-checkout record of base 1.3 ends SIGNOFF PASS, so there is no
-  release 1.3, no views of base 1.3 and no `--release` run.
+- The clean-checkout `make signoff SIGNOFF_FLAGS=--record HANDOFF_UPDATE=1`
+  of the release candidate (branch `release-1.3`, e80aa41) built the same
+  final database as the stage build in 3 h 28 min of flow stages, in one
+  piece, and stopped at its views check, 47 of 48 (`det_ready` setup
+  -0.008 ns in the slow model); every margin of the integration notes'
+  section 13 narrowed (runs/seventh_layout.rst, section 5). So there is no
+  release 1.3 and no `--release` run, and `make views-check-fail` was not
+  run on base 1.3.
 
 ## Releases
 
