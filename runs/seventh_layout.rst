@@ -329,3 +329,41 @@ All of them narrowed: every path into and out of the block now crosses a
 tree 1.7 ns deeper at slow, whose 5% derates weigh more. Because the views
 check failed, ``make signoff`` did not start the sign-off run; it was run
 by hand on the same final database (section 6).
+
+6. Whole sign-off run of the best layout
+========================================
+
+``signoff run signoff/caf-1.3.toml -D flow=build/flow-1.3/results/...
+-j 12 --out build/signoff-r13`` ran by hand in the clean checkout on its
+final database, started at 06:07. These checks passed: lock, design,
+size, structure, placement, crossings, bench, antenna, equiv (247 gates
+proved as load enables, with ``scan_en`` and ``test_mode`` at 0), grid,
+macros, coverage (99.8% of lines, 99.6% of branches), parasitics,
+electrical, corners, constrained, sdc, exceptions, power (79.60 mW),
+gatesim (24 of 24 on the synthesised and final netlists), ir, lvs,
+mutants (93.3% and 90.0%), rtl and routing. It failed on::
+
+    FAIL  slack   setup/func/slow_1p08V_125C: -0.47889 ns (at least 0),
+          u_writer/cap_busy$_DFFE_PN0P_/Q to u_ring_b1/u_mem/A_ADDR[2];
+          12 of 17285 endpoints miss, by 2.945 ns in all
+    FAIL  clocks  slew/func/typ_1p20V_25C: 185.7 ps (at most 150),
+          u_search/issue_base[4]$_DFFE_PN0P_/CLK; 1 of 8336 pins over
+
+DRC was still running when this record was written; its result, the goal
+check and the record check are not in it.
+
+7. Next steps
+=============
+
+* Take the near-tap rule (commit cb7f397) through routing, and remove hold
+  delay cells whose path's hold at fast has room, as a scripted ECO step,
+  before the slew round changes an SRAM's clock.
+* Level the tree on the global route's parasitics as well as the
+  placement's, and let the ECO clock stage move late branches to earlier
+  nets, since the routed spread (1.005 ns before the ECO clock stage,
+  0.669 ns after) is far from the 0.48 ns estimated.
+* Weigh the tree builder's delay buffers: they hold 286 of the 311 on
+  every edge. A tree whose gated branches match the free ones by their
+  own depth would need fewer.
+* Then a clean-checkout record in one piece, the views and their check,
+  a ``--release`` run, and release 1.3.
