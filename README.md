@@ -168,7 +168,11 @@ Closed for base 1.3:
   79.60 mW on the workload (base 1.2: 99.71 mW), of which the clock network
   31.51 mW (37.11 mW); 56.1% of the register clock-pin toggles removed;
   hold +0.048 ns; worst gate enable setup +0.710 ns; electrical clean
-  (`make gating-report`, runs/seventh_layout.rst section 4).
+  (`make gating-report`, runs/seventh_layout.rst section 4). A whole
+  sign-off run by hand on that layout passed every check but slack and
+  clocks, among them equivalence with the 247 gates proved as load
+  enables, gatesim, structure, crossings, LVS, IR and routing (DRC was
+  still running when this was written; runs/seventh_layout.rst section 6).
 
 Open for base 1.3 (why):
 
