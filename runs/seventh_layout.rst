@@ -220,6 +220,10 @@ databases (``6_final.odb``); the leads, spread and enables from
 drop, DRC and LVS come from the clean checkout's whole run (section 5)
 where it finished.
 
+``runs/pictures/seventh_gates.jpg`` (``make layout-image`` on this final
+database) boxes each of the 247 gates in white; ``seventh_routed.jpg`` is
+the plain picture.
+
 4.1 The gating's effect
 -----------------------
 

@@ -148,6 +148,14 @@ power (specification section 14; runs/seventh_layout.rst). It is built by
 `make ... LAYOUT=1.3` and is **not** signed off; release 1.2 stays the
 default and the released design.
 
+![Base 1.3 best layout with its 247 clock gates boxed](runs/pictures/seventh_gates.jpg)
+
+The best layout of base 1.3 (stage build of commit ee82b6f, the same
+database as the clean-checkout run of its release candidate), each clock
+gate boxed in white by `make layout-image`: the gates gather in the
+channelizer and window file west of `u_list` and in the search and list
+units north and south of it.
+
 Closed for base 1.3:
 
 - The analysis before any layout run (`make gate-analysis`,
