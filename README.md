@@ -152,9 +152,10 @@ default and the released design.
 
 The best layout of base 1.3 (stage build of commit ee82b6f, the same
 database as the clean-checkout run of its release candidate), each clock
-gate boxed in white by `make layout-image`: the gates gather in the
-channelizer and window file west of `u_list` and in the search and list
-units north and south of it.
+gate boxed in white by `make layout-image`: most gates stand in the
+middle of the north band west of `u_list` and around `u_list`, a tight
+group south of the centre, and the SRAM read-data gates in a row along
+each ring SRAM's pin edge.
 
 Closed for base 1.3:
 
