@@ -217,8 +217,7 @@ clock-pin slew, typical (ps)       99               185.7
 The cell counts, areas and buffer counts are read from the two final
 databases (``6_final.odb``); the leads, spread and enables from
 ``scripts/check_clocks.tcl``; the rest from sign-off. Wire length, IR
-drop, DRC and LVS come from the clean checkout's whole run (section 5)
-where it finished.
+drop, DRC and LVS come from the whole sign-off run of section 6.
 
 ``runs/pictures/seventh_gates.jpg`` (``make layout-image`` on this final
 database) boxes each of the 247 gates in white; ``seventh_routed.jpg`` is
@@ -353,8 +352,24 @@ mutants (93.3% and 90.0%), rtl and routing. It failed on::
     FAIL  clocks  slew/func/typ_1p20V_25C: 185.7 ps (at most 150),
           u_search/issue_base[4]$_DFFE_PN0P_/CLK; 1 of 8336 pins over
 
-DRC was still running when this record was written; its result, the goal
-check and the record check are not in it.
+DRC (with the kit's extra rules) passed too, in 31.9 min (1,914 s), and
+LVS in 8.7 min (523 s), beside the other checks at 12 jobs; goals passed 5
+of 5, the power goal of at most 94.0 mW among them. The record check
+failed as it must, against base 1.2's record (power 79.597 against 99.707
+mW, setup, synthesised cells 47,919 against 59,231, excepted endpoints
+2,699 against 2,479). The run ended::
+
+    figures: bench_dwell_cycles=39848 synth_cells=47919
+      die_area_um2=2.7703e+06 core_area_um2=2.6444e+06
+      cell_area_um2=1.1794e+06 wire_length_um=3.981e+06 power_mw=79.597
+      period_ns=7.5 setup_slack_ns=-0.4...
+    SIGNOFF FAIL caf (not signed off): 27 passed; failed: slack, clocks,
+      record; not applicable: frozen, rebuilt, levels, faults
+
+Its other figures against base 1.2's record run: placed cells 64,835
+(73,730), cell area 1,179,414 um2 (1,195,292), utilization 62.22%
+(62.82%), signal wire 3,980,999 um (4,140,712), vias 440,767 (496,058),
+static IR drop 0.119% (0.091%).
 
 7. Next steps
 =============

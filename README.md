@@ -180,8 +180,9 @@ Closed for base 1.3:
   (`make gating-report`, runs/seventh_layout.rst section 4). A whole
   sign-off run by hand on that layout passed every check but slack and
   clocks, among them equivalence with the 247 gates proved as load
-  enables, gatesim, structure, crossings, LVS, IR and routing (DRC was
-  still running when this was written; runs/seventh_layout.rst section 6).
+  enables, gatesim, structure, crossings, DRC, LVS, IR (0.119%), routing
+  and the power goal (27 passed; the record check fails against base
+  1.2's record, as it must; runs/seventh_layout.rst section 6).
 
 Open for base 1.3 (why):
 
