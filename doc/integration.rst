@@ -197,15 +197,19 @@ to 7.5 ns without a hold check.
 
 The port budgets of section 5 count from the mean clock arrival at the
 block's registers, which is the insertion delay of the block's tree. The
-SRAM clock pins are not counted. The hand-off SDC holds the values measured
-on the 0014fd7 layout with ``6_final.spef``, and the sign-off run measured
-them on its own extraction at each corner. Both are given below in ns.
+SRAM clock pins are not counted. The hand-off SDC files of release 1.2 hold
+the values measured on layout base 1.2 (the layout whose ``6_final.odb``
+has the SHA-256 prefix dd5064d633c56757) with ``6_final.spef``. The whole
+sign-off run of the 0014fd7 layout measured them on its own extraction at
+each corner, and that measurement was not repeated on base 1.2. Both are
+given below in ns.
 
 ============  ================  ================  ================  ================
-Clock         hand-off, slow    hand-off, fast    sign-off, slow    sign-off, fast
+Clock         hand-off SDC,     hand-off SDC,     sign-off run,     sign-off run,
+              base 1.2, slow    base 1.2, fast    0014fd7, slow     0014fd7, fast
 ============  ================  ================  ================  ================
-``clk``       2.031             0.928             2.078             0.907
-``ring_clk``  0.475             0.207             0.483             0.204
+``clk``       2.037             0.931             2.078             0.907
+``ring_clk``  0.477             0.208             0.483             0.204
 ============  ================  ================  ================  ================
 
 The models time every arc from the block's clock pins, so the block's tree

@@ -238,14 +238,16 @@ A samples accepted since the sync modulo ``2**32``, and reads 0 while path A
 is unsynchronized.
 
 ``TIME_LO`` and ``TIME_HI`` take the timestamp of a dwell when its capture
-completes. They keep the previous dwell's value during a capture and after
-an aborted capture. ``DWELL_CYCLES`` is updated when a dwell ends, an
-aborted one included.
+completes, at the ``clk`` edge given in section 5.2 of the specification.
+They keep the previous dwell's value during a capture and after an aborted
+capture. ``DWELL_CYCLES`` is updated when a dwell ends, an aborted one
+included.
 
-The timestamp is the sample count of the dwell's first A sample modulo
-``2**32`` (specification section 5.2). It wraps with the sample counter every
-``2**32`` A samples (64.6 s at 66.5 MS/s), so the recorder must add its own
-count of wraps since the last sync to place a dwell in time.
+The timestamp is the number of the first sample of A's first frame (8
+times its frame number) modulo ``2**32`` (specification section 5.2). It
+wraps with the sample counter every ``2**32`` A samples (64.6 s at
+66.5 MS/s), so the recorder must add its own count of wraps since the last
+sync to place a dwell in time.
 
 4. West sample inputs
 =====================
@@ -293,8 +295,10 @@ fields of a record are given below.
 =========  =======  ===========================================================
 Bits       Field    Meaning
 =========  =======  ===========================================================
-63:32      TIME     the dwell's timestamp, modulo ``2**32`` samples as in
-                    ``TIME_LO`` and ``TIME_HI`` (specification section 5.2)
+63:32      TIME     the dwell's timestamp: the number of the first sample of
+                    A's first frame (8 times its frame number), modulo
+                    ``2**32`` as in ``TIME_LO`` and ``TIME_HI``
+                    (specification section 5.2)
 31:29      CHANNEL  channel 0 to 7
 28:23      LAG      lag, 6-bit two's complement
 22:20      zero
@@ -365,8 +369,10 @@ the detection list pointers (queued records are lost), status flags,
 rings-valid and the core side of the ring handshake. The SRAM contents and
 the held read data of the register crossing are not reset.
 
-The core leaves reset at the second ``clk`` edge after ``rst_n`` rises. The
-ring node learns this through its own synchronizer, so an access whose
+The core leaves reset at the second ``clk`` edge after ``rst_n`` rises (the
+third if the first edge misses the release) and samples its inputs from the
+next edge on. A sync at the edge of the release is ignored. The ring node
+learns of the release through its own synchronizer, so an access whose
 start byte is sampled up to the fourth ``ring_clk`` edge after ``rst_n``
 rises can still be answered ``core in reset``. From the fifth edge on, the
 access is served. The master then repeats it.
@@ -529,7 +535,10 @@ sync during a capture                  the dwell is aborted,
                                        ``CAPTURE_ABORTED`` set, rings-valid
                                        stays clear, no search runs,
                                        ``DWELL_CYCLES`` is updated and
-                                       ``TIME`` keeps its value
+                                       ``TIME`` keeps its value. The last
+                                       ``clk`` edge at which a sync still
+                                       aborts is given in section 5.2 of
+                                       the specification.
 sync just before a dwell start         the sync reaches the capture 8 cycles
                                        after the edge that samples it, so a
                                        dwell started in those cycles is

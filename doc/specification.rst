@@ -197,9 +197,10 @@ with no valid in the two cycles stays unsynchronized until the next sync,
 ignores its samples (they do not enter its filter history) and sets
 ``SYNC_MISS``. The overrun rule is applied before the sync window, so a
 dropped valid never becomes sample 0. The 32-bit sample counter holds the
-number of A samples since the sync modulo ``2**32``. It returns to 0 every
-``2**32`` A samples (64.6 s at 66.5 MS/s), at the first sample of the frame
-in which the frame numbers return to 0 (section 5.2).
+number of A samples accepted since the sync modulo ``2**32``. It returns to
+0 every ``2**32`` A samples (64.6 s at 66.5 MS/s), when the last sample of
+frame ``2**29 - 1`` is accepted, and reads ``8m + 1`` once the first sample
+of frame ``m`` has been accepted (frame numbers, section 5.2).
 
 After ``rst_n`` the block ignores both sample inputs until the first sync.
 A sync while synchronized discards the partial frame of each path (the
@@ -315,8 +316,9 @@ waiting replay is served before a waiting dwell. The outcome of each
 command in each state is given in section 9 of the interface document.
 
 Rings-valid is cleared by ``rst_n`` and by every capture start, and is set
-when a capture completes. A replay while it is clear is refused, so a
-replay never reads words that the last capture did not write.
+when a capture completes, at the ``clk`` edge given in section 5.2. A
+replay while it is clear is refused, so a replay never reads words that the
+last capture did not write.
 
 5.2 Capture
 -----------
@@ -326,9 +328,9 @@ and 255 of path B (``j = 0..254``). At the start, ``base`` is the lowest frame
 number that neither path has yet delivered to the rings' writer. For
 ``D >= 32`` A starts with frame ``base`` and B with frame ``base + D - 32``.
 For ``D < 32`` B starts with frame ``base`` and A with ``base + 32 - D``. The
-dwell's timestamp is the sample count of the first sample of A's first
-frame, which is 8 times its frame number. It is latched at the start and is
-not changed by a later sync.
+dwell's timestamp is the number of the first sample of A's first frame
+(8 times its frame number). It is latched at the start and is not changed
+by a later sync.
 
 Frame numbers are 29 bits wide, so frame ``m`` of a path carries the number
 ``m`` modulo ``2**29``. Both paths step from ``2**29 - 1`` to 0 without a
@@ -361,6 +363,11 @@ A sync during the capture aborts the dwell: rings-valid stays clear,
 ``CAPTURE_ABORTED`` is set and no search runs. The sync takes effect at the
 writer when its marker has passed the channelizer, 8 cycles after the sync
 is registered, so a capture started in those 8 cycles is aborted as well.
+Counted from the ``clk`` edge that samples B's last captured sample, a
+sync sampled up to 4 edges later aborts the dwell, and one sampled 6 or
+more edges later does not. At 5 edges the outcome depends on the slot phase
+and is free. Rings-valid and ``TIME`` change at the 14th or 15th edge after
+that sample.
 
 5.3 Search
 ----------
@@ -692,10 +699,11 @@ workload (99.8 mW), fed at the TopMetal1 pin shapes.
 10. Clocking and clock tree
 ===========================
 
-``clk`` enters at the centre of the south edge and clocks 8,123 flops, the
-five SRAMs and seven clock gates. The tree is built by the flow's clock
-tree synthesis with clusters of 8 sinks and buffers at most 100 um apart,
-because the kit's fanout limit of 8 binds clock nets too. The gated units
+``clk`` enters at the centre of the south edge and clocks the core's flops
+(8,252 on the layout of release 1.2, layout base 1.2), the five SRAMs and
+seven clock gates. The tree is built by the flow's clock tree synthesis
+with clusters of 8 sinks and buffers at most 100 um apart, because the
+kit's fanout limit of 8 binds clock nets too. The gated units
 (lanes, CFAR, replay, coefficient bank) take their clock through
 ``sg13g2_slgcp_1`` gates placed with the unit, so each gate drives a local
 subtree. ``ring_clk`` enters at the centre of the north edge and clocks
@@ -760,9 +768,10 @@ The routed layout changes the arrivals again, so a stage after the ECO
 (``flow/eco_clock.tcl``) works on its extraction. Each branch whose
 registers all arrive more than 0.12 ns before the mean gets buffer stages
 in front of it, about 0.1 ns each, up to the mean and never within 0.05 ns
-of the latest register. Each leaf, arriving before the mean, whose
-registers miss setup gets one stage more. Each SRAM whose clock leads by
-less than 0.20 ns at slow moves its tap 0.15 ns earlier, because the long
+of the latest register. Each leaf that clocks a register whose data input
+misses setup gets one stage more, unless the leaf's latest register arrives
+more than 0.05 ns after the mean. Each SRAM whose clock leads by less
+than 0.20 ns at slow moves its tap 0.15 ns earlier, because the long
 wire to the SRAM pin weighs more at the fast corner, where ``u_list``'s
 clock came 0.036 ns after the mean on the 159f1ce layout. Hold is repaired,
 the long window read address nets are split (section 5.3), and the touched
@@ -869,8 +878,9 @@ global placement ``flow/scan_chains.tcl`` stitches the chains by location:
 the ``clk`` flops are cut into seven bands and each chain walks its band,
 and the ``ring_clk`` flops form chain 7. The RTL drives ``scan_out`` low,
 and the stitching removes those ties. Each scan port then gets a buffer at
-its pin, because the flow buffers the ports before the chains exist. In the
-layout the seven ``clk`` chains hold 1,160 or 1,161 flops each and chain 7 holds 84.
+its pin, because the flow buffers the ports before the chains exist. On the
+layout of release 1.2 (layout base 1.2) the seven ``clk`` chains hold 1,178
+or 1,179 flops each and chain 7 holds 84.
 ``make scan-sim`` shifts a pattern through every chain of the final netlist
 with the kit's cell models, and ``make reset-sim`` checks in a four-state
 simulation that no control output is unknown after reset.
