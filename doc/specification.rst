@@ -363,11 +363,11 @@ A sync during the capture aborts the dwell: rings-valid stays clear,
 ``CAPTURE_ABORTED`` is set and no search runs. The sync takes effect at the
 writer when its marker has passed the channelizer, 8 cycles after the sync
 is registered, so a capture started in those 8 cycles is aborted as well.
-Counted from the ``clk`` edge that samples B's last captured sample, a
-sync sampled up to 4 edges later aborts the dwell, and one sampled 6 or
-more edges later does not. At 5 edges the outcome depends on the slot phase
-and is free. Rings-valid and ``TIME`` change at the 14th or 15th edge after
-that sample.
+Counted from the ``clk`` edge that samples the capture's last sample (B's
+last captured sample, or A's where path A runs behind), a sync sampled up
+to 4 edges later aborts the dwell, and one sampled 6 or more edges later
+does not. At 5 edges the outcome depends on the slot phase and is free.
+Rings-valid and ``TIME`` change at the 14th or 15th edge after that sample.
 
 5.3 Search
 ----------
