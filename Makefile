@@ -50,6 +50,7 @@ ECO_INPUTS       = flow/config.mk flow/set_rc.tcl flow/eco_route.tcl flow/decap.
 ECO_SLEW_INPUTS  = flow/config.mk flow/set_rc.tcl flow/eco_slew.tcl flow/decap.tcl $(FLOW_SDC)
 ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl flow/read_net_split.tcl \
     flow/decap.tcl $(FLOW_SDC)
+ECO_ANTENNA_INPUTS = flow/config.mk flow/eco_antenna.tcl flow/design_query.tcl flow/decap.tcl
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -66,7 +67,7 @@ define stage
 	fi
 endef
 
-.PHONY: synth floorplan gplace place cts grt route eco eco-slew eco-clock final layout ci-flow check-floorplan check-floorplan-fail \
+.PHONY: synth floorplan gplace place cts grt route eco eco-slew eco-clock eco-antenna final layout ci-flow check-floorplan check-floorplan-fail \
     stage-timing layout-image clean-flow
 
 # ------------------------------------------------------------------------------
@@ -143,10 +144,17 @@ eco-slew: eco
 # Early clock branches delayed on the routed layout, from the ECO's result
 eco-clock: eco-slew
 	$(call stage,eco_clock,eco_slew,$(ECO_CLOCK_INPUTS), \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock > /dev/null)
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_clock.tcl RUN_LOG_NAME_STEM=5_7_eco_clock > /dev/null && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_7_eco_clock.odb)
 
-final: eco-clock
-	$(call stage,final,eco_clock,$(FINAL_INPUTS), \
+# Diodes at the SRAM pins and at the gates that SRAM outputs drive, from the
+# clock stage's result
+eco-antenna: eco-clock
+	$(call stage,eco_antenna,eco_clock,$(ECO_ANTENNA_INPUTS), \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_8_eco_antenna > /dev/null)
+
+final: eco-antenna
+	$(call stage,final,eco_antenna,$(FINAL_INPUTS), \
 	    $(FLOW_MAKE) do-6_final.sdc do-6_report elapsed && $(FLOW_MAKE) do-gds)
 
 layout: final
@@ -346,6 +354,51 @@ spares-check-fail decap-check-fail: %-check-fail:
 	    echo "$*-check-fail: the check failed, but not on the planted fault, see $$log"; exit 1; \
 	fi
 
+# ------------------------------------------------------------------------------
+# Antenna ratios on the GDS
+# ------------------------------------------------------------------------------
+
+# Sign-off's antenna check reads the routed database, where an SRAM is an
+# abstract without its own metal. This one runs the kit's deck on the GDS,
+# counting a driver or diode only from the layer that joins it, and names
+# the cell under each gate that it reports. The -fail target runs it on a
+# generated gate under a Metal2 plate at a ratio of 300, and on one at 210,
+# which may stand.
+ANTENNA_GDS     ?= $(RESULTS)/6_final.gds
+ANTENNA_ODB     ?= $(RESULTS)/6_final.odb
+ANTENNA_WORK    ?= $(WORK)/antenna
+ANTENNA_THREADS ?= $(NUM_CORES)
+
+.PHONY: antenna-check antenna-check-fail
+
+antenna-check:
+	@mkdir -p $(ANTENNA_WORK)
+	@status=0; \
+	python3 scripts/check_antenna_gds.py $(ANTENNA_GDS) caf $(ANTENNA_WORK) $(ANTENNA_THREADS) || status=1; \
+	if [ -s $(ANTENNA_WORK)/antenna_sites.txt ]; then \
+	    CAF_LAYOUT_ODB=$(ANTENNA_ODB) CAF_ANTENNA_SITES=$(ANTENNA_WORK)/antenna_sites.txt \
+	        $(OWN_OPENROAD) scripts/antenna_sites.tcl 2>&1 | grep '^antenna_sites' || status=1; \
+	fi; \
+	exit $$status
+
+antenna-check-fail:
+	@mkdir -p $(ANTENNA_WORK)/cases
+	@failed=""; \
+	for ratio in 300 210; do \
+	    case=$(ANTENNA_WORK)/cases/gate_$$ratio; \
+	    python3 tests/cases/antenna/antenna_case.py $$case.gds $$ratio || failed="$$failed $$ratio"; \
+	    python3 scripts/check_antenna_gds.py $$case.gds antenna_case $$case 2 > $$case.log; status=$$?; \
+	    cat $$case.log; \
+	    if [ $$ratio = 300 ] && ! { [ $$status = 1 ] && grep -q 'from Metal2, worst ratio 300.8, MISS$$' $$case.log; }; then \
+	        failed="$$failed $$ratio"; \
+	    fi; \
+	    if [ $$ratio = 210 ] && ! { [ $$status = 0 ] && grep -q 'from Metal2, worst ratio 210.8, stands$$' $$case.log; }; then \
+	        failed="$$failed $$ratio"; \
+	    fi; \
+	done; \
+	if [ -n "$$failed" ]; then echo "antenna-check-fail: wrong verdict at ratio$$failed"; exit 1; fi; \
+	echo "antenna-check-fail: the check rejected the gate at 300 and let the one at 210 stand, as expected"
+
 # Setup at the slow corner in the sign-off mode and with the flow's
 # constraints, one session each: on the detailed placement by default, or on
 # a later stage with CLOCK_TREE_BUILT=1.
@@ -413,7 +466,7 @@ early: gplace
 	signoff run $(SIGNOFF_CONFIG) -D flow=$(RESULTS) --early $(RESULTS)/3_3_place_gp.odb --out build/signoff/early
 
 ci:
-	scripts/ci.sh model-test vectors-check wrap function ci-flow early
+	scripts/ci.sh model-test vectors-check wrap antenna-check-fail function ci-flow early
 
 # ------------------------------------------------------------------------------
 # Lane count simulations
@@ -596,6 +649,9 @@ own-checks: $(SRAM_VIEWS)
 	        || failed="$$failed decap-check"; \
 	    grep -E '^(check_decap|decap|fill runs)' $(OWN_WORK)/check_decap.log; \
 	fi; \
+	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(LAYOUT_ODB:.odb=.gds) ANTENNA_ODB=$(LAYOUT_ODB) \
+	    > $(OWN_WORK)/check_antenna.log 2>&1 || failed="$$failed antenna-check"; \
+	grep -E '^(check_antenna_gds|gates over|other antenna|antenna_sites)' $(OWN_WORK)/check_antenna.log; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
 

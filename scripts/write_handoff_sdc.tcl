@@ -195,14 +195,15 @@ if {$step eq "read"} {
     set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $text]
     if {[llength $warnings]} { error "read: [file tail $::env(CAF_SDC)]: [join $warnings "; "]" }
 
-    # The netlist leaves out the antenna diodes, which the SPEF still names.
+    # The netlist leaves out the antenna diodes, the router's (ANTENNA_n)
+    # and those at the SRAM pins (sram_diode_n), which the SPEF still names.
     # Warnings on them are counted, and any other stops the read.
     sta::redirect_string_begin
     set failed [catch { read_spef $::env(CAF_SPEF) } message]
     set text [sta::redirect_string_end]
     if {$failed} { error "read: [file tail $::env(CAF_SPEF)]: $message" }
     set warnings [regexp -all -inline -line {^.*(?:Warning|Error).*$} $text]
-    set others [lsearch -all -inline -not -regexp $warnings {(instance|net) ANTENNA_\d+(:\w+)? not found}]
+    set others [lsearch -all -inline -not -regexp $warnings {(instance|net) (ANTENNA|sram_diode)_\d+(:\w+)? not found}]
     if {[llength $others]} { error "read: [file tail $::env(CAF_SPEF)]: [lindex $others 0]" }
     set_propagated_clock [all_clocks]
 
