@@ -9,8 +9,10 @@
 # same at the gates that it drives. Each SRAM input gets an
 # sg13g2_antennanp beside its pin, and each gate driven by an SRAM output
 # one beside its input pin, whatever the route, since any new route moves
-# such faults to other nets. Starts from the clock stage's result
-# (5_7_eco_clock.odb), so the stage gives the same result when run again.
+# such faults to other nets. Inputs held by a tie cell get none: the tie
+# is a diffusion of its own on the net, joined on Metal1. Starts from the
+# clock stage's result (5_7_eco_clock.odb), so the stage gives the same
+# result when run again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 5_7_eco_clock.odb 6_1_fill.sdc
 set_propagated_clock [all_clocks]
@@ -68,9 +70,6 @@ proc pin_center {iterm} {
     return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# A net from a tie cell already has the tie's diffusion on it, so the
-# diodes of the SRAM inputs on tie nets are legalised last, and the diodes
-# of the nets that carry signals get the sites nearest their pins.
 proc tied {net} {
     foreach iterm [$net getITerms] {
         if {[string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
@@ -78,26 +77,10 @@ proc tied {net} {
     return 0
 }
 
-# Only the diodes not yet legalised move
-proc legalise {} {
-    set kept {}
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[$inst getPlacementStatus] ne "PLACED"} continue
-        set name [$inst getName]
-        if {[string match sram_diode_* $name] && ![dict exists $::legalised $name]} continue
-        $inst setPlacementStatus LOCKED
-        lappend kept $inst
-    }
-    detailed_placement
-    foreach inst $kept { $inst setPlacementStatus PLACED }
-    foreach pair $::diodes { dict set ::legalised [[lindex $pair 0] getName] 1 }
-}
-
 set macros [lmap inst [$block getInsts] { expr {[[$inst getMaster] getType] eq "BLOCK" ? $inst : [continue]} }]
-set ::legalised {}
 set inputs 0
+set ties 0
 set sinks 0
-set tie_inputs {}
 foreach macro $macros {
     set box [$macro getBBox]
     foreach iterm [$macro getITerms] {
@@ -106,6 +89,10 @@ foreach macro $macros {
         set direction [[$iterm getMTerm] getIoType]
 
         # Input: a diode in the first row outside the halo, under the pin
+        if {$direction eq "INPUT" && [tied $net]} {
+            incr ties
+            continue
+        }
         if {$direction eq "INPUT"} {
             lassign [pin_center $iterm] x y
             if {$y - [$box yMin] < [$box yMax] - $y} {
@@ -113,12 +100,7 @@ foreach macro $macros {
             } else {
                 set y [expr {[$box yMax] + $halo}]
             }
-            set site [list $net [expr {$x - $diode_width / 2}] $y $iterm]
-            if {[tied $net]} {
-                lappend tie_inputs $site
-            } else {
-                add_diode {*}$site
-            }
+            add_diode $net [expr {$x - $diode_width / 2}] $y $iterm
             incr inputs
             continue
         }
@@ -134,31 +116,31 @@ foreach macro $macros {
         }
     }
 }
-legalise
-set first_tie [llength $::diodes]
-foreach site $tie_inputs { add_diode {*}$site }
-legalise
-global_connect
-puts "eco_antenna: [llength $::diodes] diodes, $inputs at SRAM inputs ([llength $tie_inputs] of them on tie\
-    nets) and $sinks at gates driven by SRAM outputs"
+puts "eco_antenna: [llength $::diodes] diodes, $inputs at SRAM inputs and $sinks at gates driven by SRAM\
+    outputs, $ties SRAM inputs on tie nets"
 
-# Distance from each pin to its diode, nets with signals and tie nets apart
-foreach group {signal tie} { set farthest($group) 0.0; set far($group) 0 }
-set index 0
+# Only the diodes move
+set kept {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match sram_diode_* [$inst getName]]} continue
+    $inst setPlacementStatus LOCKED
+    lappend kept $inst
+}
+detailed_placement
+foreach inst $kept { $inst setPlacementStatus PLACED }
+global_connect
+
+set far 0
+set farthest 0.0
 foreach pair $::diodes {
     lassign $pair inst pin
-    set group [expr {$index < $first_tie ? "signal" : "tie"}]
     lassign [pin_center $pin] px py
     lassign [pin_center [$inst findITerm A]] dx dy
     set distance [caf_um [expr {abs($px - $dx) + abs($py - $dy)}]]
-    set farthest($group) [expr {max($farthest($group), $distance)}]
-    if {$distance > 20.0} { incr far($group) }
-    incr index
+    set farthest [expr {max($farthest, $distance)}]
+    if {$distance > 20.0} { incr far }
 }
-foreach group {signal tie} {
-    puts [format "eco_antenna: %s nets, farthest diode %.1f um from its pin, %d beyond 20 um" $group \
-        $farthest($group) $far($group)]
-}
+puts [format "eco_antenna: farthest diode %.1f um from its pin, %d beyond 20 um" $farthest $far]
 
 if {$decap} { caf_place_decap }
 
