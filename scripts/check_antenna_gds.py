@@ -85,6 +85,10 @@ def main():
     if len(sys.argv) != 5:
         fail(__doc__.strip().splitlines()[-1])
     gds, top, workdir, threads = sys.argv[1:]
+
+    # KLayout reads a relative report path from the GDS's folder
+    gds = os.path.abspath(gds)
+    workdir = os.path.abspath(workdir)
     if not os.path.isfile(gds):
         fail(f"no GDS {gds}")
     os.makedirs(workdir, exist_ok=True)
@@ -98,8 +102,11 @@ def main():
         result = subprocess.run(["klayout", "-b", "-r", deck, "-rd", f"input={gds}", "-rd", f"topcell={top}",
                                  "-rd", f"report={report}", "-rd", f"threads={threads}"],
                                 stdout=file, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not os.path.isfile(report):
-        fail(f"klayout ended with {result.returncode}, see {log}")
+    # KLayout can end with 0 after an error in the deck
+    with open(log) as file:
+        errors = [line for line in file if line.startswith("ERROR")]
+    if result.returncode != 0 or errors or not os.path.isfile(report):
+        fail(f"klayout ended with {result.returncode} and {len(errors)} errors, see {log}")
 
     # Each gate once, at the first metal over the limit and its worst ratio
     gates = {}
