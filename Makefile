@@ -453,11 +453,12 @@ model-test:
 vectors:
 	python3 model/make_vectors.py
 
-# The committed cases must be exactly what the generator writes now.
+# The committed cases must be exactly what the generator writes now. The
+# antenna cases are written by their own script at run time.
 vectors-check:
 	rm -rf build/vectors
 	python3 model/make_vectors.py --out build/vectors > build/vectors.log
-	diff -r -q tests/cases build/vectors --exclude README.rst
+	diff -r -q tests/cases build/vectors --exclude README.rst --exclude antenna
 
 function:
 	signoff run signoff/caf.toml --only lock,design,bench,coverage,mutants -j 8 --out build/signoff/function
