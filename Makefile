@@ -628,10 +628,13 @@ CLOCK_LIBS_fast  = $(PLATFORM_LIB_DIR)/sg13g2_stdcell_fast_1p32V_m40C.lib \
     $(WORK)/lib/RM_IHPSG13_1P_256x64_c2_bm_bist_fast_1p32V_m55C.lib
 
 # The flow's own extraction is used when it is as new as the database, and
-# placement estimates otherwise. Every part runs even after a failure.
+# placement estimates otherwise. Every part runs even after a failure. The
+# GDS antenna check, the longest, runs beside the others.
 own-checks: $(SRAM_VIEWS)
 	@mkdir -p $(OWN_WORK)
 	@failed=""; \
+	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(LAYOUT_ODB:.odb=.gds) ANTENNA_ODB=$(LAYOUT_ODB) \
+	    ANTENNA_THREADS=4 > $(OWN_WORK)/check_antenna.log 2>&1 & antenna=$$!; \
 	CAF_LAYOUT_ODB=$(LAYOUT_ODB) $(OWN_OPENROAD) scripts/check_layout.tcl 2>&1 \
 	    | tee $(OWN_WORK)/check_layout.log | $(OWN_FILTER) || failed="$$failed check_layout"; \
 	spef=""; \
@@ -650,8 +653,7 @@ own-checks: $(SRAM_VIEWS)
 	        || failed="$$failed decap-check"; \
 	    grep -E '^(check_decap|decap|fill runs)' $(OWN_WORK)/check_decap.log; \
 	fi; \
-	$(MAKE) --no-print-directory antenna-check ANTENNA_GDS=$(LAYOUT_ODB:.odb=.gds) ANTENNA_ODB=$(LAYOUT_ODB) \
-	    > $(OWN_WORK)/check_antenna.log 2>&1 || failed="$$failed antenna-check"; \
+	wait $$antenna || failed="$$failed antenna-check"; \
 	grep -E '^(check_antenna_gds|gates over|other antenna|antenna_sites)' $(OWN_WORK)/check_antenna.log; \
 	if [ -n "$$failed" ]; then echo "own-checks: FAIL:$$failed"; exit 1; fi; \
 	echo "own-checks: PASS"
