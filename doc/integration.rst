@@ -30,6 +30,13 @@ comparison (section 12) and the margins (section 13), from the record run
 of runs/sixth_layout.rst. The port budget tables and clock arrivals named
 0014fd7 below were not measured again on base 1.2.
 
+The current layout of base 1.2 adds 694 antenna diodes at the SRAM pins
+to the release 1.2 layout by an ECO stage on its routed database
+(specification section 9.6, runs/eighth_layout.rst). Its other cells
+are those of release 1.2, and 851 nets were routed again. The figures of
+release 1.2 below were not measured again on it unless the text says so.
+No release has been made from it.
+
 Layout base 1.3, with clock gates from synthesis (specification section
 14), is not signed off and has no views; nothing in these notes comes from
 it. Should it be released, its clock insertion delay (about 3.8 ns at slow
@@ -57,7 +64,7 @@ logical netlist     routed netlist with scan chains stitched,   ``caf.v``
                     without supplies and physical cells
 physical netlist    as ``caf.v``, with ``VDD`` and ``VSS``      ``caf_physical.v``
                     ports, every cell's supply pins and the
-                    168 antenna diodes
+                    antenna diodes
 SPEF                parasitics of the final layout              ``caf.spef``
 Liberty, ``func``   slow: 1.08 V, 125 C (SRAM view at 125 C)    ``caf_func_slow.lib``,
                     fast: 1.32 V, -40 C (SRAM view at -55 C)    ``caf_func_fast.lib``
@@ -133,8 +140,8 @@ reading of 2.61 ns took the table at 20 fF without the pin's capacitance.
 ------------
 
 ``caf.v`` is the netlist for the chip's STA and gate-level simulation. It
-leaves out the antenna diodes (227 on base 1.2, 168 on the 0014fd7
-layout), which the SPEF still names, so a read of ``caf.v`` with
+leaves out the antenna diodes (921 on the current layout, 227 on release
+1.2, 168 on the 0014fd7 layout), which the SPEF still names, so a read of ``caf.v`` with
 ``caf.spef`` warns on them (1,036 warnings on the 0014fd7 layout, and no
 other). It also leaves out the decap cells, which have no signal pin, and
 it holds the spare cells with their tie nets. ``caf_physical.v`` is the
@@ -545,10 +552,18 @@ against a tolerance of 1 ps. On the 0014fd7 layout they were +0.14, +0.04,
 13. Status and margins
 ======================
 
-The block is signed off: the whole sign-off run of the base 1.2 layout
-(runs/sixth_layout.rst) ends SIGNOFF PASS and the project's own checks
-pass, with nothing in ``signoff/pending``. The items below are margins
-that the chip team should know, with those of the 0014fd7 layout.
+Release 1.2 was signed off: the whole sign-off run of its layout
+(runs/sixth_layout.rst) ended SIGNOFF PASS and the project's own checks
+passed. Its GDS breaks the antenna rule on one SRAM address net (243.5
+against 200), which neither saw. The current layout, with diodes at the
+SRAM pins, is not signed off: 7 data inputs of ``u_list`` are over the
+SRAM's slew limit (runs/eighth_layout.rst). The items below are margins
+that the chip team should know, on release 1.2, with those of the 0014fd7
+layout. On the current layout ``det_ready`` has +0.244 ns in the slow
+model, east output hold +0.079 ns at ``rpl_data[7]`` in the fast model,
+``scan_out[3]`` +0.056 ns (+0.004 ns with the SDC's derates), ``u_list``'s
+clock leads by 0.006 ns at fast and the registers' arrivals spread over
+0.471 ns at slow.
 
 The worst setup path in the sign-off run is ``u_cfar/scale[6]`` to
 ``u_cfar/partial[3][24]``, +0.026 ns at the slow corner, inside the block.
@@ -607,7 +622,9 @@ database, in the order below, so that the base layers stay as they are.
 5. Sign it off with a configuration of its own that holds the locked limits
    and a ``[frozen]`` table on the released database that keeps
    ``base_layers``: the same cells in the same places, fill and decap
-   included.
+   included. Run ``make antenna-check`` on its GDS as well, since a spare
+   joined to a net of an SRAM pin has no diode of its own and sign-off
+   does not see the metal inside the SRAMs (specification section 9.6).
 
 The router may move wires of nets that were not touched, on any metal. The
 ``[frozen]`` check judges only the base layers, so that is allowed, and the

@@ -696,6 +696,43 @@ each ring SRAM. The static drop may be at most 3% on each rail. The whole
 sign-off run on the layout of commit 6ef0993 measured 0.15% on the
 workload (99.8 mW), fed at the TopMetal1 pin shapes.
 
+9.6 Antenna protection
+----------------------
+
+The kit's antenna rule bounds the metal area joined to a gate, summed over
+the layers up to each one, at 200 times the gate area while no diffusion
+is joined to it by those layers. The SRAM abstract gives each pin's gate
+area but not the metal inside the macro, which alone takes up to 41% of the
+limit, so the router's antenna check passes nets that break the rule in the
+GDS. A net into an SRAM is at risk where its driver joins it only on a
+higher metal, and a net out of an SRAM at each gate that it drives, since
+the SRAM's driver joins that net only at its Metal2 pin.
+
+The last ECO stage (``flow/eco_antenna.tcl``) therefore places an
+``sg13g2_antennanp`` diode beside every SRAM input pin that carries a
+signal and beside every gate input that an SRAM output drives, on the
+routed layout and whatever the route, since a new route moves such faults
+to other nets. Each diode is placed from the first row outside the halo
+under its pin, or from its gate, and legalised with every other cell
+locked, and the nets with a diode are routed again. The SRAM inputs held
+constant (1,036 of the 1,410) get no diode, because each is driven by a
+tie cell of its own, whose diffusion joins the net on Metal1.
+
+``make antenna-check`` judges the GDS with the kit's antenna deck, changed
+so that a driver or diode protects a gate only from the layer at which the
+metal joins them. A ratio up to 220 may stand. The check names the cell
+under each gate that it reports, and ``make antenna-check-fail`` shows it
+rejecting a generated gate at a ratio of 300 and passing one at 210.
+
+On the current layout the stage placed 694 diodes, 374 at SRAM inputs and
+320 at gates, the farthest 72.6 um from its pin in the crowded rows in
+front of ``u_list``, and routed 851 nets again. The worst ratio in the GDS
+is 200.8, on the input net of a west pin, against 243.5 at
+``u_ring_b1``'s ``A_ADDR[4]`` on release 1.2. The new load and route put
+7 of ``u_list``'s data inputs, whose nets run 200 to 750 um from their
+buffers, over the SRAM's slew limit, since no slew repair follows the
+stage yet (runs/eighth_layout.rst).
+
 10. Clocking and clock tree
 ===========================
 

@@ -38,3 +38,6 @@ eco-1.2-b,2026-12-25,d93b75a,3,ECO,55708,-0.009,-0.009,0.062,0,0,,"slew round le
 record-1.2,2026-12-25,389c732,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"clean-checkout make signoff LAYOUT=1.2 --record: SIGNOFF PASS (29 passed), own checks incl. spares and decap pass, views 48/48; odb dd5064d633c56757"
 release-1.2,2026-12-25,147fa40,3,sign-off,55708,0.026,0,0.064,0,0,1195292,"release 1.2: make signoff --release in the clean checkout of the record, no flow stage rerun: SIGNOFF PASS (30 passed), record 16/16, own checks pass, views 48/48, checkout clean; 26 min 15 s"
 best-1.3,2026-12-26,ee82b6f,3,final (partial sign-off),,-0.479,-2.945,0.048,0,,1178533,"layout base 1.3 stage build: signoff --only power,slack,clocks,electrical,goals: power 79.60 mW (clock 31.51), setup -0.479 at u_ring_b1 A_ADDR, clock-pin slew 185.7 ps; check_clocks spread 0.669 ns, u_ring_b1 fast lead 0.028 ns: not signed off; cell area of placed logic cells from the final odb"
+antenna-old-1.2,2026-12-27,19291b8,3,final (GDS antenna check),55708,0.026,0,0.064,0,0,1195292,"stage build from an empty folder gave release 1.2's odb again (dd5064d633c56757); check_antenna_gds FAIL: u_ring_b1/u_mem 243.5 on Metal3, 2 gate polygons over 220, 6 at 200.1 to 200.8"
+antenna-rehearsal-all,2026-12-27,7fbfcd7,3,ECO antenna on 5_route (copy),,,,,,,,"1,730 diodes incl. tie nets, 281 beyond 20 um (max 125.8 um); routing 6,554 violations after the first pass, about 90 min at 6 threads, then an antenna round; stopped"
+antenna-rehearsal-signal,2026-12-27,e63b9a0,3,ECO antenna on 5_route (copy),,,,,,0,,"694 diodes on signal nets, routing 1,975 violations after the first pass, 22.4 min at 6 threads; GDS check PASS (4 polygons 200.7 to 200.8)"
