@@ -19,24 +19,26 @@ TopMetal1 straps, west sample pins and east stream pins.
 
 ## Targets and results
 
-The table gives each target of the specification against the result.
-Sign-off figures come from the whole `signoff run signoff/caf.toml` that
-`make signoff LAYOUT=1.2 SIGNOFF_FLAGS=--record` ran from a clean checkout
-(commits a11222c to 389c732, whose layout inputs are those of release 1.2,
-commit 147fa40), recorded in `runs/signoff.csv`; own-check figures come
-from the project's scripts in the same run (runs/sixth_layout.rst). Bench
-figures come from the bench group of the same run.
+The table gives each target of the specification against the result on
+the current layout of base 1.2, which adds diodes at the SRAM pins to the
+release 1.2 layout (runs/eighth_layout.rst). Sign-off figures come from
+the whole `signoff run signoff/caf.toml --record` on that layout, built
+stage by stage from the committed files at commit e63b9a0 (the stages up
+to the ECO clock stage gave release 1.2's database again, SHA-256 prefix
+dd5064d633c56757), and recorded in `runs/signoff.csv`; own-check figures
+come from `make own-checks` and `make views` on the same layout, run beside
+it. Bench figures come from the bench group of the same run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
-| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.026 ns | sign-off `slack` |
+| Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.027 ns | sign-off `slack` |
 | `shift` mode at 40 ns | slack >= 0 | +2.347 ns | sign-off `slack` |
 | Hold, every corner and mode | slack >= 0 | +0.064 ns (fast) | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.256 ns at slow in `func` | sign-off `clocks` |
-| Register clock arrival spread | <= 0.5 ns at slow | 0.473 ns | `scripts/check_clocks.tcl` |
-| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.201 to 0.319 ns at slow, 0.009 to 0.144 ns at fast | `scripts/check_clocks.tcl` |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.228 ns at slow in `func` | sign-off `clocks` |
+| Register clock arrival spread | <= 0.5 ns at slow | 0.471 ns | `scripts/check_clocks.tcl` |
+| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.202 to 0.317 ns at slow, 0.006 to 0.144 ns at fast | `scripts/check_clocks.tcl` |
 | Clock-pin slew at typical | <= 150 ps | 99 ps | sign-off `clocks` |
-| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | met | sign-off `electrical` |
+| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | **missed**: 7 `u_list` data inputs over the SRAM's slew limit at slow, worst 0.892 ns against 0.595 ns (pending) | sign-off `electrical` |
 | Channelizer latency | <= 42 cycles, every frame the same | 27 cycles on every frame | bench `chan`, `chan_coef` |
 | Dwell at the largest promised D | <= 40,000 cycles | 39,848 at D = 128 (LANES = 3) | bench `workload` |
 | Window read-port nets | <= 400 um routed | 268.4 um | `scripts/check_layout.tcl` |
@@ -49,25 +51,33 @@ figures come from the bench group of the same run.
 | Cells | ceiling 64,000 (estimate 32,000) | 55,708 logic cells | sign-off `size` |
 | Macro area | >= 465,000 um2 | 465,903 um2 | sign-off `goals` |
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
+| Antennas in the GDS, SRAMs included | ratio <= 200, up to 220 may stand | worst 200.8, none over 220 (243.5 on release 1.2) | `make antenna-check` |
 | Coverage | >= 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off `mutants` |
 | Scan shift, four-state reset | every chain shifts, no X after reset | 8 chains, no X | `make scan-sim`, `make reset-sim` |
 | Spare cells | 1 to 2% of logic cells, every site within 150 um of a group | 935 in 85 groups (1.67%), farthest site 131.5 um | `scripts/check_spares.tcl` |
 | Decap | at least 80% of the whitespace | 89.8%, about 3.19 nF (estimate) | `scripts/check_decap.tcl` |
-| Power on the workload | reported | 99.7 mW (leakage 0.070 mW) | sign-off `power` |
+| Power on the workload | reported | 99.7 mW | sign-off `power` |
 
-Every target is met. The SRAMs have slow, typical and fast Liberty views
+Every target is met but the data slew at 7 SRAM pins. The SRAMs have slow, typical and fast Liberty views
 from the kit, so no figure above rests on a typical-only model. The decap
 capacitance is an estimate from the kit's device sizes (specification
 section 13.2).
 
 ## Status
 
-The block is **signed off** on layout base 1.2: `make signoff` from a
-clean checkout rebuilt the layout and its views, the whole sign-off run on
-it ends SIGNOFF PASS, and the project's own checks pass
-(runs/sixth_layout.rst). `signoff/pending` is empty. Release 1.2 is made
-from this layout (runs/release.rst, section 4).
+The block is **not signed off** on the current layout of base 1.2. The
+ECO antenna stage fixed the antenna fault that the GDS showed on release
+1.2 (243.5 against 200 on Metal3 at `u_ring_b1`'s address), and the GDS
+antenna check, the other own checks and the views check pass, but the
+whole sign-off run ends SIGNOFF FAIL on `electrical` alone (28 checks
+passed, DRC and LVS among them): 7 data inputs of `u_list` are over the
+SRAM's slew limit at slow (runs/eighth_layout.rst). The miss stands in
+`signoff/pending`, so a sign-off run ends SIGNOFF OPEN.
+
+Release 1.2 (commit 147fa40) was signed off by sign-off and the own checks
+of its time, but its GDS breaks the antenna rule at that net, which neither
+saw. No release has been made from the current layout.
 
 Closed:
 
@@ -106,9 +116,10 @@ Closed:
   against 0.52 nF switched per cycle (estimate); checked in `make
   own-checks` and seen to fail with half of it removed (specification
   section 13.2).
-- Setup, hold, slew, capacitance, fanout, port skew, clock slew, DRC, LVS,
+- Setup, hold, capacitance, fanout, port skew, clock slew, DRC, LVS,
   antennas, routing, grid, IR, power, equivalence, crossings and gatesim
-  in sign-off, and every own check, on the base 1.2 layout.
+  in sign-off, and every own check, on the current base 1.2 layout; data
+  slew is open (below).
 - Hand-off views: `make views` writes GDS, LEF, a logical and a physical
   netlist, SPEF, Liberty models of the `func` and `shift` modes at the slow
   and fast corners, stand-alone SDC files by mode (`constraints/handoff`,
@@ -119,6 +130,13 @@ Closed:
   block's own port slacks and compared with them port by port, within
   0.42 ps of 1 ps allowed (integration notes, section 2;
   runs/handoff_views.rst).
+- Diodes at the SRAM pins: the ECO antenna stage places a diode beside
+  every SRAM input that carries a signal and beside every gate input that
+  an SRAM output drives, and `make antenna-check` judges the GDS with the
+  kit's antenna deck, counting each driver or diode only from the layer
+  that joins it, macros included (specification section 9.6,
+  runs/eighth_layout.rst). It is seen to fail on a generated gate at a
+  ratio of 300 (`make antenna-check-fail`, in CI).
 - The sample counter and frame number wrap: a ring writer testbench (41
   cases across the wrap) and a proof that the frame count wraps with the
   sample counter, with their faults, in `make wrap` (runs/verification.rst,
@@ -126,12 +144,16 @@ Closed:
 
 Open:
 
-- Thin margins: setup +0.026 ns (`u_cfar/scale[6]` to
-  `u_cfar/partial[3][24]`), `u_list`'s clock lead at fast 0.009 ns (6 ps
-  thinner than on base 1.1), the register clock spread 0.473 of 0.5 ns,
-  and `scan_out[3]` output hold in the `shift` model at fast, +0.057 ns
-  (+0.005 ns with the hand-off SDC's derates on the model's arc;
-  integration notes, section 13; runs/sixth_layout.rst, section 4).
+- Slew at 7 data inputs of `u_list` (worst `A_DIN[42]`, 0.892 ns at slow
+  against the SRAM's 0.595 ns; 5 pins at typical and fast): these nets run
+  200 to 750 um from their buffers, and the diode and new route of the
+  antenna stage pushed them over. The stage needs a slew repair after its
+  routing (runs/eighth_layout.rst, section 4).
+- Thin margins: setup +0.027 ns (`u_cfar/scale[6]` to `u_cfar/partial[3][24]`), `u_list`'s clock lead at fast 0.006 ns
+  (0.009 ns on release 1.2), the register clock spread 0.471 of 0.5 ns,
+  and `scan_out[3]` output hold in the `shift` model at fast, +0.056 ns
+  (+0.004 ns with the hand-off SDC's derates on the model's arc;
+  integration notes, section 13; runs/eighth_layout.rst, section 4).
 - The spare cells have not been used in a change, and the steps of a
   metal-only change have not been run.
 - The wrap at block level (`SAMPLE_HI`, `TIME` and the record's timestamp
@@ -141,6 +163,9 @@ Open:
   section 5.2, runs/verification.rst).
 
 ### Layout base 1.3 (clock gating): not signed off
+
+The ECO antenna stage is in base 1.3's flow too, but base 1.3 has not
+been built with it; the figures below come from layouts without it.
 
 Base 1.3 gates the clock of every register bank of 8 or more with a load
 enable, by Yosys's `clockgate` in the flow's synthesis, to recover clock
@@ -226,6 +251,9 @@ from which every figure above comes.
   signoff/caf.toml` ends SIGNOFF PASS in a `--release` run, and every own
   check passes (read nets, outline, pin order, clock spread and SRAM leads,
   scan shift, four-state reset, and from 1.2 the spare and decap checks).
+  The GDS antenna check came later: on release 1.2's layout it finds one
+  SRAM address net at 243.5 against 200 (runs/eighth_layout.rst), and
+  releases 1.0 and 1.1 were not checked with it.
 - Release 1.2's `make signoff SIGNOFF_FLAGS=--release` ran in the clean
   checkout of its record, brought to 147fa40, where every flow stage was up
   to date: SIGNOFF PASS with 30 checks and the record 16 of 16, the own
@@ -248,11 +276,19 @@ sign-off), OpenROAD-flow-scripts with OpenROAD, OpenSTA and Yosys
 (read_slang built in), Verilator, Icarus Verilog, SBY with Z3, KLayout, the
 IHP SG13G2 kit in `$PDK_ROOT`, and Python 3 with NumPy and pytest.
 
+Sign-off's `antenna` check reads the routed database, in which each SRAM
+is an abstract without its own metal, so it does not see an antenna fault
+on a net into or out of an SRAM. `make antenna-check` (in `make
+own-checks`) stands in for that part: it runs the kit's antenna deck on
+the final GDS, with each driver or diode counted only from the layer that
+joins it.
+
 ## Test command
 
 `make ci` is the test command. `.ci/run` installs what it needs and calls it.
 It runs the model's tests, checks that the committed vectors are what the
-generator writes, runs the wrap testbench and proof (`make wrap`), runs
+generator writes, runs the wrap testbench and proof (`make wrap`), runs the GDS antenna
+check on its two generated cases (`make antenna-check-fail`), runs
 `signoff run signoff/caf.toml --only
 lock,design,bench,coverage,mutants`, takes the flow through global placement with the
 floorplan check and the spare cell check with its spoiled copy (`make
@@ -274,10 +310,10 @@ ci-flow`), and runs `signoff run --early` on the placed database.
 | `runs/` | run table, run records and layout pictures |
 
 Main make targets: `synth`, `floorplan`, `gplace`, `place`, `cts`, `grt`,
-`route`, `eco`, `eco-slew`, `eco-clock`, `layout` (to GDS), `views`,
-`signoff`, `ci`, `lanes`, `scan-sim`, `reset-sim`, `wrap`,
-`spares-check`, `decap-check`, `gate-analysis`, `gating-report`,
-`layout-image`. `LAYOUT=1.2` (the default) builds layout base 1.2 in
+`route`, `eco`, `eco-slew`, `eco-clock`, `eco-antenna`, `layout` (to
+GDS), `views`, `signoff`, `ci`, `lanes`, `scan-sim`, `reset-sim`, `wrap`,
+`spares-check`, `decap-check`, `antenna-check`, `gate-analysis`,
+`gating-report`, `layout-image`. `LAYOUT=1.2` (the default) builds layout base 1.2 in
 `build/flow-1.2`; `LAYOUT=1.3` builds base 1.3, with clock gates from
 synthesis, in `build/flow-1.3` and signs it off with
 `signoff/caf-1.3.toml` (not signed off yet, see Status); `LAYOUT=1.1`
@@ -291,7 +327,9 @@ from the committed files and writes the record. A clean checkout of base
 1.2 was not timed in one run, because the record run was restarted after
 each fix: its flow stages took 3 h 6 min at 8 threads, 60 min of it in
 detailed routing and 44 min in the two slew rounds, and the views,
-sign-off (DRC 31 min) and own checks about 50 min more. Base 1.1 took from
+sign-off (DRC 31 min) and own checks about 50 min more. The ECO antenna
+stage adds 18 min, and the GDS antenna check in the own checks about
+25 min at 4 threads. Base 1.1 took from
 1 h 56 min (commit 119b0be) to 2 h 23 min (commit 0014fd7) here and 4 h
 11 min on another machine of the same kind (commit c14a8b0). Each flow
 stage runs again only when the content of its inputs changes, and `make
