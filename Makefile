@@ -51,6 +51,8 @@ ECO_SLEW_INPUTS  = flow/config.mk flow/set_rc.tcl flow/eco_slew.tcl flow/decap.t
 ECO_CLOCK_INPUTS = flow/config.mk flow/eco_clock.tcl flow/clock_balance.tcl flow/design_query.tcl flow/read_net_split.tcl \
     flow/decap.tcl $(FLOW_SDC)
 ECO_ANTENNA_INPUTS = flow/config.mk flow/eco_antenna.tcl flow/design_query.tcl flow/decap.tcl
+ECO_ANTENNA_SLEW_INPUTS = flow/config.mk flow/set_rc.tcl flow/eco_antenna_slew.tcl flow/design_query.tcl flow/decap.tcl \
+    $(FLOW_SDC)
 FINAL_INPUTS     = flow/config.mk
 
 # A stage runs again only when the content of its inputs or of the stage
@@ -148,13 +150,20 @@ eco-clock: eco-slew
 	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_7_eco_clock.odb)
 
 # Diodes at the SRAM pins and at the gates that SRAM outputs drive, from the
-# clock stage's result
+# clock stage's result, then two rounds of slew and load repair on the nets
+# that the diodes' routing changed
 eco-antenna: eco-clock
 	$(call stage,eco_antenna,eco_clock,$(ECO_ANTENNA_INPUTS), \
-	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_8_eco_antenna > /dev/null)
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna.tcl RUN_LOG_NAME_STEM=5_8_eco_antenna > /dev/null && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_8_eco_antenna.odb)
+	$(call stage,eco_antenna_slew,eco_antenna,$(ECO_ANTENNA_SLEW_INPUTS), \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna_slew.tcl RUN_LOG_NAME_STEM=5_8_eco_antenna_slew > /dev/null && \
+	    cp $(RESULTS)/6_1_fill.odb $(RESULTS)/5_8_eco_antenna_slew1.odb && \
+	    $(FLOW_MAKE) run RUN_SCRIPT=$(CURDIR)/flow/eco_antenna_slew.tcl RUN_LOG_NAME_STEM=5_8_eco_antenna_slew2 \
+	        CAF_SLEW_ROUND=2 > /dev/null)
 
 final: eco-antenna
-	$(call stage,final,eco_antenna,$(FINAL_INPUTS), \
+	$(call stage,final,eco_antenna_slew,$(FINAL_INPUTS), \
 	    $(FLOW_MAKE) do-6_final.sdc do-6_report elapsed && $(FLOW_MAKE) do-gds)
 
 layout: final
