@@ -31,9 +31,11 @@ of runs/sixth_layout.rst. The port budget tables and clock arrivals named
 0014fd7 below were not measured again on base 1.2.
 
 The current layout of base 1.2 adds 694 antenna diodes at the SRAM pins
-to the release 1.2 layout by an ECO stage on its routed database
+to the release 1.2 layout by an ECO stage on its routed database, and 10
+buffers where the routing of the diodes' nets broke a slew limit
 (specification section 9.6, runs/eighth_layout.rst). Its other cells
-are those of release 1.2, and 851 nets were routed again. The figures of
+are those of release 1.2, and 851 nets, then 39, were routed again. It
+passes sign-off, and its views pass the views check. The figures of
 release 1.2 below were not measured again on it unless the text says so.
 No release has been made from it.
 
@@ -140,7 +142,7 @@ reading of 2.61 ns took the table at 20 fF without the pin's capacitance.
 ------------
 
 ``caf.v`` is the netlist for the chip's STA and gate-level simulation. It
-leaves out the antenna diodes (921 on the current layout, 227 on release
+leaves out the antenna diodes (924 on the current layout, 227 on release
 1.2, 168 on the 0014fd7 layout), which the SPEF still names, so a read of ``caf.v`` with
 ``caf.spef`` warns on them (1,036 warnings on the 0014fd7 layout, and no
 other). It also leaves out the decap cells, which have no signal pin, and
@@ -552,40 +554,35 @@ against a tolerance of 1 ps. On the 0014fd7 layout they were +0.14, +0.04,
 13. Status and margins
 ======================
 
-Release 1.2 was signed off: the whole sign-off run of its layout
-(runs/sixth_layout.rst) ended SIGNOFF PASS and the project's own checks
-passed. Its GDS breaks the antenna rule on one SRAM address net (243.5
-against 200), which neither saw. The current layout, with diodes at the
-SRAM pins, is not signed off: 7 data inputs of ``u_list`` are over the
-SRAM's slew limit (runs/eighth_layout.rst). The items below are margins
-that the chip team should know, on release 1.2, with those of the 0014fd7
-layout. On the current layout ``det_ready`` has +0.244 ns in the slow
-model, east output hold +0.079 ns at ``rpl_data[7]`` in the fast model,
-``scan_out[3]`` +0.056 ns (+0.004 ns with the SDC's derates), ``u_list``'s
-clock leads by 0.006 ns at fast and the registers' arrivals spread over
-0.471 ns at slow.
+The current layout passes the whole sign-off run (SIGNOFF PASS) and the
+project's own checks, the GDS antenna check among them
+(runs/eighth_layout.rst). Release 1.2 was signed off in the same way
+(runs/sixth_layout.rst), but its GDS breaks the antenna rule on one SRAM
+address net (243.5 against 200), which neither saw. The items below are
+margins that the chip team should know, on the current layout, with
+release 1.2's in parentheses.
 
 The worst setup path in the sign-off run is ``u_cfar/scale[6]`` to
-``u_cfar/partial[3][24]``, +0.026 ns at the slow corner, inside the block.
-``det_ready``, whose path to the list count was the worst on the 0014fd7
-layout (+0.015 ns), has +0.253 ns in the slow model (+0.140 ns on 0014fd7),
-so the chip should still deliver it within its 3.75 ns budget with little
-to spare.
+``u_cfar/partial[3][24]``, +0.027 ns at the slow corner, inside the block
+(+0.026 ns). ``det_ready``, whose path to the list count was the worst on
+the 0014fd7 layout, has +0.251 ns in the slow model (+0.253 ns), so the
+chip should still deliver it within its 3.75 ns budget with little to
+spare.
 
 Output hold at the east edge has the least margin at the fast corner:
-+0.085 ns in the fast model, at ``rpl_data[7]`` (+0.068 ns at
-``rpl_data[46]`` on 0014fd7), and in the ``shift`` mode ``scan_out[3]``
-has +0.057 ns (+0.005 ns with the SDC's derates on the model's arc;
-+0.045 and -0.006 ns on 0014fd7). The project's constraints count each
-budget from one reference register's arrival, early for the minimum delays
-and late for the maximum, about 5% of the arrival either side of the mean.
-The chip must not clock its capture registers of ``rpl_data``,
-``det_data`` and ``scan_out`` later than the block's mean arrival.
++0.079 ns in the fast model, at ``rpl_data[7]`` (+0.085 ns), and in the
+``shift`` mode ``scan_out[3]`` has +0.056 ns (+0.057 ns), or +0.004 ns
+with the SDC's derates on the model's arc (+0.005 ns). The project's
+constraints count each budget from one reference register's arrival,
+early for the minimum delays and late for the maximum, about 5% of the
+arrival either side of the mean. The chip must not clock its capture
+registers of ``rpl_data``, ``det_data`` and ``scan_out`` later than the
+block's mean arrival.
 
 Inside the block, the clock of ``u_list`` leads the registers' mean
-arrival by only 0.009 ns at the fast corner (0.015 ns on 0014fd7), against
-the allowed 0 to 0.5 ns, and the registers' arrivals spread over 0.473 ns
-at the slow corner against 0.5 ns (0.437 ns on 0014fd7).
+arrival by only 0.007 ns at the fast corner (0.009 ns), against the
+allowed 0 to 0.5 ns, and the registers' arrivals spread over 0.471 ns at
+the slow corner (0.473 ns) against 0.5 ns.
 
 14. Spare cells and metal-only changes
 ======================================

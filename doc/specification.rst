@@ -724,14 +724,35 @@ metal joins them. A ratio up to 220 may stand. The check names the cell
 under each gate that it reports, and ``make antenna-check-fail`` shows it
 rejecting a generated gate at a ratio of 300 and passing one at 210.
 
-On the current layout the stage placed 694 diodes, 374 at SRAM inputs and
-320 at gates, the farthest 72.6 um from its pin in the crowded rows in
-front of ``u_list``, and routed 851 nets again. The worst ratio in the GDS
-is 200.8, on the input net of a west pin, against 243.5 at
-``u_ring_b1``'s ``A_ADDR[4]`` on release 1.2. The new load and route put
-7 of ``u_list``'s data inputs, whose nets run 200 to 750 um from their
-buffers, over the SRAM's slew limit, since no slew repair follows the
-stage yet (runs/eighth_layout.rst).
+A net that is routed again can take a longer path than before, for
+example round the SRAM that it enters, and a long net into an SRAM can
+then exceed the pin's slew limit (section 11). The stage therefore ends
+with two rounds of slew and load repair on its own extraction
+(``flow/eco_antenna_slew.tcl``), each routing only the nets that it
+changes. An SRAM input over its limit gets an ``sg13g2_buf_4`` under its
+pin that drives the pin and its diode, so that the long wire ends at a
+standard-cell input, whose limit is 0.75 ns, and the diode stays on the
+short net. Any other net over its limit gets a stronger driver or an
+``sg13g2_buf_8`` at the centre of its loads, and the resizer then repairs
+the placement estimates to 85% of the limits, as in the earlier stages.
+
+The stage gives the figures below on the current layout
+(runs/eighth_layout.rst).
+
+======================================  ==================================
+Figure                                  Current layout
+======================================  ==================================
+diodes at SRAM inputs                   374
+diodes at gates driven by SRAM outputs  320
+farthest diode from its pin             72.6 um
+nets routed again with the diodes       851
+pins over a slew limit after that       7 (6 SRAM inputs, 1 gate)
+buffers added by the slew repair        7 by the stage, 3 by the resizer
+SRAM pin buffer to its pin              12.4 to 48.4 um
+nets routed again by the slew repair    39
+pins over a slew limit at the end       0
+worst ratio in the GDS                  200.8
+======================================  ==================================
 
 10. Clocking and clock tree
 ===========================
@@ -878,21 +899,21 @@ limits at placement, after the tree and at global routing, so that the
 growth of long nets when routed stays within the limit. Clock pins are
 held to sign-off's 150 ps at typical.
 
-The whole sign-off run on the routed layout of base 1.2 (extracted
+The whole sign-off run on the current layout of base 1.2 (extracted
 parasitics, 5% OCV, propagated clocks) gives the figures below and ends
-SIGNOFF PASS (runs/sixth_layout.rst). On base 1.1 (commit 0014fd7) the
+SIGNOFF PASS (runs/eighth_layout.rst). On base 1.1 (commit 0014fd7) the
 worst setup path was ``det_ready`` to ``u_list_ctrl/list_count[3]`` at
 +0.015 ns (runs/fifth_layout.rst).
 
 =====================================  ======================================
 Path                                   Slack
 =====================================  ======================================
-worst setup path in ``func``, slow     +0.026 ns, ``u_cfar/scale[6]`` to
+worst setup path in ``func``, slow     +0.027 ns, ``u_cfar/scale[6]`` to
                                        ``u_cfar/partial[3][24]``
 ``shift`` mode, slow, including the    +2.347 ns
 crossings under their 7.5 ns bound
 worst hold path, fast                  +0.064 ns
-port registers' clock arrival          0.256 ns from the mean, against
+port registers' clock arrival          0.258 ns from the mean, against
                                        0.5 ns
 =====================================  ======================================
 

@@ -2,9 +2,9 @@
 .. eighth_layout.rst : base 1.2 with diodes at the SRAM pins
 .. ============================================================================
 
-===================================================
+====================================================
 Eighth layout: base 1.2 with diodes at the SRAM pins
-===================================================
+====================================================
 
 1. Fault
 ========
@@ -163,12 +163,104 @@ model (SDC derates on the arc)     (+0.005 ns)       (+0.004 ns)
 data slew at SRAM pins             met               7 pins over
 =================================  ================  ================
 
-5. Not checked
+5. Slew repair in the stage
+===========================
+
+``flow/eco_antenna_slew.tcl`` now runs twice at the end of ``make
+eco-antenna``, as a stage of its own that restarts from the diode step's
+database (``5_8_eco_antenna.odb``). It reads the stage's extraction and
+repairs every pin over its limit. A violating SRAM input gets a
+``sg13g2_buf_4`` under its pin that drives the pin and its diode, so that
+the long wire ends at a standard-cell input (0.75 ns limit) and the diode
+stays on the short net. Any other violating net gets a stronger driver or
+a ``sg13g2_buf_8`` at the centre of its loads. ``repair_design`` on the
+placement estimates follows, new and resized cells alone are legalised,
+and the changed nets are routed again with the antenna rounds.
+
+The diode step's result was the database of section 4, so that step was
+up to date and only the new stage ran, at 8 threads, in 22 min. Round 1
+found on its extraction the pins that sign-off had reported, and the
+flow's constraint also flags a gate input at 0.759 ns::
+
+    u_list/u_mem/A_DIN[42]                  0.595    0.892   -0.296 (VIOLATED)
+    u_list/u_mem/A_DIN[45]                  0.595    0.856   -0.261 (VIOLATED)
+    u_list/u_mem/A_DIN[41]                  0.595    0.768   -0.173 (VIOLATED)
+    u_list/u_mem/A_DIN[60]                  0.595    0.704   -0.109 (VIOLATED)
+    u_list/u_mem/A_DIN[38]                  0.595    0.673   -0.077 (VIOLATED)
+    u_ring_b0/u_mem/A_ADDR[2]               0.380    0.394   -0.014 (VIOLATED)
+    wire31160/A                             0.750    0.759   -0.009 (VIOLATED)
+    eco_antenna_slew: 7 nets, 6 SRAM pin buffers, 0 drivers sized, 1 load buffers
+    [INFO RSZ-0039] Resized 3 instances.
+    [INFO RSZ-0038] Inserted 3 buffers in 14 nets.
+    eco_antenna_slew: 39 nets to route again
+    eco_antenna_slew: 0 slew and load violations after, 7 before
+
+Routing went from 420 violations after the first pass to 0 in three
+more, one net needed an antenna repair round (3 more diodes in all), and
+round 2 had nothing to repair. The pin buffers stand 12.4 to 48.4 um from
+their pins. On the stage's extraction the SRAM pins now see 0.068 to
+0.085 ns at slow, and the buffers' inputs 0.140 to 0.450 ns against
+0.75 ns, since the nets' new routes are shorter than the ones that the
+diode step had given them.
+
+``make final`` gave the database with the SHA-256 prefix
+fd249b356a09bee9 in 6.5 min. The whole sign-off run, ``make own-checks``
+and ``make views HANDOFF_UPDATE=1`` ran side by side on it::
+
+    PASS  electrical   19 of 19 items passed, 218 s
+    figures: ... cell_area_um2=1.1992e+06 wire_length_um=4.1455e+06
+    power_mw=99.717 period_ns=7.5 setup_slack_ns=0.027014
+    hold_slack_ns=0.063611 ...
+    SIGNOFF PASS caf: 29 passed; not applicable: frozen, rebuilt, levels,
+    faults, record
+
+The run took 36 min 23 s, 2,173 s of it in DRC. The electrical check's
+narrowest slew is now 0.7375 ns against 0.75 ns at a gate input of
+``u_writer``, away from the SRAM pins. The own checks passed in 19 min,
+the GDS antenna check among them, with
+the same four gate polygons over 200 as in section 4::
+
+    gates over the limit of 200: 4, of which over 220: 0
+    check_antenna_gds: PASS
+    antenna_sites: (18.445, 668.260) Metal2 200.8 in hold32067 (sg13g2_dlygate4sd3_1)
+    antenna_sites: (2009.515, 825.260) Metal4 200.1 in u_fft/east_data_q\[203\]$_DFF_PN0_ (sg13g2_sdfrbpq_1)
+
+The views check passed 48 of 48, and the hand-off SDC changed only in the
+database hash that it names.
+
+.. figure:: pictures/eighth_routed.jpg
+
+   The final layout (``make layout-image`` on ``6_final.odb``). The diodes
+   and buffers are too small to see at this scale.
+
+=================================  ============  ============  ============
+Figure                             release 1.2   diodes        slew repair
+=================================  ============  ============  ============
+SRAM pin diodes                    0             694           694
+all antenna diodes                 227           921           924
+buffers added after the diodes     0             0             10
+worst GDS antenna ratio            243.5         200.8         200.8
+setup slack, slow (ns)             +0.026        +0.027        +0.027
+hold slack, fast (ns)              +0.064        +0.064        +0.064
+power (mW)                         99.71         99.72         99.72
+register clock spread, slow (ns)   0.473         0.471         0.471
+``u_list`` clock lead, fast (ns)   0.009         0.006         0.007
+SRAM clock leads, slow (ns)        0.201-0.319   0.202-0.317   0.202-0.317
+``det_ready`` setup, slow model    +0.253 ns     +0.244 ns     +0.251 ns
+east output hold, fast model       +0.085 ns     +0.079 ns     +0.079 ns
+``scan_out[3]`` hold, fast shift   +0.057 ns     +0.056 ns     +0.056 ns
+model (SDC derates on the arc)     (+0.005 ns)   (+0.004 ns)   (+0.004 ns)
+data slew at SRAM pins             met           7 pins over   met
+sign-off                           PASS          FAIL          PASS
+=================================  ============  ============  ============
+
+6. Not checked
 ==============
 
+* The layout was built stage by stage, not by a clean-checkout ``make
+  signoff``, and no ``--release`` run or release was made from it.
 * Layout bases 1.1 and 1.3 have the new stage in their flow but were not
   built with it.
-* No ``--release`` run was made on the new layout, and no release.
 * The diodes of the 1,036 tie nets that a first version of the stage
   placed were not taken through the stricter check, since that copy was
   stopped during its routing.

@@ -42,3 +42,4 @@ antenna-old-1.2,2026-12-27,19291b8,3,final (GDS antenna check),55708,0.026,0,0.0
 antenna-rehearsal-all,2026-12-27,7fbfcd7,3,ECO antenna on 5_route (copy),,,,,,,,"1,730 diodes incl. tie nets, 281 beyond 20 um (max 125.8 um); routing 6,554 violations after the first pass, about 90 min at 6 threads, then an antenna round; stopped"
 antenna-rehearsal-signal,2026-12-27,e63b9a0,3,ECO antenna on 5_route (copy),,,,,,0,,"694 diodes on signal nets, routing 1,975 violations after the first pass, 22.4 min at 6 threads; GDS check PASS (4 polygons 200.7 to 200.8)"
 antenna-1.2,2026-12-27,e63b9a0,3,sign-off,55708,0.027,0,0.064,0,0,1199070,"ECO antenna stage on release 1.2's database: 694 diodes, 851 nets rerouted, odb 9b23abf96dbbf352; GDS antenna check PASS (worst 200.8); signoff --record FAIL on electrical only (7 u_list A_DIN pins over the SRAM slew limit, worst 0.892 ns against 0.595 at slow), 28 passed; own checks PASS, views 48/48"
+antenna-slew-1.2,2026-12-27,cd6f96c,3,sign-off,55708,0.027,0,0.064,0,0,1199250,"ECO antenna stage with its slew rounds: 7 violations on its extraction (6 SRAM pins, 1 gate), 6 pin buffers + 1 load buffer + 3 resizer buffers, 39 nets rerouted, 0 violations after; odb fd249b356a09bee9; signoff --record PASS (29 passed, pending empty); GDS antenna check PASS (worst 200.8); own checks PASS, views 48/48"

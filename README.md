@@ -11,7 +11,8 @@ north edge, in its own clock domain, configures the block.
 
 ![Routed layout of caf](runs/pictures/layout_small.jpg)
 
-The routed layout of layout base 1.2 (release 1.2, commit 147fa40, 2,105 x 1,316 um):
+The current routed layout of base 1.2 (final database SHA-256 prefix
+fd249b356a09bee9, 2,105 x 1,316 um, `make layout-image`):
 the four sample rings in the corners, the detection list in the middle band
 at the east end with its pins facing south, the power grid's vertical
 TopMetal1 straps, west sample pins and east stream pins.
@@ -20,25 +21,27 @@ TopMetal1 straps, west sample pins and east stream pins.
 ## Targets and results
 
 The table gives each target of the specification against the result on
-the current layout of base 1.2, which adds diodes at the SRAM pins to the
-release 1.2 layout (runs/eighth_layout.rst). Sign-off figures come from
-the whole `signoff run signoff/caf.toml --record` on that layout, built
-stage by stage from the committed files at commit e63b9a0 (the stages up
-to the ECO clock stage gave release 1.2's database again, SHA-256 prefix
-dd5064d633c56757), and recorded in `runs/signoff.csv`; own-check figures
-come from `make own-checks` and `make views` on the same layout, run beside
-it. Bench figures come from the bench group of the same run.
+the current layout of base 1.2, which adds diodes at the SRAM pins and a
+slew repair after them to the release 1.2 layout (runs/eighth_layout.rst).
+Sign-off figures come from the whole `signoff run signoff/caf.toml
+--record` on that layout (final database SHA-256 prefix
+fd249b356a09bee9), built stage by stage from the committed files of
+commit cd6f96c (the stages up to the ECO clock stage gave release 1.2's
+database again, SHA-256 prefix dd5064d633c56757), and recorded in
+`runs/signoff.csv`; own-check figures come from `make own-checks` and
+`make views` on the same layout, run beside it. Bench figures come from
+the bench group of the same run.
 
 | Target | Specification | Result | Source |
 |---|---|---|---|
 | Setup at the slow corner, `func` | 7.5 ns, slack >= 0 | +0.027 ns | sign-off `slack` |
 | `shift` mode at 40 ns | slack >= 0 | +2.347 ns | sign-off `slack` |
 | Hold, every corner and mode | slack >= 0 | +0.064 ns (fast) | sign-off `slack` |
-| Port registers' clock arrival | within 0.5 ns of the mean | 0.228 ns at slow in `func` | sign-off `clocks` |
+| Port registers' clock arrival | within 0.5 ns of the mean | 0.227 ns at slow in `func` | sign-off `clocks` |
 | Register clock arrival spread | <= 0.5 ns at slow | 0.471 ns | `scripts/check_clocks.tcl` |
-| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.202 to 0.317 ns at slow, 0.006 to 0.144 ns at fast | `scripts/check_clocks.tcl` |
+| SRAM clock pins | lead the registers by 0 to 0.5 ns | 0.202 to 0.317 ns at slow, 0.007 to 0.144 ns at fast | `scripts/check_clocks.tcl` |
 | Clock-pin slew at typical | <= 150 ps | 99 ps | sign-off `clocks` |
-| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | **missed**: 7 `u_list` data inputs over the SRAM's slew limit at slow, worst 0.892 ns against 0.595 ns (pending) | sign-off `electrical` |
+| Data slew, capacitance, fanout | 0.75 ns (SDC), Liberty limits, fanout 8 | met at every pin, corner and mode | sign-off `electrical` |
 | Channelizer latency | <= 42 cycles, every frame the same | 27 cycles on every frame | bench `chan`, `chan_coef` |
 | Dwell at the largest promised D | <= 40,000 cycles | 39,848 at D = 128 (LANES = 3) | bench `workload` |
 | Window read-port nets | <= 400 um routed | 268.4 um | `scripts/check_layout.tcl` |
@@ -51,7 +54,7 @@ it. Bench figures come from the bench group of the same run.
 | Cells | ceiling 64,000 (estimate 32,000) | 55,708 logic cells | sign-off `size` |
 | Macro area | >= 465,000 um2 | 465,903 um2 | sign-off `goals` |
 | DRC, LVS, antennas | clean | clean | sign-off `drc`, `lvs`, `antenna` |
-| Antennas in the GDS, SRAMs included | ratio <= 200, up to 220 may stand | worst 200.8, none over 220 (243.5 on release 1.2) | `make antenna-check` |
+| Antennas in the GDS, SRAMs included | ratio <= 200, up to 220 may stand | worst 200.8, none over 220 | `make antenna-check` |
 | Coverage | >= 90% of lines and branches | 99.8% and 99.6% | sign-off `coverage` |
 | Mutants | 85% of 30, 70% of 20 in control | 93% and 90% | sign-off `mutants` |
 | Scan shift, four-state reset | every chain shifts, no X after reset | 8 chains, no X | `make scan-sim`, `make reset-sim` |
@@ -59,25 +62,24 @@ it. Bench figures come from the bench group of the same run.
 | Decap | at least 80% of the whitespace | 89.8%, about 3.19 nF (estimate) | `scripts/check_decap.tcl` |
 | Power on the workload | reported | 99.7 mW | sign-off `power` |
 
-Every target is met but the data slew at 7 SRAM pins. The SRAMs have slow, typical and fast Liberty views
+Every target is met. The SRAMs have slow, typical and fast Liberty views
 from the kit, so no figure above rests on a typical-only model. The decap
 capacitance is an estimate from the kit's device sizes (specification
 section 13.2).
 
 ## Status
 
-The block is **not signed off** on the current layout of base 1.2. The
-ECO antenna stage fixed the antenna fault that the GDS showed on release
-1.2 (243.5 against 200 on Metal3 at `u_ring_b1`'s address), and the GDS
-antenna check, the other own checks and the views check pass, but the
-whole sign-off run ends SIGNOFF FAIL on `electrical` alone (28 checks
-passed, DRC and LVS among them): 7 data inputs of `u_list` are over the
-SRAM's slew limit at slow (runs/eighth_layout.rst). The miss stands in
-`signoff/pending`, so a sign-off run ends SIGNOFF OPEN.
+The current layout of base 1.2 passes sign-off: the whole sign-off run
+ends SIGNOFF PASS with `signoff/pending` empty (29 checks passed, DRC
+and LVS among them), and the own checks, the GDS antenna check among
+them, and the views check (48 of 48) pass on it. It was built stage by
+stage. The clean-checkout `make signoff` that the requirements ask for
+has not been run on it, and no release has been made from it.
 
 Release 1.2 (commit 147fa40) was signed off by sign-off and the own checks
-of its time, but its GDS breaks the antenna rule at that net, which neither
-saw. No release has been made from the current layout.
+of its time, but its GDS breaks the antenna rule on one SRAM address net
+(243.5 against 200 on Metal3 at `u_ring_b1`'s `A_ADDR[4]`), which neither
+saw.
 
 Closed:
 
@@ -116,10 +118,10 @@ Closed:
   against 0.52 nF switched per cycle (estimate); checked in `make
   own-checks` and seen to fail with half of it removed (specification
   section 13.2).
-- Setup, hold, capacitance, fanout, port skew, clock slew, DRC, LVS,
-  antennas, routing, grid, IR, power, equivalence, crossings and gatesim
-  in sign-off, and every own check, on the current base 1.2 layout; data
-  slew is open (below).
+- Setup, hold, slew, capacitance, fanout, port skew, clock slew, DRC,
+  LVS, antennas, routing, grid, IR, power, equivalence, crossings and
+  gatesim in sign-off, and every own check, on the current base 1.2
+  layout.
 - Hand-off views: `make views` writes GDS, LEF, a logical and a physical
   netlist, SPEF, Liberty models of the `func` and `shift` modes at the slow
   and fast corners, stand-alone SDC files by mode (`constraints/handoff`,
@@ -132,9 +134,11 @@ Closed:
   runs/handoff_views.rst).
 - Diodes at the SRAM pins: the ECO antenna stage places a diode beside
   every SRAM input that carries a signal and beside every gate input that
-  an SRAM output drives, and `make antenna-check` judges the GDS with the
-  kit's antenna deck, counting each driver or diode only from the layer
-  that joins it, macros included (specification section 9.6,
+  an SRAM output drives, then repairs slew and load on its own
+  extraction and routes what that changes, and `make antenna-check`
+  judges the GDS with the kit's antenna deck, counting each driver or
+  diode only from the layer that joins it, macros included
+  (specification section 9.6,
   runs/eighth_layout.rst). It is seen to fail on a generated gate at a
   ratio of 300 (`make antenna-check-fail`, in CI).
 - The sample counter and frame number wrap: a ring writer testbench (41
@@ -144,16 +148,15 @@ Closed:
 
 Open:
 
-- Slew at 7 data inputs of `u_list` (worst `A_DIN[42]`, 0.892 ns at slow
-  against the SRAM's 0.595 ns; 5 pins at typical and fast): these nets run
-  200 to 750 um from their buffers, and the diode and new route of the
-  antenna stage pushed them over. The stage needs a slew repair after its
-  routing (runs/eighth_layout.rst, section 4).
-- Thin margins: setup +0.027 ns (`u_cfar/scale[6]` to `u_cfar/partial[3][24]`), `u_list`'s clock lead at fast 0.006 ns
-  (0.009 ns on release 1.2), the register clock spread 0.471 of 0.5 ns,
+- The clean-checkout `make signoff SIGNOFF_FLAGS=--record` of the
+  current layout, and a release from it, have not been run; its flow
+  stages take about 5 h here.
+- Thin margins: setup +0.027 ns (`u_cfar/scale[6]` to
+  `u_cfar/partial[3][24]`), `u_list`'s clock lead at fast 0.007 ns, the
+  register clock spread 0.471 of 0.5 ns,
   and `scan_out[3]` output hold in the `shift` model at fast, +0.056 ns
   (+0.004 ns with the hand-off SDC's derates on the model's arc;
-  integration notes, section 13; runs/eighth_layout.rst, section 4).
+  integration notes, section 13; runs/eighth_layout.rst, section 5).
 - The spare cells have not been used in a change, and the steps of a
   metal-only change have not been run.
 - The wrap at block level (`SAMPLE_HI`, `TIME` and the record's timestamp
@@ -238,8 +241,9 @@ Open for base 1.3 (why):
 Each release is named by its commit on main. Releases 1.0 and 1.1 are made
 from the layout that `make signoff` builds from commit 0014fd7 (odb SHA-256
 prefix 0d9df9a162287eee) and are rebuilt from their own commits. Release
-1.2 is made from layout base 1.2 (odb SHA-256 prefix dd5064d633c56757),
-from which every figure above comes.
+1.2 is made from layout base 1.2 as it was before the ECO antenna stage
+(odb SHA-256 prefix dd5064d633c56757). The figures above come from the
+current layout, which adds that stage to it.
 
 | Release | Commit | What it adds | Record |
 |---|---|---|---|
@@ -328,8 +332,8 @@ from the committed files and writes the record. A clean checkout of base
 each fix: its flow stages took 3 h 6 min at 8 threads, 60 min of it in
 detailed routing and 44 min in the two slew rounds, and the views,
 sign-off (DRC 31 min) and own checks about 50 min more. The ECO antenna
-stage adds 18 min, and the GDS antenna check in the own checks about
-25 min at 4 threads. Base 1.1 took from
+stage adds 18 min for the diodes and 22 min for its slew rounds, and the
+GDS antenna check in the own checks about 25 min at 4 threads. Base 1.1 took from
 1 h 56 min (commit 119b0be) to 2 h 23 min (commit 0014fd7) here and 4 h
 11 min on another machine of the same kind (commit c14a8b0). Each flow
 stage runs again only when the content of its inputs changes, and `make
