@@ -254,6 +254,13 @@ data slew at SRAM pins             met           7 pins over   met
 sign-off                           PASS          FAIL          PASS
 =================================  ============  ============  ============
 
+``make signoff NUM_CORES=6`` then ran in the same checkout at commit
+9ab12c9, where every flow stage was up to date: the views check 48 of 48,
+the hand-off SDC unchanged, SIGNOFF PASS with 30 checks (the record 16 of
+16 against ``runs/signoff.csv``) and the own checks passing, in 65 min
+22 s. CI (``.ci/run`` on a clean clone of 9ab12c9, empty HOME) passed 7 of
+7.
+
 6. Not checked
 ==============
 

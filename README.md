@@ -73,8 +73,10 @@ The current layout of base 1.2 passes sign-off: the whole sign-off run
 ends SIGNOFF PASS with `signoff/pending` empty (29 checks passed, DRC
 and LVS among them), and the own checks, the GDS antenna check among
 them, and the views check (48 of 48) pass on it. It was built stage by
-stage. The clean-checkout `make signoff` that the requirements ask for
-has not been run on it, and no release has been made from it.
+stage, and `make signoff` in that checkout at commit 9ab12c9, every stage
+up to date, passed with the record compared (30 checks) in 65 min. The
+clean-checkout `make signoff` that the requirements ask for has not been
+run on it, and no release has been made from it.
 
 Release 1.2 (commit 147fa40) was signed off by sign-off and the own checks
 of its time, but its GDS breaks the antenna rule on one SRAM address net
